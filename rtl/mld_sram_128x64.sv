@@ -1,0 +1,26 @@
+// Write-data store, one word per slot and beat
+module mld_sram_128x64 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        read_enable,
+  input  logic [6:0]  read_addr,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_addr,
+  input  logic [63:0] write_data
+);
+
+  // Both ports are held idle in test mode so scan shift cannot disturb the array.
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read_enable & ~test_mode),
+    .raddr_in  (read_addr),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_enable & ~test_mode),
+    .waddr_in  (write_addr),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule
