@@ -1,0 +1,185 @@
+Humboldt-MLD design review
+==========================
+
+These are the faults found in the plan, each shown by a failing case, with the
+fix now in the specification and the run that must cover it. Bench runs are
+named by their ``+test=`` argument. None of these runs has been made yet, so
+the last column is a plan until ``runs/`` holds its results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Hosts 0 and 3 both send tag 0x0005 on LD 1 to channel 2. The fabric
+       gets two requests it cannot tell apart and cannot steer the
+       responses. With the metadata field dropped from the header, a MemRd
+       with MetaField No-Op also looks like a metadata write.
+     - high
+     - ``fab_req_src`` (3 bits) on each fabric port, appended at the port
+       register from the grant. DPA bits 9 and 8 are implied by the channel
+       and no longer stored, which frees the 2 bits for the metadata field.
+     - ``+test=workload``, ``+test=order`` (equal tags from several hosts,
+       every field checked by the model), ``+test=cases``
+   * - R2
+     - Partition 3 gets a write grant on output 0 in cycle 20 and a read
+       grant on output 1 in cycle 21. In cycle 22 it must read two words
+       through one SRAM port and drive two transfers on one bus.
+     - high
+     - A write's partition counts as taken for every output in the write's
+       second cycle.
+     - ``+test=order`` (writes and reads of one host to two channels),
+       ``+test=workload``, the partition's assertion that no grant arrives
+       in a write's second cycle
+   * - R3
+     - Partition 4 holds one read for channel 1. It is granted in cycle 30,
+       and in cycle 31 the registered offer still shows it, so it is granted
+       again. A fabric credit is lost, or the request is sent twice and its
+       slot freed twice.
+     - high
+     - The partition offers a count of issuable entries per channel, and the
+       arbiter subtracts its own grants still in flight. This also lets a
+       deep queue be granted in back-to-back cycles.
+     - ``+test=order`` (lone requests per channel, no duplicate at the
+       fabric), ``+test=workload`` (fabric credits conserved), an assertion
+       that every grant finds an entry
+   * - R4
+     - Write W gets slot 17, is queued in cycle 8 and granted in cycle 9.
+       Its beat 1 arrives in cycle 14 and is written into slot 17 after the
+       slot was reused, which corrupts two requests. A refused write that
+       frees its slot before its beats arrive does the same.
+     - high
+     - Two beat-present bits per slot, and a write is offered only with both
+       set. A write-order list steers each beat and drops the beats of writes
+       refused at A1. A write refused at D7 returns its slot only when both
+       beats are in.
+     - ``+test=beats`` (beats 0 to 20 cycles behind their headers, refused
+       writes with late beats, data checked by the model)
+   * - R5
+     - LD enable and reset were copied at D2 and judged at D7. LD 5 enters
+       reset in cycle 100, and up to five of its requests copied in cycles 95
+       to 99 pass D7 and reach memory.
+     - medium
+     - LD enable and reset are read live at A1 and again at D7. Only the
+       decoder fields come from the D2 snapshot.
+     - ``+test=ldreset`` (no request of the LD reaches the fabric once its
+       reset is seen at D7)
+   * - R6
+     - LD 6 is disabled with a credit limit of 0. Its request waits at A1
+       forever and blocks every LD behind it. An LD-ID of 9 with
+       ``NUM_LDS`` = 8 aliases to LD 1 or hangs the port.
+     - high
+     - A1 refuses an out-of-range LD-ID, a disabled LD, an LD in reset and an
+       LD with a limit of 0. The refusal takes no slot and no credit, and its
+       record leaves in order at Q8.
+     - ``+test=errors`` (each case followed by traffic of other LDs)
+   * - R7
+     - A core reset during an APB read clears the acknowledge and the read
+       data after the APB side has seen the acknowledge, so the read ends
+       with PRDATA 0 and no error. An access during core reset holds PREADY
+       low for the whole reset.
+     - medium
+     - Held address, data and read data are never reset, only request and
+       acknowledge. A synchronized copy of the core reset ends accesses
+       during core reset with PSLVERR. The minimum reset lengths cover the
+       other side's acknowledge falling.
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both`` (in
+       each phase of the handshake, and an access in the first cycle after
+       each reset), ``+test=apb``
+   * - R8
+     - Offers from partition 0 travel at least 251 um to the arbiter at the
+       centre (135 to 205 ps), and four picks in series are 24 to 30 gate
+       levels, 840 ps or more in LVT, against about 786 ps available.
+     - high
+     - Offers are registered beside the arbiter and grants beside each
+       partition. The picks are pipelined over two cycles, outputs 0 and 1
+       and then outputs 2 and 3, so the match stays maximal.
+     - placed timing of ``mld_top`` and ``mld_port`` at SS (``runs/``),
+       ``+test=workload`` (``fabric_per_kcycle`` at 4,000)
+   * - R9
+     - From partition 7 to the port of output 0 is about 536 um and 7 AO22
+       stages, about 810 ps at SS in LVT before skew.
+     - high
+     - A register at mid-row on each output chain, so no segment is longer
+       than about 330 um. A delay register beside each partition gives the
+       transfers that skip it the same latency.
+     - placed timing of ``mld_top`` and ``mld_port`` at SS (``runs/``)
+   * - R10
+     - The SRAMs have typical views only. The kit's cells slow down 1.39 to
+       1.45 times from TT to SS, so a 10% derate leaves SRAM paths 65 to
+       90 ps optimistic.
+     - medium
+     - The SDC derates the SRAM instances by the kit's own corner ratio
+       (about 1.45 late at SS and 0.72 early at FF). Results that rest on
+       them are marked as estimates.
+     - placed timing of ``mld_top`` and ``mld_port`` at SS (``runs/``), with
+       the derates shown and the SRAM-bound paths listed, and at FF for hold
+   * - R11
+     - The port registers, balanced to the partitions at 440 to 600 ps of
+       insertion delay, seemed to miss the 400 to 500 ps output budgets.
+     - none
+     - Not a fault. Port budgets count from the mean clock arrival at the
+       registers, so the insertion delay cancels. An early clock branch would
+       break the rule that port registers sit within 30 ps of the mean. The
+       crossbar part of the case is R9.
+     - placed timing of ``mld_top`` and ``mld_port`` at SS (``runs/``), and
+       the flat-timing script across both levels
+   * - S1
+     - LD 3 of host 2 has writes queued on a channel whose fabric credits are
+       used up when its ``ld_reset`` rises. Software gives the LD's range to
+       another owner, and when the credits come back the old writes reach
+       the new owner's memory.
+     - high
+     - Every slot of a blocked LD is marked killed, and a killed entry leaves
+       its queue as a ``KILLED`` record with nothing sent. Software waits
+       for ``LD_STATUS.DRAINED`` before it reassigns the range.
+     - ``+test=ldreset`` (writes queued behind a stalled channel, range
+       reprogrammed after ``DRAINED``)
+   * - S2
+     - The second pick stage grants partition 5 a write on output 2 for
+       issue cycle 40, while the first stage, working on cycle 41 in the same
+       clock cycle, picks partition 5 for output 0. Partition 5 would have to
+       send two transfers in cycle 41.
+     - high
+     - Fixed in the arbiter. Each partition is granted at most once per issue
+       cycle and never in a write's second cycle. Outputs 2 and 3 give writes
+       only to the open half of the partitions (odd or even, swapped every
+       three cycles) or to partitions that outputs 0 and 1 do not ask for, and
+       outputs 0 and 1 keep away from the open half's partitions that offer
+       such a write.
+     - ``+test=workload``, ``+test=order``, the partition's grant assertion
+   * - S3
+     - In one cycle a read of LD 2 leaves, a D7 refusal of LD 2 reaches Q8,
+       and the last beat of an earlier refused write of LD 2 arrives. A free
+       list or credit counter that takes fewer returns leaks a slot each
+       time, until the LD hangs.
+     - high
+     - The free list is a 64-bit bitmap, and the credit counters take up to
+       three returns a cycle, also for one LD.
+     - ``+test=beats``, ``+test=errors`` (``LD_STATUS.HELD`` checked by the
+       model after the traffic)
+   * - S4
+     - Host 6 alone sends to channels 0 and 3. Output 0 always picks it
+       first, output 3 then finds it masked, and its channel-3 requests wait
+       as long as channel 0 has work.
+     - medium
+     - A rotating first claim over the 32 partition-output pairs. The claim
+       pointer stays on a waiting pair, and after 63 cycles its partition is
+       kept from the other outputs until the pair is granted.
+     - ``+test=starve``
+   * - S5
+     - A core reset alone clears the queues and the fabric credit counts
+       while the fabric still holds requests and the host is in the middle of
+       a write. After the reset the block counts 16 credits that the fabric
+       does not have, and the host's remaining beats are steered to the wrong
+       headers.
+     - medium
+     - Settled in the interface specification. The host link layers and the
+       fabric must be reset with the core, and no side sends until all have
+       left reset.
+     - ``+test=reset_core``, ``+test=reset_both``
