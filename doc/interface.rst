@@ -232,7 +232,10 @@ The fabric port of a request is DPA bits 9 and 8 (its DDR5 channel). Each port
 holds ``FAB_CREDITS`` = 16 request credits after core reset. A request, read or
 write, takes one credit when its first transfer leaves, and
 ``fab_credit_return`` gives one back per cycle in which it is 1. The fabric
-must never return more credits than it has taken.
+must never return more credits than it has taken. A port stays busy in every
+cycle only while the fabric returns each credit within 7 cycles of the
+transfer that took it: the block's own loop from a pick to the port register
+is 9 cycles, and together they fit in the 16 credits.
 
 Error records
 -------------

@@ -76,6 +76,4 @@ package mld_pkg;
   localparam logic [5:0] REG_DEC1_SKIP = 6'd10;
   localparam logic [5:0] REG_DEC1_CTRL = 6'd11;
 
-  localparam logic [31:0] ID_VERSION = 32'h0001_0000;
-
 endpackage

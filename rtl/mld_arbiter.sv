@@ -1,0 +1,448 @@
+// Crossbar arbiter
+//
+// Every fabric port (output) picks one partition per issue cycle, round robin over the entries that the
+// partitions offer, less the grants still in flight. Outputs 0 and 1 pick one clock ahead of outputs 2
+// and 3, which leave out the partitions already picked, so a clock holds only two picks in series. The
+// two stages of one clock work on consecutive issue cycles, so only the odd or the even partitions (swapped
+// every three clocks) may take a write from outputs 2 and 3, and outputs 0 and 1 keep away from them.
+// A slow rotating claim stops the fixed pick order from starving a pair, and fabric credits are counted here.
+module mld_arbiter
+  import mld_pkg::*;
+(
+  input  logic                                               core_clk,
+  input  logic                                               core_rst_n,
+
+  // offers from the partitions
+  input  logic [NUM_PORTS-1:0][2*NUM_CHANNELS-1:0]           offer_count,
+  input  logic [NUM_PORTS-1:0][OFFER_DEPTH*NUM_CHANNELS-1:0] offer_write,
+
+  // grants to the partitions
+  output logic [NUM_PORTS-1:0]                               grant,
+  output logic [NUM_PORTS-1:0][1:0]                          grant_channel,
+
+  // credits back from the fabric port registers
+  input  logic [NUM_CHANNELS-1:0]                            credit_return,
+  input  logic [NUM_CHANNELS-1:0]                            kill_return
+);
+
+  localparam int EARLY = 2;
+  localparam int PORT_W = $clog2(NUM_PORTS);
+  localparam int CHANNEL_W = $clog2(NUM_CHANNELS);
+  localparam int PAIR_W = PORT_W + CHANNEL_W;
+  localparam int CREDIT_W = $clog2(FAB_CREDITS + 1);
+  localparam int INDEX_W = 3;
+  localparam int CLAIM_WAIT = 63;
+  localparam int CLAIM_AGE_W = $clog2(CLAIM_WAIT + 1);
+
+  typedef logic [NUM_PORTS-1:0] port_set_t;
+
+  function automatic port_set_t first_one(input port_set_t vector);
+    port_set_t lower;
+    lower[0] = 1'b0;
+    for (int i = 1; i < NUM_PORTS; i++) begin
+      lower[i] = lower[i-1] | vector[i-1];
+    end
+    return vector & ~lower;
+  endfunction
+
+  // first request at or after the start mask, else the first request
+  function automatic port_set_t round_robin(input port_set_t request, input port_set_t start);
+    port_set_t upper;
+    upper = request & start;
+    if (upper != '0) begin
+      return first_one(upper);
+    end
+    return first_one(request);
+  endfunction
+
+  // partitions above the one-hot position
+  function automatic port_set_t above(input port_set_t position);
+    port_set_t mask;
+    mask[0] = 1'b0;
+    for (int i = 1; i < NUM_PORTS; i++) begin
+      mask[i] = mask[i-1] | position[i-1];
+    end
+    return mask;
+  endfunction
+
+  // offered entries below a position
+  function automatic logic [OFFER_DEPTH-1:0] below(input logic [INDEX_W-1:0] position);
+    logic [OFFER_DEPTH-1:0] mask;
+    for (int i = 0; i < OFFER_DEPTH; i++) begin
+      mask[i] = INDEX_W'(i) < position;
+    end
+    return mask;
+  endfunction
+
+  // partitions at or above a number
+  function automatic port_set_t from(input logic [PORT_W-1:0] number);
+    port_set_t mask;
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      mask[i] = PORT_W'(i) >= number;
+    end
+    return mask;
+  endfunction
+
+  // Pick and grant state. pick_q holds each output's last pick: for outputs 0 and 1 it is for the
+  // issue cycle after the one in the grant register, for outputs 2 and 3 it is in the grant register.
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0]      pick_q;
+  logic [NUM_CHANNELS-1:0]                     pick_write_q;
+  logic [EARLY-1:0][NUM_PORTS-1:0]             early_issue_q;
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0]      previous_q;
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0][1:0] base_q;
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0]      last_q;
+  logic [NUM_PORTS-1:0]                        grant_q;
+  logic [NUM_PORTS-1:0][1:0]                   channel_q;
+  logic [NUM_PORTS-1:0]                        grant_write_q;
+  logic [NUM_PORTS-1:0]                        may_write_q;
+  logic                                        half_q;
+  logic [1:0]                                  half_count_q;
+  logic [PAIR_W-1:0]                           claim_q;
+  logic                                        claim_bind_q;
+  logic [CLAIM_AGE_W-1:0]                      claim_age_q;
+  logic [PAIR_W-1:0]                           claim_late_q;
+  logic                                        claim_late_bind_q;
+  logic [NUM_CHANNELS-1:0][CREDIT_W-1:0]       credit_q;
+  logic [NUM_CHANNELS-1:0]                     credit_return_q;
+  logic [NUM_CHANNELS-1:0]                     kill_return_q;
+
+  // claimed pair
+  logic [PORT_W-1:0]    claim_port;
+  logic [CHANNEL_W-1:0] claim_channel;
+  logic [PORT_W-1:0]    claim_late_port;
+  logic [CHANNEL_W-1:0] claim_late_channel;
+
+  assign claim_port = claim_q[PAIR_W-1:CHANNEL_W];
+  assign claim_channel = claim_q[CHANNEL_W-1:0];
+  assign claim_late_port = claim_late_q[PAIR_W-1:CHANNEL_W];
+  assign claim_late_channel = claim_late_q[CHANNEL_W-1:0];
+
+  // Partitions closed to each pick stage. Outputs 0 and 1 pick for the issue cycle after the one that
+  // outputs 2 and 3 pick for in the same clock, so they must avoid every partition that the later pair
+  // may still give a write to now. may_write_q bounds that set to one half of the row.
+  logic [NUM_PORTS-1:0] early_taken;
+  logic [NUM_PORTS-1:0] early_busy;
+  logic [NUM_PORTS-1:0] late_block;
+  logic [NUM_PORTS-1:0] early_block;
+
+  always_comb begin
+    early_taken = '0;
+    early_busy = '0;
+    for (int c = 0; c < EARLY; c++) begin
+      early_taken = early_taken | pick_q[c];
+      if (pick_write_q[c]) begin
+        early_busy = early_busy | pick_q[c];
+      end
+    end
+    late_block = grant_write_q | early_taken;
+    early_block = early_busy | (may_write_q & ~late_block);
+  end
+
+  // fabric credits
+  logic [NUM_CHANNELS-1:0]               take;
+  logic [NUM_CHANNELS-1:0][CREDIT_W-1:0] credit_next;
+  logic [NUM_CHANNELS-1:0]               credit_ok;
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_credit
+    assign take[c] = pick_q[c] != '0;
+    assign credit_next[c] = credit_q[c] + CREDIT_W'(credit_return_q[c]) + CREDIT_W'(kill_return_q[c]) -
+                            CREDIT_W'(take[c]);
+
+    // Same as credit_next != 0, written out to keep the adder off the pick path.
+    assign credit_ok[c] = take[c] ? ((credit_q[c] > CREDIT_W'(1)) || (credit_return_q[c] && kill_return_q[c]) ||
+                                     ((credit_q[c] != '0) && (credit_return_q[c] || kill_return_q[c]))) :
+                                    ((credit_q[c] != '0) || credit_return_q[c] || kill_return_q[c]);
+  end
+
+  // Per output and partition: offer registers, the next entry and the request. base_q counts the
+  // older grants that the offer registers still show, and the output's last pick adds one more.
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0][1:0]             count_q;
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0][OFFER_DEPTH-1:0] kind_q;
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0]                  issue;
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0][INDEX_W-1:0]     next_index;
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0]                  avail;
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0]                  next_write;
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0]                  later_write;
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0][1:0]             base_next;
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0]                  request;
+  logic [NUM_PORTS-1:0]                                    early_request;
+  logic [NUM_PORTS-1:0]                                    write_open;
+
+  // Outputs 2 and 3 may also give a write to a partition that outputs 0 and 1 do not ask for in this
+  // clock, since the early pair cannot then pick it for the issue cycle after.
+  assign early_request = request[0] | request[1];
+  assign write_open = may_write_q | ~early_request;
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_output
+    for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+      always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+          count_q[c][p] <= '0;
+          kind_q[c][p] <= '0;
+        end else begin
+          count_q[c][p] <= offer_count[p][2*c +: 2];
+          kind_q[c][p] <= offer_write[p][OFFER_DEPTH*c +: OFFER_DEPTH];
+        end
+      end
+
+      // next entry, and any write still offered behind it
+      assign next_index[c][p] = INDEX_W'(base_q[c][p]) + INDEX_W'(pick_q[c][p]);
+      assign avail[c][p] = INDEX_W'(count_q[c][p]) > next_index[c][p];
+
+      assign next_write[c][p] = (kind_q[c][p] & below(next_index[c][p] + INDEX_W'(1)) & ~below(next_index[c][p])) != '0;
+      assign later_write[c][p] = (kind_q[c][p] & below(INDEX_W'(count_q[c][p])) & ~below(next_index[c][p])) != '0;
+
+      if (c < EARLY) begin : g_early
+        assign issue[c][p] = early_issue_q[c][p];
+        assign base_next[c][p] = 2'(previous_q[c][p]) + 2'(early_issue_q[c][p]) + 2'(pick_q[c][p]);
+
+        assign request[c][p] = avail[c][p] & ~early_block[p] & ~pick_write_q[c] & credit_ok[c] &
+                               ~(claim_bind_q && (claim_port == PORT_W'(p)) && (claim_channel != CHANNEL_W'(c)));
+      end else begin : g_late
+        assign issue[c][p] = pick_q[c][p];
+        assign base_next[c][p] = 2'(previous_q[c][p]) + 2'(pick_q[c][p]);
+
+        assign request[c][p] = avail[c][p] & (~next_write[c][p] | write_open[p]) & ~late_block[p] & ~pick_write_q[c] &
+                               credit_ok[c] & ~(claim_late_bind_q && (claim_late_port == PORT_W'(p)) &&
+                                                (claim_late_channel >= CHANNEL_W'(EARLY)) &&
+                                                (claim_late_channel != CHANNEL_W'(c)));
+      end
+    end
+  end
+
+  // start positions: after the last grant, or at the claimed partition
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0] start;
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_start
+    if (c < EARLY) begin : g_early
+      assign start[c] = (claim_bind_q && (claim_channel == CHANNEL_W'(c))) ? from(claim_port) : above(last_q[c]);
+    end else begin : g_late
+      assign start[c] = (claim_late_bind_q && (claim_late_channel == CHANNEL_W'(c))) ? from(claim_late_port) :
+                        above(last_q[c]);
+    end
+  end
+
+  // picks, two in series per stage
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0] pick;
+  logic [NUM_CHANNELS-1:0]                pick_write;
+
+  port_set_t pick_0;
+  port_set_t pick_2;
+
+  assign pick_0 = round_robin(request[0], start[0]);
+  assign pick_2 = round_robin(request[2], start[2]);
+  assign pick[0] = pick_0;
+  assign pick[1] = round_robin(request[1] & ~pick_0, start[1]);
+  assign pick[2] = pick_2;
+  assign pick[3] = round_robin(request[3] & ~pick_2, start[3]);
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_pick
+    assign pick_write[c] = (pick[c] & next_write[c]) != '0;
+  end
+
+  // grant register contents for the next issue cycle
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0] issue_next;
+  logic [NUM_CHANNELS-1:0]                issue_write_next;
+  logic [NUM_PORTS-1:0]                   grant_next;
+  logic [NUM_PORTS-1:0][1:0]              channel_next;
+  logic [NUM_PORTS-1:0]                   grant_write_next;
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_issue
+    if (c < EARLY) begin : g_early
+      assign issue_next[c] = pick_q[c];
+      assign issue_write_next[c] = pick_write_q[c];
+    end else begin : g_late
+      assign issue_next[c] = pick[c];
+      assign issue_write_next[c] = pick_write[c];
+    end
+  end
+
+  port_set_t channel_low;
+  port_set_t channel_high;
+
+  always_comb begin
+    grant_next = '0;
+    grant_write_next = '0;
+    channel_low = '0;
+    channel_high = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      grant_next = grant_next | issue_next[c];
+      if (issue_write_next[c]) begin
+        grant_write_next = grant_write_next | issue_next[c];
+      end
+      if (c % 2 == 1) begin
+        channel_low = channel_low | issue_next[c];
+      end
+      if (c >= 2) begin
+        channel_high = channel_high | issue_next[c];
+      end
+    end
+  end
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_grant
+    assign channel_next[p] = {channel_high[p], channel_low[p]};
+  end
+
+  // Write permission for outputs 2 and 3 next clock: partitions of the open half that still offer a
+  // write on those channels. The half swaps every three clocks, longer than a write, so a claimed
+  // write always finds both its partition and its output free once.
+  logic                 half_next;
+  logic [1:0]           half_count_next;
+  logic [NUM_PORTS-1:0] may_write_next;
+
+  always_comb begin
+    if (half_count_q == 2'd2) begin
+      half_count_next = 2'd0;
+      half_next = ~half_q;
+    end else begin
+      half_count_next = half_count_q + 2'd1;
+      half_next = half_q;
+    end
+  end
+
+  port_set_t write_offered;
+
+  always_comb begin
+    write_offered = '0;
+    for (int c = EARLY; c < NUM_CHANNELS; c++) begin
+      write_offered = write_offered | later_write[c];
+    end
+  end
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_may_write
+    assign may_write_next[p] = write_offered[p] && (((p % 2) == 1) == half_next) &&
+                               !(claim_bind_q && (claim_port == PORT_W'(p)) && (claim_channel < CHANNEL_W'(EARLY)));
+  end
+
+  // Claim. The pointer walks the partition and output pairs and stays on a pair that holds an entry
+  // and a credit until it is granted. Once it has waited CLAIM_WAIT clocks, the pair has first call on
+  // its partition and its output. We wait because a binding claim takes its partition from the other
+  // outputs, which at full load leaves an output idle now and then, and there round robin alone serves
+  // every pair well within the wait.
+  port_set_t              claim_avail;
+  port_set_t              claim_pick;
+  logic                   claim_has;
+  logic                   claim_done;
+  logic [PAIR_W-1:0]      claim_next;
+  logic [CLAIM_AGE_W-1:0] claim_age_next;
+  logic                   claim_bind_next;
+
+  always_comb begin
+    claim_avail = avail[claim_channel];
+    claim_pick = pick_q[claim_channel];
+    claim_has = claim_avail[claim_port] & credit_ok[claim_channel];
+    claim_done = claim_pick[claim_port] | ~claim_has;
+    if (claim_done) begin
+      claim_next = claim_q + PAIR_W'(1);
+      claim_age_next = '0;
+      claim_bind_next = 1'b0;
+    end else begin
+      claim_next = claim_q;
+      claim_age_next = claim_age_q;
+      if (claim_age_q != CLAIM_AGE_W'(CLAIM_WAIT)) begin
+        claim_age_next = claim_age_q + CLAIM_AGE_W'(1);
+      end
+      claim_bind_next = claim_age_next == CLAIM_AGE_W'(CLAIM_WAIT);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pick_q <= '0;
+      pick_write_q <= '0;
+      early_issue_q <= '0;
+      previous_q <= '0;
+      base_q <= '0;
+      last_q <= '0;
+      grant_q <= '0;
+      channel_q <= '0;
+      grant_write_q <= '0;
+      may_write_q <= '0;
+      half_q <= 1'b0;
+      half_count_q <= '0;
+      claim_q <= '0;
+      claim_bind_q <= 1'b0;
+      claim_age_q <= '0;
+      claim_late_q <= '0;
+      claim_late_bind_q <= 1'b0;
+      credit_return_q <= '0;
+      kill_return_q <= '0;
+      credit_q <= {NUM_CHANNELS{CREDIT_W'(FAB_CREDITS)}};
+    end else begin
+      pick_q <= pick;
+      pick_write_q <= pick_write;
+      early_issue_q <= pick_q[EARLY-1:0];
+      previous_q <= issue;
+      base_q <= base_next;
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        if (pick[c] != '0) begin
+          last_q[c] <= pick[c];
+        end
+      end
+      grant_q <= grant_next;
+      channel_q <= channel_next;
+      grant_write_q <= grant_write_next;
+      may_write_q <= may_write_next;
+      half_q <= half_next;
+      half_count_q <= half_count_next;
+      claim_q <= claim_next;
+      claim_bind_q <= claim_bind_next;
+      claim_age_q <= claim_age_next;
+      claim_late_q <= claim_q;
+      claim_late_bind_q <= claim_bind_q;
+      credit_return_q <= credit_return;
+      kill_return_q <= kill_return;
+      credit_q <= credit_next;
+    end
+  end
+
+  assign grant = grant_q;
+  assign grant_channel = channel_q;
+
+  // checks
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0] older_q;
+  logic [NUM_PORTS-1:0]                   previous_write_q;
+  logic [NUM_CHANNELS-1:0]                previous_output_write_q;
+
+  always_ff @(posedge core_clk) begin
+    older_q <= previous_q;
+    previous_write_q <= grant_write_q;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      previous_output_write_q[c] <= (issue[c] & grant_write_q) != '0;
+    end
+  end
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port_check
+    // one grant per partition and issue cycle
+    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      (3'(issue[0][p]) + 3'(issue[1][p]) + 3'(issue[2][p]) + 3'(issue[3][p])) <= 3'd1);
+
+    // nothing in the second cycle of a write
+    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      !(grant_q[p] && previous_write_q[p]));
+
+    // every grant finds an offered entry
+    for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_offer_check
+      if (c < EARLY) begin : g_early
+        assert property (@(posedge core_clk) disable iff (!core_rst_n)
+          (3'(older_q[c][p]) + 3'(previous_q[c][p]) + 3'(issue[c][p]) + 3'(pick_q[c][p])) <= 3'(count_q[c][p]));
+      end else begin : g_late
+        assert property (@(posedge core_clk) disable iff (!core_rst_n)
+          (3'(older_q[c][p]) + 3'(previous_q[c][p]) + 3'(issue[c][p])) <= 3'(count_q[c][p]));
+      end
+    end
+  end
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_output_check
+    // an output is held through both cycles of a write
+    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      !((issue[c] != '0) && previous_output_write_q[c]));
+
+    // credits never below zero nor above the fabric's
+    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      !(take[c] && (credit_q[c] == '0) && !credit_return_q[c] && !kill_return_q[c]));
+    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      credit_q[c] <= CREDIT_W'(FAB_CREDITS));
+  end
+
+endmodule
