@@ -1,10 +1,12 @@
 Humboldt-MLD design review
 ==========================
 
-These are the faults found in the plan, each shown by a failing case, with the
-fix now in the specification and the run that must cover it. Bench runs are
-named by their ``+test=`` argument. None of these runs has been made yet, so
-the last column is a plan until ``runs/`` holds its results.
+These are the faults found in the plan and the specification, each shown by a
+failing case, with the fix as built and the run that covers it. Rows R1 to R11
+are faults of the plan, and S1 to S7 faults of the specification where it goes
+beyond the plan.
+Bench runs are named by their ``+test=`` argument. The results so far follow
+the table.
 
 .. list-table::
    :header-rows: 1
@@ -21,9 +23,10 @@ the last column is a plan until ``runs/`` holds its results.
        responses. With the metadata field dropped from the header, a MemRd
        with MetaField No-Op also looks like a metadata write.
      - high
-     - ``fab_req_src`` (3 bits) on each fabric port, appended at the port
-       register from the grant. DPA bits 9 and 8 are implied by the channel
-       and no longer stored, which frees the 2 bits for the metadata field.
+     - ``fab_req_src`` (3 bits) on each fabric port. Each partition's number
+       joins its transfer on the crossbar and leaves with it from the port
+       register. DPA bits 9 and 8 are implied by the channel and no longer
+       stored, which frees the 2 bits for the metadata field.
      - ``+test=workload``, ``+test=order`` (equal tags from several hosts,
        every field checked by the model), ``+test=cases``
    * - R2
@@ -86,8 +89,9 @@ the last column is a plan until ``runs/`` holds its results.
      - medium
      - Held address, data and read data are never reset, only request and
        acknowledge. A synchronized copy of the core reset ends accesses
-       during core reset with PSLVERR. The minimum reset lengths cover the
-       other side's acknowledge falling.
+       during core reset with PSLVERR. The minimum core reset length covers
+       the APB side's request falling, and after an APB reset no access
+       starts until the acknowledge is seen low.
      - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both`` (in
        each phase of the handshake, and an access in the first cycle after
        each reset), ``+test=apb``
@@ -106,8 +110,7 @@ the last column is a plan until ``runs/`` holds its results.
        stages, about 810 ps at SS in LVT before skew.
      - high
      - A register at mid-row on each output chain, so no segment is longer
-       than about 330 um. A delay register beside each partition gives the
-       transfers that skip it the same latency.
+       than about 330 um. Equal latency from every partition is S6.
      - placed timing of ``mld_top`` and ``mld_port`` at SS (``runs/``)
    * - R10
      - The SRAMs have typical views only. The kit's cells slow down 1.39 to
@@ -146,13 +149,17 @@ the last column is a plan until ``runs/`` holds its results.
        clock cycle, picks partition 5 for output 0. Partition 5 would have to
        send two transfers in cycle 41.
      - high
-     - Fixed in the arbiter. Each partition is granted at most once per issue
-       cycle and never in a write's second cycle. Outputs 2 and 3 give writes
-       only to the open half of the partitions (odd or even, swapped every
-       three cycles) or to partitions that outputs 0 and 1 do not ask for, and
-       outputs 0 and 1 keep away from the open half's partitions that offer
-       such a write.
-     - ``+test=workload``, ``+test=order``, the partition's grant assertion
+     - Fixed in the arbiter. Outputs 2 and 3 give writes only to the odd or
+       only to the even partitions, swapped every three cycles, or to
+       partitions that outputs 0 and 1 do not ask for, and outputs 0 and 1
+       keep away from the open set's partitions that offer such a write. West
+       and east halves of the row skewed the round robin about four to one,
+       so the sets are odd and even. Scratch unit runs of the top at commit
+       81cde1e, not kept in ``runs/``, gave 4,000.0 transfers per 1,000
+       cycles at full load over 1.6 M cycles, with 50% and with 75% writes.
+     - ``+test=workload``, ``+test=order``, the arbiter's assertions (one
+       grant per partition and issue cycle, none in a write's second cycle)
+       and the partition's grant assertion
    * - S3
      - In one cycle a read of LD 2 leaves, a D7 refusal of LD 2 reaches Q8,
        and the last beat of an earlier refused write of LD 2 arrives. A free
@@ -170,7 +177,11 @@ the last column is a plan until ``runs/`` holds its results.
      - medium
      - A rotating first claim over the 32 partition-output pairs. The claim
        pointer stays on a waiting pair, and after 63 cycles its partition is
-       kept from the other outputs until the pair is granted.
+       kept from the other outputs until the pair is granted, which bounds
+       the wait at roughly 2,100 cycles. In the scratch runs of S2, a claim
+       that bound at once cost about one idle output cycle in 10,000 at full
+       load. The channel-3 read left 79 cycles after it was queued, and with
+       the claim switched off it starved for over 19,900 cycles.
      - ``+test=starve``
    * - S5
      - A core reset alone clears the queues and the fabric credit counts
@@ -183,3 +194,52 @@ the last column is a plan until ``runs/`` holds its results.
        fabric must be reset with the core, and no side sends until all have
        left reset.
      - ``+test=reset_core``, ``+test=reset_both``
+   * - S6
+     - Partition 1 reaches the port of output 0 without the mid-row
+       register, partition 6 only through it. A transfer of partition 6
+       granted in cycle 50 and one of partition 1 granted in cycle 51 arrive
+       at the port register in the same cycle, and one is lost.
+     - high
+     - Each output has two chains, from partition 0 east and from
+       partition 7 west, which meet in its mid-row register. Every transfer
+       crosses that register and the port register and reaches
+       ``fab_req_*`` four cycles after the partition registers its grant,
+       with no delay registers beside the partitions. The cost is six buses,
+       not four, across the strip between the inner ports and mid-row.
+     - ``+test=workload``, ``+test=order`` (every transfer checked by the
+       model), placed timing and routing of ``mld_top`` (``runs/``)
+   * - S7
+     - The plan has every partition port on a flop with at most a buffer
+       between. ``host_hdr_valid`` and ``host_beat_valid`` pass the skid
+       registers' push logic, about five gates, before their flops, so a
+       host input arriving late at the top's 400 ps budget has less margin
+       than a south-edge port.
+     - low
+     - Kept, because the valid must steer the write into one of two skid
+       entries in the cycle it arrives. The north ports come from the top's
+       pins across only the 4 um margin, and the partition's constraints
+       give them 440 ps. The rule is restated for the south edge only.
+     - placed timing of ``mld_port`` at SS (``runs/``)
+
+Results
+-------
+
+``signoff run --only bench`` on commit d4df244, with the first version of
+the testbench and ``NUM_LDS`` still at 8, passed all eleven bench runs. They
+have not yet been repeated at ``NUM_LDS`` = 4. The placed-timing runs and the
+flat-timing script named in the table have not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``+test=workload``
+     - pass, ``fabric_per_kcycle`` 4000
+   * - ``+test=cases``, ``+test=errors``, ``+test=beats``, ``+test=ldreset``
+     - pass
+   * - ``+test=order``, ``+test=starve``
+     - pass
+   * - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``,
+       ``+test=apb``
+     - pass

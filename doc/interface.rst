@@ -5,8 +5,8 @@ This document gives everything that can be seen at the ports and registers of
 ``mld_top``, and at the ports of the partition ``mld_port``. A testbench can be
 written from it alone. Widths are given for the package defaults of
 ``mld_pkg`` (``NUM_PORTS`` = 8, ``NUM_CHANNELS`` = 4). ``NUM_LDS`` is the number
-of logical devices per host port. Every clock edge named here is a rising edge
-of ``core_clk`` unless the APB slave is meant.
+of logical devices per host port, 4 in this design. Every clock edge named here
+is a rising edge of ``core_clk`` unless the APB slave is meant.
 
 Top-level ports
 ---------------
@@ -89,7 +89,7 @@ bits ``[p*w +: w]``, and fabric port *c* likewise.
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - 1 each
-     - APB control
+     - APB control (``apb_penable`` is not read, see Registers)
    * - ``apb_paddr``
      - in
      - 16
@@ -202,22 +202,30 @@ Host ports
 Both host channels use a valid and ready handshake: a header or beat is
 transferred at a clock edge where its valid and ready are both 1. Ready comes
 from a flop and can be 0 in any cycle, so the link layer must hold valid and
-data until the transfer. While ``core_rst_n`` is low, and until the block has
-left reset, both readies are 0. They are 1 again no later than 16 cycles after
-``core_rst_n`` rises, if the partition has room.
+data until the transfer. The core reset reaches the partitions through a
+synchronizer and two register stages, so both readies are 0 from the 6th
+clock edge after ``core_rst_n`` falls until the block has left reset. They are
+1 again no later than 16 cycles after ``core_rst_n`` rises, if the partition
+has room. A transfer in the first 5 cycles of a core reset is lost with the
+rest of the block's state, which is why the link layers are reset with the
+core (see Resets).
 
 Every write header is followed, in the same order on the beat channel, by
 exactly two beats: beat 0 (bytes 0 to 31 of the line) and beat 1. A beat may be
 sent before its header, or any number of cycles after it. A read has no beats.
 The partition takes the beats of a write that it refuses and drops them.
 
-A port can take one header and one beat in every cycle. The header stalls
-(ready 0) in three cases: its LD holds as many slots as its credit limit, all
-64 slots of the partition are in use, or a write-order or error-record buffer
-is full. Because the link delivers in order, a stalled header blocks every
-header behind it, of any LD, until one slot of the stalled LD drains. A beat
-stalls while the write that it belongs to has not yet been accepted past the
-credit check.
+A port can take one header and one beat in every cycle. Headers and beats each
+wait in a register of two places in the partition, and a ready is 0 while both
+of its places are full. The oldest header stalls there while its LD holds as
+many slots as its credit limit, while all 64 slots of the partition are in
+use, or while the partition holds an error record that it has not yet sent. A
+write header also stalls while 16 earlier writes still lack a beat. A header
+that the credit check will refuse waits for neither a credit nor a slot.
+Because the link delivers in order, a stalled header blocks every header
+behind it, of any LD, until one slot of the stalled LD drains. A beat stalls
+until the write that it belongs to has passed the credit check, accepted or
+refused.
 
 Fabric ports
 ------------
@@ -230,12 +238,14 @@ only within one host.
 
 The fabric port of a request is DPA bits 9 and 8 (its DDR5 channel). Each port
 holds ``FAB_CREDITS`` = 16 request credits after core reset. A request, read or
-write, takes one credit when its first transfer leaves, and
-``fab_credit_return`` gives one back per cycle in which it is 1. The fabric
-must never return more credits than it has taken. A port stays busy in every
-cycle only while the fabric returns each credit within 7 cycles of the
-transfer that took it: the block's own loop from a pick to the port register
-is 9 cycles, and together they fit in the 16 credits.
+write, uses one credit, and ``fab_credit_return`` gives one back per cycle in
+which it is 1. The block takes the credit when it schedules the request, a few
+cycles before the first transfer leaves, so it never has more requests on a
+port than the fabric has credits for. The fabric must never return more
+credits than it has taken. A port stays busy in every cycle only while the
+fabric returns each credit within 7 cycles of the transfer that took it: the
+block's own loop from a returned credit to the port register is 9 cycles, and
+together they fit in the 16 credits.
 
 Error records
 -------------
@@ -257,10 +267,12 @@ were accepted. A record of cause 8 can come between them.
      - the LD-ID is ``NUM_LDS`` or more
    * - 2
      - ``LD_DISABLED``
-     - ``LD_CTRL.ENABLE`` is 0 at the credit check or at the bounds check
+     - ``LD_CTRL.ENABLE`` is 0 while the header waits in the partition's
+       ingress register, at the credit check or at the bounds check
    * - 3
      - ``LD_RESET``
-     - the LD's ``ld_reset`` is 1 at the credit check or at the bounds check
+     - ``LD_STATUS.IN_RESET`` is 1 while the header waits in the partition's
+       ingress register, at the credit check or at the bounds check
    * - 4
      - ``NO_CREDIT``
      - ``LD_CTRL.CREDIT_LIMIT`` is 0 at the credit check
@@ -275,11 +287,15 @@ were accepted. A record of cause 8 can come between them.
      - the DPA lies outside the LD's partition of the device
    * - 8
      - ``KILLED``
-     - the request was queued, and its LD was reset or disabled before it left
+     - the request passed the bounds check, and its LD was disabled or in
+       reset at some time between its credit check and its turn on the
+       fabric port
 
-Where several causes hold, the lowest number is reported. A refused request
-never appears on a fabric port and takes no fabric credit. A refused write's
-beats are taken from the host and never leave.
+Where several causes hold, the lowest number is reported. For example, a
+request refused at the credit check with ``NO_CREDIT`` whose LD is disabled
+by the time it reaches the bounds check is reported as ``LD_DISABLED``. A
+refused request never appears on a fabric port and takes no fabric credit. A
+refused write's beats are taken from the host and never leave.
 
 Registers
 ---------
@@ -289,6 +305,13 @@ read 0 and ignore writes. An access ends with ``apb_pslverr`` = 1, and has no
 effect, when its address is not word aligned, names no register, names an LD
 of ``NUM_LDS`` or more, writes a read-only register, or arrives while the core
 side is in reset (see Resets).
+
+The slave starts an access on ``apb_psel`` in whichever phase it first sees
+it and never reads ``apb_penable``. An access that ends with an error, and a
+read of ``ID``, complete with no wait state. Every other access crosses to
+the core clock and takes several ``apb_clk`` cycles. ``apb_pslverr`` and
+``apb_prdata`` are valid only in the cycle with ``apb_pready`` = 1, and
+``apb_prdata`` only for a read that ends without error.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +323,8 @@ side is in reset (see Resets).
    * - ``p*0x1000 + l*0x100 + offset``
      - register of LD *l* on host port *p*, offsets below
 
-``ID`` reads ``{8'h01, FAB_CREDITS[7:0], NUM_CHANNELS[3:0], NUM_PORTS[3:0], NUM_LDS[7:0]}``.
+``ID`` reads ``{8'h01, FAB_CREDITS[7:0], NUM_CHANNELS[3:0], NUM_PORTS[3:0], NUM_LDS[7:0]}``,
+which is 0x0110_4804 with 4 LDs.
 
 .. list-table::
    :header-rows: 1
@@ -426,13 +450,17 @@ Credits and slots
 
 Each partition has 64 slots. Each LD has a count of the slots it holds
 (``LD_STATUS.HELD``). A header of LD *l* is accepted past the credit check when
-*l* is in range, enabled, not in reset, its ``CREDIT_LIMIT`` is not 0, its
+*l* is in range, enabled and not in reset, was neither disabled nor in reset
+while it waited in the ingress register, its ``CREDIT_LIMIT`` is not 0, its
 count is below the limit and a slot is free. It then holds that slot until its
-last transfer leaves for the fabric, until its refusal after the credit check
-has been reported and, for a write, both of its beats have arrived, or until
-its ``KILLED`` record is sent. A header refused at the credit check takes no
-slot. Lowering a limit below the count stalls the LD until the count is below
-the new limit.
+last transfer leaves the partition for the fabric, until its refusal after the
+credit check has been reported and, for a write, both of its beats have
+arrived, or until its ``KILLED`` record is sent. A header refused at the
+credit check takes no slot. Lowering a limit below the count stalls the LD
+until the count is below the new limit. ``HELD`` is read through APB, which
+takes long enough that, once the LD is blocked, a read that shows
+``DRAINED`` = 1 completes only after every transfer of the LD has left its
+fabric port.
 
 Ordering
 --------
@@ -475,16 +503,19 @@ transfer of a blocked LD starts on a fabric port later than 8 cycles after the
 ``ld_reset`` bit was sampled high, or after the APB write that cleared
 ``ENABLE`` completed. Every request of the LD that is still in the partition
 then is refused: at the credit check or the bounds check with ``LD_RESET`` or
-``LD_DISABLED``, and once queued with ``KILLED``. A ``KILLED`` request keeps its
-slot until its turn on the fabric port comes, which it then leaves unused; its
-fabric credit is kept. A killed write still waits for both of its beats.
+``LD_DISABLED``, and once queued with ``KILLED``. This holds for a block of any
+length, even one cycle as the partition sees it. The partition sees
+``ld_reset`` one cycle after the east-edge register samples it, as
+``LD_STATUS.IN_RESET`` shows. A ``KILLED`` request keeps its slot until its
+turn on the fabric port comes, which it then leaves unused; its fabric credit
+is kept. A killed write still waits for both of its beats.
 Software reassigns the LD's memory only after ``LD_STATUS.DRAINED`` reads 1.
 Registers keep their values through an LD reset.
 
 Resets
 ------
 
-``core_rst_n`` resets everything on ``core_clk``, and ``apb_rst_n`` the APB
+``core_rst_n`` resets the logic on ``core_clk``, and ``apb_rst_n`` the APB
 slave. Each is synchronized inside the block, so it must be held low for its
 minimum length with both clocks running.
 
@@ -502,22 +533,43 @@ A core reset clears every request in the block, every register and the fabric
 credit counts. The host link layers and the fabric must be reset with it: the
 link layers drop every header and beat that they have not yet transferred, and
 the fabric drops its queued requests and restores its credits. No side sends
-until all have left reset. An APB access that is in progress when the core
-reset starts, or that starts while the APB side still sees the core reset,
-ends with ``apb_pslverr`` = 1 and has no effect. The APB side sees the core
-reset from at most 3 ``apb_clk`` edges after ``core_rst_n`` falls until at most 3
-edges after it rises.
+until all have left reset. Likewise ``fab_req_valid`` and ``err_valid`` can
+still pulse in the first 5 cycles after ``core_rst_n`` falls, and are 0 from
+the 6th edge on. The APB side sees the core reset from at most 3 ``apb_clk``
+edges after ``core_rst_n`` falls until at most 3 edges after it rises. An
+access that starts while the APB side sees the core reset, or that is still
+waiting for the core side when the APB side first sees it, ends with
+``apb_pslverr`` = 1 and has no effect. An access that completes in the window
+before the APB side sees the reset ends normally, and the reset then clears
+whatever it wrote.
 
 An APB reset alone leaves the core side and its traffic untouched. An access
-cut short by it has either taken effect in full or not at all.
+cut short by it has either taken effect in full or not at all. An access
+that arrives during an APB reset, or in the first 6 ``apb_clk`` cycles after
+``apb_rst_n`` rises, waits with ``apb_pready`` at 0 and then completes
+normally.
+
+Only the control outputs are reset: ``host_hdr_ready``, ``host_beat_ready``,
+``fab_req_valid`` and ``err_valid`` by the core reset, and ``apb_pready`` and
+``apb_pslverr`` by the APB reset. ``fab_req_beat``, ``fab_req_hdr``,
+``fab_req_data``, ``fab_req_src``, ``err_tag``, ``err_ld``, ``err_cause`` and
+``apb_prdata`` are not reset. They are unknown until first used and are
+meaningful only with their valid or ``apb_pready``.
 
 Partition ports
 ---------------
 
-``mld_port`` is placed eight times. Every partition port is driven by a flop
-or captured in one, with at most a buffer between. ``host_*``, ``ld_reset``
-and ``scan_*`` are as at the top, for one host port. The other ports face the
-top's crossbar, configuration bus and error registers.
+``mld_port`` is placed eight times. Every port on its south edge is driven by
+a flop or captured in one, with at most a buffer between, so the top can spend
+most of the cycle on wire. On the north edge, ``host_hdr`` and
+``host_beat_data`` go straight to flops, while the two valid inputs pass the
+skid registers' push logic (about five gates) inside the 440 ps that the
+partition's constraints leave them. ``host_*``, ``ld_reset``,
+``scan_en`` and ``test_mode`` are as at the top, for one host port.
+``scan_in`` and ``scan_out`` are 4 bits, and ``scan_out`` is 0 in the RTL.
+``core_rst_n`` is synchronous to ``core_clk``, driven by a register in the
+top. The other ports face the top's crossbar, configuration bus and error
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +598,8 @@ top's crossbar, configuration bus and error registers.
    * - ``xb_kill``
      - out
      - 1
-     - the granted entry was killed; the fabric credit goes back, nothing is sent
+     - the granted entry was killed, so nothing is sent and the fabric credit
+       goes back. One pulse, in place of beat 0, with ``xb_beat`` = 0
    * - ``xb_channel``, ``xb_beat``
      - out
      - 2, 1
@@ -581,7 +634,9 @@ Offers count issuable entries from the head, stopping at the first that is not.
 Let cycle *g* be the cycle in which the partition's grant register holds a
 grant. The granted entry is the head of that channel; it is gone from the
 offer outputs from cycle *g+1*; its transfer is on ``xb_*`` in cycle *g+2*, and
-beat 1 of a write in cycle *g+3*. The top must not grant a partition in the
-cycle after it granted a write there, and must grant only entries that were
-offered. ``cfg_addr`` words 12 and above, an LD of ``NUM_LDS`` or more, and a
-write of ``LD_STATUS`` give ``cfg_err``.
+beat 1 of a write in cycle *g+3*. ``xb_channel``, ``xb_beat``, ``xb_hdr`` and
+``xb_data`` are meaningful only in a cycle with ``xb_valid`` or ``xb_kill``,
+and the second cycle of a killed write has neither. The top must not grant a
+partition in the cycle after it granted a write there, and must grant only
+entries that were offered. ``cfg_addr`` words 12 and above, an LD of
+``NUM_LDS`` or more, and a write of ``LD_STATUS`` give ``cfg_err``.

@@ -40,12 +40,30 @@ Levels
 
 ``mld_port`` is hardened once and placed eight times, so both levels must
 build the same partition. ``NUM_LDS`` is therefore a parameter of ``mld_pkg``
-and is never overridden at an instance. It stays at 8 until the first
-synthesis. We then set it between 4 and 12, to the value that brings the
-partition nearest 22,000 cells, and throughput does not change with it. Most
-of the per-LD cost is the configuration registers (about 190 flops an LD) and
-the LD's decoder fields in the D2 snapshot multiplexer, so each LD is worth
-roughly 700 cells.
+and is never overridden at an instance. The requirements accept 4 to 12 LDs
+per port, set after trial synthesis to the value that brings the partition
+nearest 22,000 cells, and throughput does not change with it. The flow
+synthesized the partition (``make synth LEVEL=mld_port``) from commit d4df244
+with only ``NUM_LDS`` changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_LDS``
+     - cells
+   * - 4
+     - 23,899
+   * - 6
+     - 25,810
+   * - 8
+     - 28,095
+   * - 10
+     - 30,356
+
+Each LD costs about 1,000 cells, mostly its configuration registers (about
+190 flops) and the multiplexers that read them. Even 4 LDs are above the
+plan, so ``NUM_LDS`` is 4, the nearest. Later synthesis runs are kept in
+``runs/``.
 
 Clocks and modes
 ----------------
@@ -88,8 +106,9 @@ A header that is accepted at cycle 0 is written into the header SRAM at cycle
    * - stage
      - work
    * - I0
-     - Skid register of two headers and one of one beat. ``host_hdr_ready``
-       and ``host_beat_ready`` come from flops.
+     - Skid registers of two headers and of two beats. ``host_hdr_ready``
+       and ``host_beat_ready`` come from flops. Each waiting header is marked
+       if its LD is disabled or in reset while it waits.
    * - A1
      - LD checks, credit check and slot allocation, all in one cycle.
    * - D2
@@ -114,8 +133,9 @@ A header that is accepted at cycle 0 is written into the header SRAM at cycle
 Two details of the decode are easy to get wrong. The dividend of the divide by
 3 is up to 44 bits wide (an offset of up to 2^52 shifted right by 8), and the
 quotient must not be truncated, because a large quotient must fail the bounds
-check rather than wrap into range. The range match must be done on 25 bits,
-since ``BASE`` + ``SIZE`` may pass 2^24. Decoder 1's start needs
+check rather than wrap into range. The range match subtracts the base with a
+borrow bit and compares the difference with ``SIZE``, because ``BASE`` +
+``SIZE`` may pass 2^24 and must not wrap. Decoder 1's start needs
 ``DEC0_SIZE`` divided by decoder 0's ways, a second, 24-bit divide by 3. It is
 computed from the same snapshot in D3 to D5, beside the main divide.
 
@@ -153,12 +173,24 @@ haut débit : commutateurs*, section 4.2.3), with the partition's 64 slots in
 place of buffers. Each LD has a credit limit (``LD_CTRL.CREDIT_LIMIT``, where
 more than 64 counts as 64) and a count of the slots that it holds
 (``LD_STATUS.HELD``). A1 first refuses a header whose LD-ID is ``NUM_LDS`` or
-more, or whose LD is disabled, in reset, or has a limit of 0. A refused header
-takes no slot and no credit. It travels down the pipeline as a refused entry,
-so that its error record leaves at Q8 in header order. Otherwise A1 allocates
-the lowest free slot when the LD's count is below its limit and a slot is
-free, and stalls the header when not. The link delivers in order, so a stalled
-header holds back every header behind it.
+more, whose LD has a limit of 0, or whose LD is disabled or in reset, now or
+at any time while the header waited in I0. A refused header takes no slot and
+no credit. It travels down the pipeline as a refused entry, so that its error
+record leaves at Q8 in header order. Otherwise A1 allocates the lowest free
+slot when the LD's count is below its limit and a slot is free, and stalls the
+header when not. The link delivers in order, so a stalled header holds back
+every header behind it. The marks from I0 matter because a header can wait
+there for a long time behind one whose LD is at its limit, and a short LD
+reset in that time must still refuse it.
+
+A1 also stalls every header while the error-record FIFO holds a record, and a
+write header, refused or not, while the write-order list is full. Both are
+described below.
+
+To fit A1 in one cycle, each LD's credit flags and the first free slot are
+worked out a cycle ahead and corrected for the allocation in flight. A new
+credit limit therefore takes effect one A1 decision after the register write.
+``ENABLE``, ``ld_reset`` and a limit of 0 act at once.
 
 The free list is a 64-bit bitmap. A slot comes back, with its LD's credit, in
 three ways, and all three can happen in one cycle, even for one LD:
@@ -170,30 +202,33 @@ three ways, and all three can happen in one cycle, even for one LD:
    * - return path
      - when
    * - grant path
-     - the last transfer of a request leaves the partition (a read's only
-       transfer, a write's beat 1), or a killed entry is granted
+     - a granted entry, killed or not, in the cycle after its grant, which
+       for a write is the cycle in which beat 1 is read
    * - Q8 refusal
      - D7 refused a read, or a write whose two beats are already stored
    * - late beat
      - the second beat of a write that D7 refused arrives
 
 The bitmap and the per-LD counters therefore take up to three returns a cycle
-besides the allocation. Note that the Q8 refusal of a write and the arrival of
-its last beat can fall in the same cycle. The slot must then be returned by
-exactly one of the two paths, and never by neither.
+besides the allocation. Returns are registered before they reach them, so the
+free list and ``HELD`` see a return two cycles after it is made. A slot given
+back by the grant path can thus be allocated again no earlier than three
+cycles after the grant, when its SRAM reads are done. Note that the Q8 refusal
+of a write and the arrival of its last beat can fall in the same cycle. The
+Q8 path then returns the slot, and the late-beat path does not.
 
 Beats
 ~~~~~
 
-Beats belong to write headers in arrival order, two per write. A1 appends
-every write, refused or not, to a 16-entry write-order list, with its slot or
-a mark that its beats are to be dropped, and a write header stalls while the
-list is full. The beat at I0 is taken only when
-the list holds a write that still lacks a beat, so a beat is never taken
-before its write has passed the credit check. It is written to the four data SRAMs at
-{slot, beat}, and the slot's beat-present bit is set. After beat 1 the entry
-leaves the list. Each slot has two beat-present bits. A write is offered to
-the crossbar only when both are set, and a write refused at D7 returns its
+Beats belong to write headers in arrival order, two per write. Every write
+that leaves A1, refused or not, enters a write-order list of 16 writes, with
+its slot or a mark that its beats are to be dropped. A1 holds back a write
+header while the list is full. The beat at I0 is taken only when the list
+holds a write that still lacks a beat, so a beat is never taken before its
+write has passed the credit check. It is written to the four data SRAMs at
+{slot, beat}, or dropped, and the slot's beat-present bit is set. After
+beat 1 the write leaves the list. A write is offered to the crossbar only when
+both of its beat-present bits are set, and a write refused at D7 returns its
 slot only when both are set, so a late beat can never land in a reused slot.
 
 Channel queues and offers
@@ -201,11 +236,12 @@ Channel queues and offers
 
 Each of the four channel queues is a linked list through a 64-entry next-slot
 table, with head and tail registers. We keep the first three entries of each
-queue in registers, because the offer looks three deep. Per channel the
-partition offers the number of issuable entries from the head (0 to 3,
-stopping at the first write whose beats are not both in) and the write flag of
-each. From these the arbiter knows the kind of every entry that it may still
-grant before its own grants show in the offer.
+queue in registers, because the offer looks three deep, and the head of the
+rest of the list as well, so a grant moves the queue up without a table
+lookup. Per channel the partition offers the number of issuable entries from
+the head (0 to 3, stopping at the first write whose beats are not both in) and
+the write flag of each. From these the arbiter knows the kind of every entry
+that it may still grant before its own grants show in the offer.
 
 When its grant register holds a grant in cycle *g*, the partition takes the
 head of that channel, which is gone from the offers from *g* + 1. It reads
@@ -219,34 +255,44 @@ Records come from two places, the Q8 refusals in header order and the KILLED
 records of granted entries, and leave one a cycle with no back-pressure. When
 both arrive in one cycle, one of them waits in an 8-entry FIFO, and A1 takes
 no header while the FIFO holds any record. At that point at most seven
-requests lie between A1 and Q8, each adding at most one record, so eight places
-cannot overflow even with a KILLED record in every cycle. For the host this is
-the error-record stall of the interface specification.
+requests lie between A1 and Q8 (one in the A1 register and six in D2 to D7),
+each adding at most one record, so eight places cannot overflow even with a
+KILLED record in every cycle. The oldest waiting record leaves first, then a
+new refusal, then a new KILLED record, so the refusals keep their order.
 
 LD reset and disable
 ~~~~~~~~~~~~~~~~~~~~
 
 An LD is blocked while its ``ld_reset`` bit is 1 or its ``ENABLE`` is 0. A1
-refuses a blocked LD's headers, and D7 reads the LD's state live, not from the
-D2 snapshot, and refuses again. A queued entry cannot be recalled from its
-queue, so every slot carries its LD and a killed mark. In every cycle in which
-the LD is blocked, each slot that it holds is marked, whether its entry is
-queued or still between A1 and Q8, so an entry that passed D7 just before the
-block cannot slip through at Q8. The mark is cleared when the slot is
-allocated again. A killed entry stays in its queue and is offered as before. When it is granted, the partition drives
-``xb_kill`` in place of ``xb_valid``, so nothing is sent and the arbiter gets
-the fabric credit back, and the partition sends a ``KILLED`` record and
-returns the slot. A killed write still waits for both of its beats, for the
-reason given under Beats.
+refuses the headers of a blocked LD, and of an LD that was blocked while the
+header waited in I0. D7 reads the LD's state live, not from the D2 snapshot,
+and refuses again. A queued entry cannot be recalled from its queue, so every
+slot carries its LD and a killed mark. The mark is set in every cycle in which
+the LD is blocked, from the cycle after the allocation (the A1 register) until
+the slot is returned, and it stays set until the slot is allocated again. So
+an entry that passed D7 just before the block cannot slip through at Q8, and a
+request that was between A1 and D7 during a short block comes out KILLED even
+if the block was over when it reached D7.
 
-The ``ld_reset`` pin is registered at the east edge, again at mid-row, and
-in the partition, so the partition sees a bit that was sampled high at edge
-*t* from cycle *t* + 3. An entry granted before then still goes out, at the
-latest with beat 1 of a write on the fabric port in cycle *t* + 7, within the
-8 cycles of the interface specification. An entry granted in the partition
-from cycle *t* + 3 on is killed. ``LD_STATUS.DRAINED`` reads 1 when the LD
-holds no slot. Software must wait for it before it gives the LD's memory to
-another owner. Without the kill rule, writes queued before an LD
+A killed entry stays in its queue and is offered as before. When it is
+granted, the partition drives ``xb_kill`` for one cycle in place of
+``xb_valid``, with ``xb_beat`` at 0. The second cycle of a killed write has
+neither ``xb_valid`` nor ``xb_kill``. Nothing is sent, the arbiter gets the
+fabric credit back, and the partition sends a ``KILLED`` record and returns
+the slot. A killed write still waits for both of its beats, for the reason
+given under Beats.
+
+The ``ld_reset`` pin is registered at the east edge and again in the
+partition, so a bit sampled high at edge *t* is seen by the partition
+(``LD_STATUS.IN_RESET``) from cycle *t* + 1. The egress checks the LD once
+more in the cycle after the grant, as it registers the transfer. An entry that
+reaches that check in cycle *t* still goes out, its first transfer on the
+fabric port in cycle *t* + 3 and a write's beat 1 in *t* + 4, within the 8
+cycles of the interface specification. Every later one is killed. A write
+that clears ``ENABLE`` acts at the edge where the partition writes the
+register, long before the APB access completes. ``LD_STATUS.DRAINED`` reads 1
+when the LD holds no slot. Software must wait for it before it gives the LD's
+memory to another owner. Without the kill rule, writes queued before an LD
 reset could reach memory after the range had been reassigned.
 
 Top
@@ -261,11 +307,11 @@ Top
    * - ``mld_arbiter``
      - four per-output round-robin arbiters and the fabric credit counts
    * - ``mld_xbar``
-     - one multiplexer chain per output along the strip, with a register at
-       mid-row, a delay register beside each partition and a register at
-       each fabric port
+     - per output, two multiplexer chains that meet in a register at
+       mid-row, and a register at the fabric port
    * - ``mld_apb``
-     - APB slave on ``apb_clk`` and its crossing to ``core_clk``
+     - APB slave on ``apb_clk``, with the address decode, the ``ID``
+       register and the crossing to ``core_clk``
    * - ``mld_cfg``
      - configuration bus master on ``core_clk``, registered at both ends
    * - ``mld_ld_ctrl``
@@ -282,21 +328,26 @@ these long wires has a cycle of its own. Four picks in series do not fit in a
 cycle at SS, so the picks for one issue cycle are spread over two cycles. The
 first stage picks outputs 0 and 1, and the second stage picks outputs 2 and 3
 with the first stage's partitions masked. While the second stage works on
-issue cycle *a*, the first stage already works on *a* + 1.
+issue cycle *a*, the first stage already works on *a* + 1. The picks of
+outputs 0 and 1 wait in one more register, so all four grants of an issue
+cycle leave the arbiter together.
 
 This overlap is a hazard for writes, because a write holds its partition and
 its output for two cycles. A write that the second stage grants for *a* is
 not yet known to the first stage picking for *a* + 1, which could take the same
 partition. We close this with a write permission that alternates between the
 odd and the even partitions, swapping every three cycles. Outputs 2 and 3 may
-give a write only to a partition of the open half, or to one that outputs 0
+give a write only to a partition of the open set, or to one that outputs 0
 and 1 do not ask for in that cycle. Outputs 0 and 1 in turn keep away from the
-partitions of the open half that offer a write on channel 2 or 3. Writes of
+partitions of the open set that offer a write on channel 2 or 3. Writes of
 outputs 0 and 1 are known to both stages of the next issue cycle in time. So
 each partition is granted at most once per issue cycle and never in a write's
 second cycle, and a write's output is not granted again in that cycle either.
-Three cycles is longer than a write, so a write that waits for its half finds
-its partition and its output free once the half opens.
+Three cycles is longer than a write, so a write that waits for its set finds
+its partition and its output free once the set opens. We alternate odd and
+even partitions rather than the west and east halves of the row, because
+contiguous halves skewed the round robin about four to one in scratch unit
+runs of the top level at commit 81cde1e, which are not kept in ``runs/``.
 
 Each pick is round robin over the partitions. With a fixed order of outputs, a
 lone host would always be taken by the first output it offers to, and its
@@ -305,69 +356,100 @@ requests for a later output would starve. A claim pointer therefore walks the
 until that pair is granted, and moves on at once from a pair with nothing to
 send. A pair that has waited 63 cycles gets the first claim, so its partition
 is kept from the other outputs and the round robin of its output starts at it.
-We wait before claiming because a binding claim can leave another output idle
-for a cycle at full load, and there the round robin alone serves every pair
-well within the wait.
+We wait before claiming because a claim that binds at once takes its partition
+from the other outputs. In the same scratch runs that cost about one idle
+output cycle in 10,000 at full load, and there the round robin alone serves
+every pair well within the wait. A waiting pair is granted within roughly
+2,100 cycles (32 pairs, each held for at most 63 cycles and the few that the
+claim takes to act), as long as its output gets credits back.
 
-The offers the arbiter sees are three cycles old. It keeps its own grants of
-the last three issue cycles per partition and channel and subtracts them from
-each offer, so one partition and channel can be granted in back-to-back cycles
-and a stale offer is never granted twice. A grant also needs a fabric credit
-on its output. Each output starts with ``FAB_CREDITS`` = 16 after core reset,
-loses one per granted request (read or write), and gains one for each cycle
-with ``fab_credit_return`` and each ``xb_kill``.
+An offer shows a grant only some cycles after the pick that made it: the pick
+is registered, the grant is registered again beside the partition, the
+partition updates its offer register, and the arbiter registers the offer. The
+arbiter therefore keeps its own picks per partition and channel and subtracts
+those that the offer cannot show yet, the picks of the last three issue
+cycles for outputs 2 and 3 and of the last four for outputs 0 and 1, which
+pick a clock earlier. So one partition and channel can be granted in
+back-to-back cycles, and a stale offer is never granted twice.
+
+A pick also needs a fabric credit on its output. Each output starts with
+``FAB_CREDITS`` = 16 after core reset and takes one when it picks a request,
+read or write. It gets one back for each cycle with ``fab_credit_return``,
+registered at the fabric port and again at the arbiter, and for each
+``xb_kill`` when the kill reaches the fabric port register. From a returned
+credit to the port register of the transfer that uses it is 9 cycles for
+outputs 0 and 1 and 8 for outputs 2 and 3. This sets the 7-cycle credit
+return under which the interface specification keeps a port busy in every
+cycle.
 
 Crossbar
 ~~~~~~~~
 
-Each output has a multiplexer chain along the strip that picks up the
-partitions' ``xb_*`` transfers (320 bits of header and beat), so no column is
-crossed by more than 4 x 320 bits. A partition that is more than about 330 um
-of wire from a fabric port reaches it through a register at mid-row. Every
-transfer must reach its port register a fixed number of cycles after its
-grant, or two transfers granted in consecutive cycles could meet there. We
-therefore give each partition a 325-bit delay register beside it in the strip,
-clock-gated, which its transfers pass on their way to the outputs whose
-chains they join after the mid-row register. Every transfer then crosses
-exactly one strip register and the port register, and appears on
-``fab_req_*`` in cycle *g* + 4. This costs about 2,600 flops in the top. The
-port register also appends ``fab_req_src``, carried from the grant down a
-matching delay line, since tags and LD-IDs are unique only per host.
+Each output has two multiplexer chains in the strip that pick up the
+partitions' ``xb_*`` transfers (320 bits of header and beat). One runs east
+from partition 0 to partition 3, and the other west from partition 7 to
+partition 4. A partition puts its transfer onto the chain of the transfer's
+channel, and because the arbiter grants an output to one partition at a time,
+each stage simply ORs its transfer in. The two chains of an output meet in its
+register at mid-row, and a second register at the fabric port drives
+``fab_req_*``. Every transfer, from any partition, crosses exactly these two
+registers and appears on ``fab_req_*`` in cycle *g* + 4, so two transfers
+granted in consecutive cycles can never meet at the port register. No segment
+is much longer than 300 um: the end partitions are about 290 um from mid-row,
+and mid-row is about 250 um from the ports at 1/8 and 7/8 of the width.
+
+Each partition's number enters the chain with its transfer and leaves as
+``fab_req_src``, since tags and LD-IDs are unique only per host. An
+``xb_kill`` takes the same path with its valid bit clear, so the fabric sees
+nothing, and the arbiter gets the credit back from the port register. Only
+the valid and kill bits of both registers are reset. The payload registers
+are clock-gated by the valid bit and hold unknown values until the first
+transfer.
 
 APB slave and configuration bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each APB access crosses to ``core_clk`` by a four-phase handshake. The APB
+The APB slave starts an access on ``apb_psel`` in whichever phase it first
+sees it, so it does not need ``apb_penable`` and does not read it. It decodes
+the address on the APB side. A bad address, the ``ID`` register and any access
+while it sees the core in reset are answered there, in the next ``apb_clk``
+cycle, without a crossing, so no bad access ever reaches the core.
+
+Every other access crosses to ``core_clk`` by a four-phase handshake. The APB
 side latches address, write flag and data into holding registers and raises a
 request, which the core side sees through a two-flop synchronizer. The core
 side does the access over the configuration bus, latches the read data and
 raises an acknowledge, which returns through another two-flop synchronizer.
 The APB side then completes the access and drops its request, and the core
-side drops its acknowledge. The holding registers and the read data register
-are never reset, so a reset of one side cannot change what the other side is
+side drops its acknowledge. A new access waits until the APB side has seen
+the acknowledge fall. The holding registers and the read data register are
+never reset, so a reset of one side cannot change what the other side is
 still using. Only the request and acknowledge flops are reset.
 
-A copy of the core reset, synchronized into the APB domain, ends every access
-that is in progress when it asserts, or that starts while it is asserted, at
-once with ``apb_pslverr`` = 1. The configuration bus sends a one-cycle
-``cfg_req`` to the addressed partition and gets ``cfg_ack`` one cycle after the
-partition captured it. The ``ID`` register and the address checks that give
-``apb_pslverr`` sit in ``mld_cfg``. An APB write has taken effect in the
-partition when the acknowledge is raised, so a header accepted after the
-access has completed sees the new value.
+The core reset pin, synchronized into the APB domain, ends every access that
+is in progress when it asserts, or that starts while it is asserted, at once
+with ``apb_pslverr`` = 1. The configuration bus sends a one-cycle ``cfg_req``
+to the addressed partition, with address and data sent to all, and gets
+``cfg_ack`` one cycle after the partition captured it. An APB write has taken
+effect in the partition when the acknowledge is raised, so a header accepted
+after the access has completed sees the new value. The partition's
+configuration registers have no reset of their own. Core reset opens their
+clock gates and loads zeros through the write path.
 
 Resets
 ------
 
-``core_rst_n`` and ``apb_rst_n`` are asynchronous at the top ports. Each goes
-through a two-flop reset synchronizer that asserts at once and releases on
-the second edge of its own clock. These are the only flops in the block with
-an asynchronous reset. Everything else uses a synchronous reset, since no
-ASAP7 scan flop has an asynchronous one. The core reset is sent to the
-partitions through one register stage in the strip, and each partition
-captures its ``core_rst_n`` in a flop. Every core flop is therefore in reset
-from at most 3 cycles after ``core_rst_n`` falls until at most 5 cycles after
-it rises.
+``core_rst_n`` and ``apb_rst_n`` are asynchronous at the top ports. Each
+passes a two-flop synchronizer on its own clock, which ``test_mode`` bypasses
+so that scan controls the reset. No flop in the block has an asynchronous
+reset, since no ASAP7 scan flop has one, so the synchronizer delays both edges
+of a reset. The core reset then passes one register that spans half the row
+and a register beside each partition and top unit, which drives that unit's
+``core_rst_n``. Each unit's reset therefore follows the pin by at most 5
+``core_clk`` edges, on both edges of the reset (2 in the synchronizer, 1 more
+if its first flop goes metastable, and 2 in the tree). The host readies fall,
+and ``fab_req_valid`` and ``err_valid`` stop, at most 6 edges after
+``core_rst_n`` falls. The readies come back at most 6 edges after it rises.
 
 .. list-table::
    :header-rows: 1
@@ -381,34 +463,36 @@ it rises.
      - the core pipeline and the APB side's request
    * - ``apb_rst_n``
      - 5 ``apb_clk`` cycles
-     - the core side's acknowledge
+     - the APB side's request
 
-The core needs only a few of its 64 cycles. A synchronous reset clears every
-stage of the pipeline at the same edge, so the length does not depend on the
-pipeline depth, and the synchronizer holds its output low for 2 cycles past
-the pin, so a pulse of a few cycles reaches every flop through the two
-distribution registers. The APB side sets the rest. It sees the core reset at most 3 ``apb_clk`` edges after ``core_rst_n``
-falls, ends the access in progress and drops its request on the next edge, and
-the request must be low at the core's synchronizer before the core leaves
-reset. Otherwise the core would carry out a stale access after the reset. That
-is 4 ``apb_clk`` cycles, and 5 leave a cycle of margin. 64 core cycles cover
-these 50 ns at the nominal clocks with room to spare, so a system that times
-the reset in core cycles alone is also safe. The host link layers and the
-fabric are reset with the core, as the interface specification requires.
+The core needs only a few of its 64 cycles. Every core flop is reset at the
+same edge, so the length does not depend on the pipeline depth, and a pulse
+that the synchronizer samples low once reaches every unit through the tree.
+The APB side sets the rest. It sees the core reset at most 3 ``apb_clk`` edges
+after ``core_rst_n`` falls, ends the access in progress and drops its request
+on the next edge, and the request must be low at the core's synchronizer
+before the core leaves reset. Otherwise the core would carry out a stale
+access after the reset. That is 4 ``apb_clk`` cycles, and 5 leave a cycle of
+margin. 64 core cycles cover these 50 ns at the nominal clocks with room to
+spare, so a system that times the reset in core cycles alone is also safe.
+The host link layers and the fabric are reset with the core, as the interface
+specification requires.
 
 An APB reset alone leaves the core and its traffic untouched. An access
 already seen by the core is finished there, from the held address and data,
 so it has taken effect in full, and one that the core has not seen has no
-effect at all. The request falls at the first ``apb_clk`` edge of the reset.
-The core sees that within 2 ``core_clk`` cycles and drops its acknowledge,
-and the APB side sees the acknowledge low 2 ``apb_clk`` edges later. The
-handshake is idle again after 4 ``apb_clk`` cycles, and 5 leave a cycle of
-margin. An access that starts before the APB side has left reset is held
-with ``apb_pready`` low until it has.
+effect at all. The synchronized APB reset falls at most 3 ``apb_clk`` edges
+after the pin and the request at the next edge, so 5 cycles leave one of
+margin. Nothing else rests on the length. During the reset and for two
+``apb_clk`` cycles after it, the slave starts no access, so that both of its
+synchronizers hold sampled values. The acknowledge synchronizer leaves reset
+at 1, so the first access also waits until an acknowledge left over from a
+cut access has fallen. An access that arrives meanwhile is held with
+``apb_pready`` low.
 
-No port takes a transfer while the logic behind it is in reset. Both host
-readies are 0 during core reset and come back within 16 cycles after it,
-``fab_req_valid`` is 0, and ``fab_credit_return`` is ignored.
+No port takes a transfer while the logic behind it is in reset. The host
+readies are 0 while the partition is in reset, ``fab_req_valid`` is 0 and
+``fab_credit_return`` is ignored while the crossbar and arbiter are.
 
 Scan
 ----
@@ -428,8 +512,8 @@ stage of a synchronizer.
    * - chain
      - contents
    * - partition ``scan_in[3:0]``
-     - four chains on ``core_clk``, about 900 flops each if a sixth of the
-       cells are flops
+     - four chains on ``core_clk``, about 1,000 flops each if a sixth of
+       the cells are flops
    * - top ``scan_in[3:0]``
      - chain *k* runs through chain *k* of ``u_port0``, then ``u_port1`` and
        so on to ``u_port7``, and leaves on ``scan_out[k]``
@@ -448,17 +532,17 @@ APB slave and its synchronizers at the west end, and the LD and error
 registers at the east end, next to their pins. The four fabric ports sit on
 the south edge at 1/8, 3/8, 5/8 and 7/8 of the width, so each port is central
 to the quarter of the row that it mostly serves. ``core_clk`` and
-``core_rst_n`` enter at the south centre. All figures below are estimates at
-0.15 um2 a cell until the first synthesis.
+``core_rst_n`` enter at the south centre. The figures below are estimates at
+0.15 um2 a cell, from the planned cell counts.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The width is set by the partition's south edge, which carries 471 pins (348 to
-the crossbar, 78 for configuration, 25 for errors, 8 LD resets, clock, reset
-and 10 scan pins). At every third M5 track (0.144 um) they take 68 um, and a
-width of 72 um leaves 2 um at each corner. The 335 host pins on the north edge
-take 64 um at every fourth track.
+The width is set by the partition's south edge, which carries 467 pins (348 to
+the crossbar, 78 for configuration, 25 for errors, 4 LD resets, clock, reset
+and 10 scan pins). At every third M5 track (0.144 um) they take 67 um, and a
+width of 72 um leaves about 2.4 um at each corner. The 335 host pins on the
+north edge take 64 um at every fourth track.
 
 The height follows from the utilization of 56% that revision B must meet,
 counted as sign-off counts it, cells and macros over the core:
@@ -485,7 +569,11 @@ counted as sign-off counts it, cells and macros over the core:
 
 At 56% this needs 9,280 um2, which at 72 um is 128.9 um. We round up to whole
 rows of 0.27 um, so revision B's partition is 72 x 129.6 um (55.7%). Revision
-A's is 10% taller, 72 x 142.6 um (50.6%).
+A's is 10% taller, 72 x 142.6 um (50.6%). The trial synthesis at
+``NUM_LDS`` = 4 gave 23,899 cells (see Levels). In the same sum that is about
+5,530 um2, and revision B would need a partition about 137 um tall. The flow
+sizes the height from the cell area of the synthesized netlist, so the
+outline follows the netlist, and these figures are only the plan.
 
 The macros' pins lie on one long edge, on M4. The four data SRAMs stand in two
 columns of two against the east and west core edges, flush with the edge so
@@ -527,18 +615,26 @@ Row and strip
      - 50 um in A
      - the crossbar's tracks
 
-The east margin carries the 264 LD-reset and error wires from their pins down
+The east margin carries the 232 LD-reset and error wires from their pins down
 to the registers in the strip. 12 um holds 250 M5 and 187 M7 tracks, of which
-they use 60%. The west margin carries the 101 APB and scan wires. The north
+they use 53%. The west margin carries the 101 APB and scan wires. The north
 margin holds about 2,700 buffers, 235 um2 or a tenth of its area, in 14 rows,
 and the jogs between the die pins and the partition pins.
 
-The strip is sized by routing, not cells. The top's 18,000 planned cells and
-the 2,600 flops of the delay registers take about 3,100 um2, 9% of the strip. At mid-row each output chain carries 320 bits, so 1,280
-horizontal wires cross the row. The strip runs them on M4 (0.048 um pitch)
-and M6 (0.064 um), which give 36.5 tracks per um of height. Leaving 30% for
-the strip's own logic, the power vias and pin access, 1,280 wires need 50 um.
-M6 over the partitions, which route only up to M5, takes any overflow.
+The strip is sized by routing, not cells. The top's 18,000 planned cells take
+about 2,700 um2, 8% of the strip. The plan has one 320-bit chain per output
+crossing any column, 1,280 horizontal wires. The strip runs them on M4
+(0.048 um pitch) and M6 (0.064 um), which give 36.5 tracks per um of height.
+Leaving 30% for the strip's own logic, the power vias and pin access, 1,280
+wires need 50 um. M6 over the partitions, which route only up to M5, takes
+any overflow.
+
+The crossbar as built brings the transfers of outputs 0 and 1 back west from
+mid-row to their ports, and those of outputs 2 and 3 back east. Between an
+inner port (3/8 or 5/8 of the width) and mid-row, six buses of 326 bits
+therefore cross, about 1,960 wires, and about 680 of them must run on M6 over
+the partitions. Placement and routing of the top will show whether that holds
+or the strip must grow.
 
 .. list-table::
    :header-rows: 1
@@ -577,14 +673,15 @@ Revision B
 
 Revision B gives up the south 9% of the block's height for a patrol-scrub
 buffer in the fabric below. Each partition and the strip become 9% shorter,
-and widths stay. In B the strip holds 1,650 tracks, so about 120 of the
-crossbar wires move onto M6 over the south ends of the partitions. North, east
-and west pins keep their coordinates from the north-west corner, and south
-pins keep their x positions. The east and west pins therefore sit within the
-band of the partitions in both revisions, between 10 and 120 um from the north
-edge. B starts from the same scan-inserted netlist as A, redoes placement,
-repair, clock tree and routing, and is proved equivalent to that netlist. A
-script compares the pins of the two revisions.
+and widths stay. In B the strip holds 1,650 tracks, about 1,150 of them for
+the crossbar, so about 800 of its wires move onto M6 over the south ends of
+the partitions. North, east and west pins keep their coordinates from the
+north-west corner, and south pins keep their x positions. The east and west
+pins therefore sit within the band of the partitions in both revisions,
+between 10 and 120 um from the north edge. B starts from the same
+scan-inserted netlist as A, redoes placement, repair, clock tree and routing,
+and is proved equivalent to that netlist. A script compares the pins of the
+two revisions.
 
 Verification
 ------------

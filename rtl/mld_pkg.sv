@@ -3,7 +3,7 @@ package mld_pkg;
   // block sizes
   localparam int NUM_PORTS = 8;
   localparam int NUM_CHANNELS = 4;
-  localparam int NUM_LDS = 8;
+  localparam int NUM_LDS = 4;
   localparam int LD_W = 4;
   localparam int SLOTS = 64;
   localparam int SLOT_W = 6;
