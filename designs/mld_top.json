@@ -1,0 +1,112 @@
+{
+  "top": "mld_top",
+  "files": [
+    "rtl/mld_pkg.sv",
+    "rtl/mld_clock_gate.sv",
+    "rtl/mld_sram_64x64.sv",
+    "rtl/mld_sram_128x64.sv",
+    "rtl/mld_sync.sv",
+    "rtl/mld_div3.sv",
+    "rtl/mld_decode.sv",
+    "rtl/mld_header_ingress.sv",
+    "rtl/mld_ingress.sv",
+    "rtl/mld_alloc.sv",
+    "rtl/mld_channel.sv",
+    "rtl/mld_queue.sv",
+    "rtl/mld_egress.sv",
+    "rtl/mld_err_out.sv",
+    "rtl/mld_port_regs.sv",
+    "rtl/mld_port.sv",
+    "rtl/mld_reset_sync.sv",
+    "rtl/mld_arbiter.sv",
+    "rtl/mld_xbar.sv",
+    "rtl/mld_apb.sv",
+    "rtl/mld_cfg.sv",
+    "rtl/mld_ld_ctrl.sv",
+    "rtl/mld_top.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mld_tb",
+    "files": [
+      "tb/mld_bench_pkg.sv",
+      "tb/mld_bench_tasks_pkg.sv",
+      "tb/mld_tb_apb.sv",
+      "tb/mld_tb_fabric.sv",
+      "tb/mld_tb_hosts.sv",
+      "tb/mld_tb_scoreboard.sv",
+      "tb/mld_tb_traffic.sv",
+      "tb/mld_tb_check_tests.sv",
+      "tb/mld_tb_flow_tests.sv",
+      "tb/mld_tb_reset_tests.sv",
+      "tb/mld_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=cases",
+      "+test=errors",
+      "+test=beats",
+      "+test=ldreset",
+      "+test=order",
+      "+test=starve",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=apb"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mld_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/constraints/mld_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fabric_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,270 @@
+// Workload, order, starve and beats tests
+module mld_tb_flow_tests
+  import mld_pkg::*;
+  import mld_bench_pkg::*;
+  import mld_bench_tasks_pkg::*;
+(
+  input logic core_clk
+);
+
+  localparam logic [NUM_PORTS-1:0] ALL_PORTS = '1;
+
+  // Sustained traffic from every host to every port, about half writes.
+  task automatic workload();
+    localparam int WARM_UP = 500;
+    localparam int WINDOW = 3000;
+    longint per_kcycle;
+    longint done_before;
+    mld_tb.watchdog_limit = 80000;
+    bench::program_standard(ALL_PORTS, NUM_LDS, 32);
+    mld_tb.u_fabric.set_latency(1, 4);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      mld_tb.u_traffic.run_host(p, 16'((32'd1 << NUM_LDS) - 1), 50, BEATS_AT_ONCE);
+      mld_tb.u_traffic.depth[p] = 8;
+    end
+    bench::wait_cycles(WARM_UP);
+    done_before = mld_tb.u_sb.fabric_reads + mld_tb.u_sb.fabric_writes;
+    mld_tb.measured_cycles = 0;
+    mld_tb.measured_transfers = 0;
+    mld_tb.measuring = 1'b1;
+    bench::wait_cycles(WINDOW);
+    mld_tb.measuring = 1'b0;
+    per_kcycle = mld_tb.measured_transfers * 1000 / mld_tb.measured_cycles;
+    $display("FIGURE fabric_per_kcycle %0d", per_kcycle);
+    note($sformatf("workload: %0d transfers in %0d cycles, %0d requests finished in the window",
+                   mld_tb.measured_transfers, mld_tb.measured_cycles,
+                   mld_tb.u_sb.fabric_reads + mld_tb.u_sb.fabric_writes - done_before));
+    bench::drain();
+    require(mld_tb.u_sb.fabric_writes > 1000 && mld_tb.u_sb.fabric_reads > 1000,
+            $sformatf("workload finished only %0d reads and %0d writes", mld_tb.u_sb.fabric_reads,
+                      mld_tb.u_sb.fabric_writes));
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      require(mld_tb.u_sb.channel_requests[c] > 500,
+              $sformatf("fabric port %0d carried only %0d requests", c,
+                        mld_tb.u_sb.channel_requests[c]));
+    end
+  endtask
+
+  // Requests with one header pushed on several hosts.
+  task automatic same_header_on_hosts(logic [NUM_PORTS-1:0] ports, host_hdr_t hdr);
+    logic [15:0] tag;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (ports[p]) begin
+        bench::push_request(p, hdr, BEATS_AT_ONCE, -1, tag);
+      end
+    end
+  endtask
+
+  task automatic wait_queue_below(int port, int level);
+    while (mld_tb.u_hosts.pending(port) >= level) begin
+      bench::wait_cycles(1);
+    end
+  endtask
+
+  // Order rules: equal tags from several hosts, metadata, writes and reads of one host on
+  // two ports, lone requests, one line.
+  task automatic order();
+    ld_cfg_t shared;
+    host_hdr_t hdr;
+    logic [63:0] hpa;
+    logic [15:0] tag;
+    int port;
+    int channel;
+    mld_tb.watchdog_limit = 80000;
+    bench::program_standard(ALL_PORTS, 2, 32);
+
+    // LD 1 of every host maps the same addresses to the same DPA
+    shared = reference::standard_ld(0, 1, 32);
+    for (int p = 1; p < NUM_PORTS; p++) begin
+      bench::program_ld(p, 1, shared);
+    end
+
+    // equal tags and headers from every host, one port
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      mld_tb.u_sb.set_tag_count(p, 5);
+    end
+    for (int n = 0; n < 48; n++) begin
+      require(reference::find_hpa(shared, CAUSE_NONE, 2, hpa), "order: no address for port 2");
+      hdr = bench::random_header(1, hpa, n % 3 == 0);
+      same_header_on_hosts(ALL_PORTS, hdr);
+      wait_queue_below(0, 6);
+    end
+    bench::drain();
+    require(mld_tb.u_sb.channel_requests[2] >= 48 * NUM_PORTS,
+            $sformatf("order: port 2 carried %0d of %0d equal-tag requests",
+                      mld_tb.u_sb.channel_requests[2], 48 * NUM_PORTS));
+
+    // every opcode and metadata field and value
+    for (int n = 0; n < 256; n++) begin
+      port = n % NUM_PORTS;
+      require(reference::find_hpa(mld_tb.u_sb.shadow[port][0], CAUSE_NONE, random_range(0, 3), hpa),
+              "order: no address");
+      hdr = bench::random_header(0, hpa, chance(50));
+      hdr.opcode = 4'(n);
+      hdr.meta_field = 2'(n >> 4);
+      hdr.meta_value = 2'(n >> 6);
+      bench::push_request(port, hdr, BEATS_AT_ONCE, -1, tag);
+      if (port == NUM_PORTS - 1) begin
+        bench::wait_cycles(2);
+      end
+    end
+    bench::drain();
+
+    // one host alternating writes to port 0 and reads to port 1, alone and then under load
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (p != 3) begin
+            mld_tb.u_traffic.run_host(p, 16'h0003, 50, BEATS_AT_ONCE);
+            mld_tb.u_traffic.channel_mask[p] = 4'b0011;
+          end
+        end
+      end
+      for (int n = 0; n < 160; n++) begin
+        wait_queue_below(3, 8);
+        require(bench::make_request(3, n % 2, CAUSE_NONE, n % 2, n % 2 == 0,
+                                              BEATS_AT_ONCE, -1, tag),
+                "order: no address");
+      end
+      bench::drain();
+    end
+    mld_tb.u_traffic.stop_all();
+
+    // lone requests, some followed closely by a second one on the same port
+    for (int n = 0; n < 96; n++) begin
+      port = n % NUM_PORTS;
+      channel = (n / NUM_PORTS) % NUM_CHANNELS;
+      require(bench::make_request(port, 0, CAUSE_NONE, channel, chance(25),
+                                            BEATS_AT_ONCE, -1, tag),
+              "order: no address");
+      if (chance(50)) begin
+        bench::wait_cycles(random_range(1, 6));
+        require(bench::make_request(port, 1, CAUSE_NONE, channel, 1'b0,
+                                              BEATS_AT_ONCE, -1, tag),
+                "order: no address");
+      end
+      bench::wait_cycles(random_range(1, 14));
+    end
+    bench::drain();
+
+    // one line of one host: reads and writes in header order on one port
+    for (int p = 0; p < NUM_PORTS; p += 3) begin
+      require(reference::find_hpa(mld_tb.u_sb.shadow[p][0], CAUSE_NONE, -1, hpa),
+              "order: no address");
+      for (int n = 0; n < 24; n++) begin
+        hdr = bench::random_header(0, hpa, chance(50));
+        bench::push_request(p, hdr, BEATS_MIXED, -1, tag);
+      end
+    end
+    bench::drain();
+    bench::credit_probe(ALL_PORTS, 0);
+    require(mld_tb.u_sb.error_count[0] == 0 && mld_tb.u_sb.errors_total() == 0,
+            "order: requests were refused");
+  endtask
+
+  // One host alone: a read for one port must not wait behind a stream of alternating
+  // reads and writes to the others.
+  task automatic starve_round(int port, logic [NUM_CHANNELS-1:0] stream, int target, int count);
+    logic [15:0] tags[$];
+    logic [15:0] tag;
+    longint waited;
+    longint worst;
+    int channel;
+    int sent;
+    worst = 0;
+    channel = 0;
+    sent = 0;
+    for (int n = 0; n < count; n++) begin
+      require(bench::make_request(port, 0, CAUSE_NONE, target, 1'b0, BEATS_AT_ONCE, -1, tag),
+              "starve: no address");
+      tags.push_back(tag);
+      for (int s = random_range(40, 90); s > 0; s--) begin
+        while (!stream[channel]) begin
+          channel = (channel + 1) % NUM_CHANNELS;
+        end
+        wait_queue_below(port, 8);
+        require(bench::make_request(port, sent % 2, CAUSE_NONE, channel, sent % 2 == 1,
+                                    BEATS_AT_ONCE, -1, tag), "starve: no address");
+        sent++;
+        channel = (channel + 1) % NUM_CHANNELS;
+      end
+    end
+    bench::drain();
+    foreach (tags[i]) begin
+      waited = mld_tb.u_sb.done_cycle(port, tags[i]) - mld_tb.u_sb.accepted_cycle(port, tags[i]);
+      require(mld_tb.u_sb.done_cycle(port, tags[i]) >= 0 && waited <= 200,
+              $sformatf("starve: host %0d read for port %0d waited %0d cycles", port, target,
+                        waited));
+      if (waited > worst) begin
+        worst = waited;
+      end
+    end
+    note($sformatf("starve: host %0d, %0d reads for port %0d among %0d others, longest wait %0d",
+                   port, count, target, sent, worst));
+  endtask
+
+  task automatic starve();
+    longint port3_start;
+    mld_tb.watchdog_limit = 60000;
+    bench::program_standard(ALL_PORTS, 2, 32);
+    port3_start = mld_tb.u_sb.channel_requests[3];
+    starve_round(0, 4'b0111, 3, 16);
+    starve_round(6, 4'b0001, 3, 12);
+    starve_round(5, 4'b1110, 0, 12);
+    require(mld_tb.u_sb.channel_requests[3] - port3_start >= 28, "starve: too few port-3 requests");
+    require(mld_tb.u_sb.fabric_writes > 500, "starve: the stream was too short");
+  endtask
+
+  // Beats 0 to 20 cycles after their headers, beats ahead of headers, and refused writes
+  // (at the credit check and at the bounds check) whose beats come late.
+  task automatic beats();
+    ld_cfg_t c;
+    mld_tb.watchdog_limit = 80000;
+
+    // LD 1 refuses at the credit check, LD 2 partly at the bounds check, LD 3 has two slots
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      bench::program_ld(p, 0, reference::standard_ld(p, 0, 8));
+      c = reference::standard_ld(p, 1, 8);
+      c.enable = 1'b0;
+      bench::program_ld(p, 1, c);
+      c = reference::standard_ld(p, 2, 8);
+      c.part_size = 16'd2;
+      bench::program_ld(p, 2, c);
+      bench::program_ld(p, 3, reference::standard_ld(p, 3, 2));
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      mld_tb.u_traffic.run_host(p, 16'h000F, 80, BEATS_MIXED);
+      mld_tb.u_traffic.refuse_percent[p] = 25;
+      mld_tb.u_traffic.depth[p] = 6;
+    end
+    bench::wait_cycles(1500);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      mld_tb.u_traffic.beat_mode[p] = BEATS_LATE;
+    end
+    bench::wait_cycles(1500);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      mld_tb.u_traffic.beat_mode[p] = BEATS_VERY_LATE;
+      mld_tb.u_traffic.gap_percent[p] = 50;
+    end
+    bench::wait_cycles(1000);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      mld_tb.u_traffic.beat_mode[p] = BEATS_EARLY;
+      mld_tb.u_traffic.gap_percent[p] = 0;
+    end
+    bench::wait_cycles(800);
+    bench::drain();
+    require(mld_tb.u_sb.fabric_writes > 2000,
+            $sformatf("beats: only %0d writes reached the fabric", mld_tb.u_sb.fabric_writes));
+    require(mld_tb.u_sb.refused_writes[CAUSE_LD_DISABLED] > 100,
+            $sformatf("beats: only %0d writes refused at the credit check",
+                      mld_tb.u_sb.refused_writes[CAUSE_LD_DISABLED]));
+    require(mld_tb.u_sb.refused_writes[CAUSE_BOUNDS] > 50,
+            $sformatf("beats: only %0d writes refused at the bounds check",
+                      mld_tb.u_sb.refused_writes[CAUSE_BOUNDS]));
+    for (int p = 0; p < NUM_PORTS; p += 2) begin
+      bench::status_check(p, 2, 1'b0);
+      bench::status_check(p + 1, 3, 1'b0);
+    end
+  endtask
+
+endmodule
