@@ -1,11 +1,11 @@
 // Crossbar arbiter
 //
 // Every fabric port (output) picks one partition per issue cycle, round robin over the entries that the
-// partitions offer, less the grants still in flight. Outputs 0 and 1 pick one clock ahead of outputs 2
-// and 3, which leave out the partitions already picked, so a clock holds only two picks in series. The
-// two stages of one clock work on consecutive issue cycles, so only the odd or the even partitions (swapped
-// every three clocks) may take a write from outputs 2 and 3, and outputs 0 and 1 keep away from them.
-// A slow rotating claim stops the fixed pick order from starving a pair, and fabric credits are counted here.
+// partitions offer, less the grants still in flight. Outputs 0 and 1 pick three clocks ahead of their issue
+// cycle and outputs 2 and 3 one clock ahead, leaving out the partitions of the first pair, so a clock holds
+// only two picks in series. Because a write also holds its partition in the next issue cycle, outputs 2 and 3
+// give no write to a partition that the first pair has already picked for that cycle. A slow rotating claim
+// stops the fixed pick order from starving a pair, and fabric credits are counted here.
 module mld_arbiter
   import mld_pkg::*;
 (
@@ -83,10 +83,13 @@ module mld_arbiter
     return mask;
   endfunction
 
-  // Pick and grant state. pick_q holds each output's last pick: for outputs 0 and 1 it is for the
-  // issue cycle after the one in the grant register, for outputs 2 and 3 it is in the grant register.
+  // Pick and grant state. pick_q holds each output's last pick. For outputs 2 and 3 it is in the grant
+  // register. For outputs 0 and 1 it is for the issue cycle two after the one in the grant register. It
+  // moves on to commit_q if its output has a credit in the next clock, and is dropped otherwise.
   logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0]      pick_q;
   logic [NUM_CHANNELS-1:0]                     pick_write_q;
+  logic [EARLY-1:0][NUM_PORTS-1:0]             commit_q;
+  logic [EARLY-1:0]                            commit_write_q;
   logic [EARLY-1:0][NUM_PORTS-1:0]             early_issue_q;
   logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0]      previous_q;
   logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0][1:0] base_q;
@@ -94,12 +97,11 @@ module mld_arbiter
   logic [NUM_PORTS-1:0]                        grant_q;
   logic [NUM_PORTS-1:0][1:0]                   channel_q;
   logic [NUM_PORTS-1:0]                        grant_write_q;
-  logic [NUM_PORTS-1:0]                        may_write_q;
-  logic                                        half_q;
-  logic [1:0]                                  half_count_q;
   logic [PAIR_W-1:0]                           claim_q;
   logic                                        claim_bind_q;
   logic [CLAIM_AGE_W-1:0]                      claim_age_q;
+  logic [PAIR_W-1:0]                           claim_middle_q;
+  logic                                        claim_middle_bind_q;
   logic [PAIR_W-1:0]                           claim_late_q;
   logic                                        claim_late_bind_q;
   logic [NUM_CHANNELS-1:0][CREDIT_W-1:0]       credit_q;
@@ -117,34 +119,40 @@ module mld_arbiter
   assign claim_late_port = claim_late_q[PAIR_W-1:CHANNEL_W];
   assign claim_late_channel = claim_late_q[CHANNEL_W-1:0];
 
-  // Partitions closed to each pick stage. Outputs 0 and 1 pick for the issue cycle after the one that
-  // outputs 2 and 3 pick for in the same clock, so they must avoid every partition that the later pair
-  // may still give a write to now. may_write_q bounds that set to one half of the row.
+  // Partitions held by the first pair. Outputs 2 and 3 pick for the issue cycle of commit_q, and a write
+  // of theirs also holds its partition in the issue cycle of the first pair's pick_q. The first pair in
+  // turn keeps away from its own writes in pick_q.
   logic [NUM_PORTS-1:0] early_taken;
+  logic [NUM_PORTS-1:0] early_after;
   logic [NUM_PORTS-1:0] early_busy;
   logic [NUM_PORTS-1:0] late_block;
-  logic [NUM_PORTS-1:0] early_block;
 
   always_comb begin
     early_taken = '0;
+    early_after = '0;
     early_busy = '0;
     for (int c = 0; c < EARLY; c++) begin
-      early_taken = early_taken | pick_q[c];
+      early_taken = early_taken | commit_q[c];
+      early_after = early_after | pick_q[c];
       if (pick_write_q[c]) begin
         early_busy = early_busy | pick_q[c];
       end
     end
     late_block = grant_write_q | early_taken;
-    early_block = early_busy | (may_write_q & ~late_block);
   end
 
-  // fabric credits
+  // Fabric credits. Outputs 0 and 1 check theirs a clock after the pick, as it moves to commit_q, because
+  // a check at the pick would add a cycle to their credit loop.
   logic [NUM_CHANNELS-1:0]               take;
   logic [NUM_CHANNELS-1:0][CREDIT_W-1:0] credit_next;
   logic [NUM_CHANNELS-1:0]               credit_ok;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_credit
-    assign take[c] = pick_q[c] != '0;
+    if (c < EARLY) begin : g_early
+      assign take[c] = commit_q[c] != '0;
+    end else begin : g_late
+      assign take[c] = pick_q[c] != '0;
+    end
     assign credit_next[c] = credit_q[c] + CREDIT_W'(credit_return_q[c]) + CREDIT_W'(kill_return_q[c]) -
                             CREDIT_W'(take[c]);
 
@@ -152,6 +160,13 @@ module mld_arbiter
     assign credit_ok[c] = take[c] ? ((credit_q[c] > CREDIT_W'(1)) || (credit_return_q[c] && kill_return_q[c]) ||
                                      ((credit_q[c] != '0) && (credit_return_q[c] || kill_return_q[c]))) :
                                     ((credit_q[c] != '0) || credit_return_q[c] || kill_return_q[c]);
+  end
+
+  // first pair's picks that hold a credit
+  logic [EARLY-1:0][NUM_PORTS-1:0] commit;
+
+  for (genvar c = 0; c < EARLY; c++) begin : g_commit
+    assign commit[c] = credit_ok[c] ? pick_q[c] : '0;
   end
 
   // Per output and partition: offer registers, the next entry and the request. base_q counts the
@@ -162,16 +177,8 @@ module mld_arbiter
   logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0][INDEX_W-1:0]     next_index;
   logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0]                  avail;
   logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0]                  next_write;
-  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0]                  later_write;
   logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0][1:0]             base_next;
   logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0]                  request;
-  logic [NUM_PORTS-1:0]                                    early_request;
-  logic [NUM_PORTS-1:0]                                    write_open;
-
-  // Outputs 2 and 3 may also give a write to a partition that outputs 0 and 1 do not ask for in this
-  // clock, since the early pair cannot then pick it for the issue cycle after.
-  assign early_request = request[0] | request[1];
-  assign write_open = may_write_q | ~early_request;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_output
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
@@ -185,24 +192,23 @@ module mld_arbiter
         end
       end
 
-      // next entry, and any write still offered behind it
+      // next entry
       assign next_index[c][p] = INDEX_W'(base_q[c][p]) + INDEX_W'(pick_q[c][p]);
       assign avail[c][p] = INDEX_W'(count_q[c][p]) > next_index[c][p];
-
       assign next_write[c][p] = (kind_q[c][p] & below(next_index[c][p] + INDEX_W'(1)) & ~below(next_index[c][p])) != '0;
-      assign later_write[c][p] = (kind_q[c][p] & below(INDEX_W'(count_q[c][p])) & ~below(next_index[c][p])) != '0;
 
       if (c < EARLY) begin : g_early
         assign issue[c][p] = early_issue_q[c][p];
-        assign base_next[c][p] = 2'(previous_q[c][p]) + 2'(early_issue_q[c][p]) + 2'(pick_q[c][p]);
+        assign base_next[c][p] = 2'(previous_q[c][p]) + 2'(early_issue_q[c][p]) + 2'(commit_q[c][p]) +
+                                 2'(commit[c][p]);
 
-        assign request[c][p] = avail[c][p] & ~early_block[p] & ~pick_write_q[c] & credit_ok[c] &
+        assign request[c][p] = avail[c][p] & ~early_busy[p] & ~pick_write_q[c] &
                                ~(claim_bind_q && (claim_port == PORT_W'(p)) && (claim_channel != CHANNEL_W'(c)));
       end else begin : g_late
         assign issue[c][p] = pick_q[c][p];
         assign base_next[c][p] = 2'(previous_q[c][p]) + 2'(pick_q[c][p]);
 
-        assign request[c][p] = avail[c][p] & (~next_write[c][p] | write_open[p]) & ~late_block[p] & ~pick_write_q[c] &
+        assign request[c][p] = avail[c][p] & ~(next_write[c][p] & early_after[p]) & ~late_block[p] & ~pick_write_q[c] &
                                credit_ok[c] & ~(claim_late_bind_q && (claim_late_port == PORT_W'(p)) &&
                                                 (claim_late_channel >= CHANNEL_W'(EARLY)) &&
                                                 (claim_late_channel != CHANNEL_W'(c)));
@@ -210,7 +216,7 @@ module mld_arbiter
     end
   end
 
-  // start positions: after the last grant, or at the claimed partition
+  // start positions: after the last pick, or at the claimed partition
   logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0] start;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_start
@@ -249,8 +255,8 @@ module mld_arbiter
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_issue
     if (c < EARLY) begin : g_early
-      assign issue_next[c] = pick_q[c];
-      assign issue_write_next[c] = pick_write_q[c];
+      assign issue_next[c] = commit_q[c];
+      assign issue_write_next[c] = commit_write_q[c];
     end else begin : g_late
       assign issue_next[c] = pick[c];
       assign issue_write_next[c] = pick_write[c];
@@ -283,53 +289,32 @@ module mld_arbiter
     assign channel_next[p] = {channel_high[p], channel_low[p]};
   end
 
-  // Write permission for outputs 2 and 3 next clock: partitions of the open half that still offer a
-  // write on those channels. The half swaps every three clocks, longer than a write, so a claimed
-  // write always finds both its partition and its output free once.
-  logic                 half_next;
-  logic [1:0]           half_count_next;
-  logic [NUM_PORTS-1:0] may_write_next;
-
-  always_comb begin
-    if (half_count_q == 2'd2) begin
-      half_count_next = 2'd0;
-      half_next = ~half_q;
-    end else begin
-      half_count_next = half_count_q + 2'd1;
-      half_next = half_q;
-    end
-  end
-
-  port_set_t write_offered;
-
-  always_comb begin
-    write_offered = '0;
-    for (int c = EARLY; c < NUM_CHANNELS; c++) begin
-      write_offered = write_offered | later_write[c];
-    end
-  end
-
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_may_write
-    assign may_write_next[p] = write_offered[p] && (((p % 2) == 1) == half_next) &&
-                               !(claim_bind_q && (claim_port == PORT_W'(p)) && (claim_channel < CHANNEL_W'(EARLY)));
-  end
-
   // Claim. The pointer walks the partition and output pairs and stays on a pair that holds an entry
   // and a credit until it is granted. Once it has waited CLAIM_WAIT clocks, the pair has first call on
   // its partition and its output. We wait because a binding claim takes its partition from the other
   // outputs, which at full load leaves an output idle now and then, and there round robin alone serves
-  // every pair well within the wait.
-  port_set_t              claim_avail;
-  port_set_t              claim_pick;
-  logic                   claim_has;
-  logic                   claim_done;
-  logic [PAIR_W-1:0]      claim_next;
-  logic [CLAIM_AGE_W-1:0] claim_age_next;
-  logic                   claim_bind_next;
+  // every pair well within the wait. Outputs 2 and 3 see the claim two clocks late, when the first
+  // pair's picks for their issue cycle have been made under it.
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0] granted;
+  port_set_t                              claim_avail;
+  port_set_t                              claim_pick;
+  logic                                   claim_has;
+  logic                                   claim_done;
+  logic [PAIR_W-1:0]                      claim_next;
+  logic [CLAIM_AGE_W-1:0]                 claim_age_next;
+  logic                                   claim_bind_next;
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_granted
+    if (c < EARLY) begin : g_early
+      assign granted[c] = commit[c];
+    end else begin : g_late
+      assign granted[c] = pick_q[c];
+    end
+  end
 
   always_comb begin
     claim_avail = avail[claim_channel];
-    claim_pick = pick_q[claim_channel];
+    claim_pick = granted[claim_channel];
     claim_has = claim_avail[claim_port] & credit_ok[claim_channel];
     claim_done = claim_pick[claim_port] | ~claim_has;
     if (claim_done) begin
@@ -350,6 +335,8 @@ module mld_arbiter
     if (!core_rst_n) begin
       pick_q <= '0;
       pick_write_q <= '0;
+      commit_q <= '0;
+      commit_write_q <= '0;
       early_issue_q <= '0;
       previous_q <= '0;
       base_q <= '0;
@@ -357,12 +344,11 @@ module mld_arbiter
       grant_q <= '0;
       channel_q <= '0;
       grant_write_q <= '0;
-      may_write_q <= '0;
-      half_q <= 1'b0;
-      half_count_q <= '0;
       claim_q <= '0;
       claim_bind_q <= 1'b0;
       claim_age_q <= '0;
+      claim_middle_q <= '0;
+      claim_middle_bind_q <= 1'b0;
       claim_late_q <= '0;
       claim_late_bind_q <= 1'b0;
       credit_return_q <= '0;
@@ -371,7 +357,9 @@ module mld_arbiter
     end else begin
       pick_q <= pick;
       pick_write_q <= pick_write;
-      early_issue_q <= pick_q[EARLY-1:0];
+      commit_q <= commit;
+      commit_write_q <= pick_write_q[EARLY-1:0];
+      early_issue_q <= commit_q;
       previous_q <= issue;
       base_q <= base_next;
       for (int c = 0; c < NUM_CHANNELS; c++) begin
@@ -382,14 +370,13 @@ module mld_arbiter
       grant_q <= grant_next;
       channel_q <= channel_next;
       grant_write_q <= grant_write_next;
-      may_write_q <= may_write_next;
-      half_q <= half_next;
-      half_count_q <= half_count_next;
       claim_q <= claim_next;
       claim_bind_q <= claim_bind_next;
       claim_age_q <= claim_age_next;
-      claim_late_q <= claim_q;
-      claim_late_bind_q <= claim_bind_q;
+      claim_middle_q <= claim_q;
+      claim_middle_bind_q <= claim_bind_q;
+      claim_late_q <= claim_middle_q;
+      claim_late_bind_q <= claim_middle_bind_q;
       credit_return_q <= credit_return;
       kill_return_q <= kill_return;
       credit_q <= credit_next;
@@ -425,7 +412,8 @@ module mld_arbiter
     for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_offer_check
       if (c < EARLY) begin : g_early
         assert property (@(posedge core_clk) disable iff (!core_rst_n)
-          (3'(older_q[c][p]) + 3'(previous_q[c][p]) + 3'(issue[c][p]) + 3'(pick_q[c][p])) <= 3'(count_q[c][p]));
+          (3'(older_q[c][p]) + 3'(previous_q[c][p]) + 3'(issue[c][p]) + 3'(commit_q[c][p]) + 3'(pick_q[c][p])) <=
+          3'(count_q[c][p]));
       end else begin : g_late
         assert property (@(posedge core_clk) disable iff (!core_rst_n)
           (3'(older_q[c][p]) + 3'(previous_q[c][p]) + 3'(issue[c][p])) <= 3'(count_q[c][p]));
