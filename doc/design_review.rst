@@ -149,14 +149,13 @@ the table.
        clock cycle, picks partition 5 for output 0. Partition 5 would have to
        send two transfers in cycle 41.
      - high
-     - Fixed in the arbiter. Outputs 2 and 3 give writes only to the odd or
-       only to the even partitions, swapped every three cycles, or to
-       partitions that outputs 0 and 1 do not ask for, and outputs 0 and 1
-       keep away from the open set's partitions that offer such a write. West
-       and east halves of the row skewed the round robin about four to one,
-       so the sets are odd and even. Scratch unit runs of the top at commit
-       81cde1e, not kept in ``runs/``, gave 4,000.0 transfers per 1,000
-       cycles at full load over 1.6 M cycles, with 50% and with 75% writes.
+     - Fixed in the arbiter. Outputs 0 and 1 pick a clock earlier than
+       outputs 2 and 3, so their picks for the following issue cycle are
+       known when outputs 2 and 3 pick, and outputs 2 and 3 give no write to
+       those partitions. A first fix, write sets alternating between odd and
+       even partitions, left an output idle now and then (3,999 transfers per
+       1,000 cycles in the workload); with this one the workload measures
+       4,000 at seeds 1 to 3 (sign-off bench, commit 342ec18).
      - ``+test=workload``, ``+test=order``, the arbiter's assertions (one
        grant per partition and issue cycle, none in a write's second cycle)
        and the partition's grant assertion

@@ -325,29 +325,29 @@ The arbiter follows the parallel iterative matching of the switching reference
 (section 4.2.2), made sequential so that the match is maximal. Offers are
 registered beside the arbiter and grants beside each partition, so each of
 these long wires has a cycle of its own. Four picks in series do not fit in a
-cycle at SS, so the picks for one issue cycle are spread over two cycles. The
-first stage picks outputs 0 and 1, and the second stage picks outputs 2 and 3
-with the first stage's partitions masked. While the second stage works on
-issue cycle *a*, the first stage already works on *a* + 1. The picks of
-outputs 0 and 1 wait in one more register, so all four grants of an issue
-cycle leave the arbiter together.
+cycle at SS, so the picks for one issue cycle are spread over two cycles.
+Outputs 0 and 1 pick three clocks ahead of their issue cycle and outputs 2
+and 3 two clocks ahead, with the partitions that outputs 0 and 1 took for
+that issue cycle masked. The picks of outputs 0 and 1 wait in registers, and
+their credit check is made one clock after the pick, so all four grants of an
+issue cycle leave the arbiter together. No clock holds more than two picks in
+series.
 
 This overlap is a hazard for writes, because a write holds its partition and
-its output for two cycles. A write that the second stage grants for *a* is
-not yet known to the first stage picking for *a* + 1, which could take the same
-partition. We close this with a write permission that alternates between the
-odd and the even partitions, swapping every three cycles. Outputs 2 and 3 may
-give a write only to a partition of the open set, or to one that outputs 0
-and 1 do not ask for in that cycle. Outputs 0 and 1 in turn keep away from the
-partitions of the open set that offer a write on channel 2 or 3. Writes of
-outputs 0 and 1 are known to both stages of the next issue cycle in time. So
-each partition is granted at most once per issue cycle and never in a write's
-second cycle, and a write's output is not granted again in that cycle either.
-Three cycles is longer than a write, so a write that waits for its set finds
-its partition and its output free once the set opens. We alternate odd and
-even partitions rather than the west and east halves of the row, because
-contiguous halves skewed the round robin about four to one in scratch unit
-runs of the top level at commit 81cde1e, which are not kept in ``runs/``.
+its output for two cycles. A write that outputs 2 and 3 grant for issue cycle
+*a* also occupies its partition in *a* + 1. Because outputs 0 and 1 pick a
+clock earlier, their picks for *a* + 1 are already in a register when outputs
+2 and 3 pick for *a*, and outputs 2 and 3 give no write to a partition that
+outputs 0 and 1 hold for *a* + 1. Writes of outputs 0 and 1 are known to both
+stages of the next issue cycle in time. So each partition is granted at most
+once per issue cycle and never in a write's second cycle, and a write's
+output is not granted again in that cycle either. An earlier version closed
+the hazard with write permissions that alternated between the odd and the
+even partitions. Traces of the workload showed every idle fabric cycle in the
+measured window caused by that mask, which left a free output idle while a
+free partition offered it a write. The workload measured 3,999 transfers per
+1,000 cycles with it and 4,000 after this change (sign-off bench, commit
+342ec18).
 
 Each pick is round robin over the partitions. With a fixed order of outputs, a
 lone host would always be taken by the first output it offers to, and its
@@ -368,8 +368,8 @@ is registered, the grant is registered again beside the partition, the
 partition updates its offer register, and the arbiter registers the offer. The
 arbiter therefore keeps its own picks per partition and channel and subtracts
 those that the offer cannot show yet, the picks of the last three issue
-cycles for outputs 2 and 3 and of the last four for outputs 0 and 1, which
-pick a clock earlier. So one partition and channel can be granted in
+cycles for outputs 2 and 3 and of the last five for outputs 0 and 1, which
+pick earlier. So one partition and channel can be granted in
 back-to-back cycles, and a stale offer is never granted twice.
 
 A pick also needs a fabric credit on its output. Each output starts with
