@@ -549,6 +549,11 @@ that arrives during an APB reset, or in the first 6 ``apb_clk`` cycles after
 ``apb_rst_n`` rises, waits with ``apb_pready`` at 0 and then completes
 normally.
 
+In test mode (``test_mode`` = 1) both resets bypass their synchronizers, so
+that a tester controls them straight from their pins: the block is in reset
+from the 3rd clock edge after a reset pin falls and leaves it at the 3rd edge
+after it rises. The minimum lengths above still apply.
+
 Only the control outputs are reset: ``host_hdr_ready``, ``host_beat_ready``,
 ``fab_req_valid`` and ``err_valid`` by the core reset, and ``apb_pready`` and
 ``apb_pslverr`` by the APB reset. ``fab_req_beat``, ``fab_req_hdr``,

@@ -175,6 +175,21 @@ package mld_bench_tasks_pkg;
       mld_tb.u_hosts.push(port, request, delay0, delay1);
     endfunction
 
+    // Queue one request that the host sends no earlier than a given edge, with its beats a
+    // given number of cycles after the header.
+    static function automatic void push_timed(int port, host_hdr_t hdr, longint not_before,
+                                              int delay0, int delay1, output logic [15:0] tag);
+      request_t request;
+      request.hdr = hdr;
+      request.hdr.tag = mld_tb.u_sb.reserve_tag(port);
+      request.beat0 = random_beat();
+      request.beat1 = random_beat();
+      request.label = -1;
+      request.not_before = not_before;
+      tag = request.hdr.tag;
+      mld_tb.u_hosts.push(port, request, delay0, delay1);
+    endfunction
+
     // Queue one request on a host. ld may be NUM_LDS or more. want is the decode cause
     // (0 passes) and channel the fabric port, or -1 for any.
     static function automatic bit make_request(int port, int ld, logic [3:0] want, int channel,

@@ -46,6 +46,7 @@ module mld_tb;
   logic [NUM_PORTS*LD_W-1:0]    err_ld;
   logic [NUM_PORTS*4-1:0]       err_cause;
   logic [5:0]                   scan_out;
+  logic                         test_mode;
 
   mld_top dut (
     .core_clk          (core_clk),
@@ -78,7 +79,7 @@ module mld_tb;
     .err_ld            (err_ld),
     .err_cause         (err_cause),
     .scan_en           (1'b0),
-    .test_mode         (1'b0),
+    .test_mode         (test_mode),
     .scan_in           (6'd0),
     .scan_out          (scan_out)
   );
@@ -290,6 +291,7 @@ module mld_tb;
   initial begin
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
+    test_mode = 1'b0;
     ld_reset = '0;
     cycle = 0;
     failures = 0;

@@ -106,4 +106,47 @@ module mld_tb_apb
     end_pending = 1'b1;
   endtask
 
+  // A read set up while apb_rst_n is low. edges counts the rising edges from the end of
+  // the reset to the one that completes the read. pready must stay 0 until then.
+  task automatic read_through_reset(input logic [15:0] address, output logic [31:0] read_data,
+                                    output bit error, output int edges);
+    read_data = '0;
+    error = 1'b0;
+    edges = 0;
+    @(negedge apb_clk);
+    end_pending = 1'b0;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = address;
+    pwdata = random32();
+    @(negedge apb_clk);
+    penable = 1'b1;
+    forever begin
+      #(HALF_PERIOD - 1ns);
+      if (apb_rst_n) begin
+        edges++;
+      end
+      if (pready) begin
+        if (edges == 0) begin
+          fail($sformatf("APB read of 0x%04h completed during the APB reset", address));
+        end
+        read_data = prdata;
+        error = pslverr;
+        break;
+      end
+      if (edges > WAIT_LIMIT) begin
+        fail($sformatf("APB read of 0x%04h: no pready in %0d cycles after the APB reset",
+                       address, WAIT_LIMIT));
+        psel = 1'b0;
+        penable = 1'b0;
+        return;
+      end
+      @(negedge apb_clk);
+    end
+    @(posedge apb_clk);
+    accesses++;
+    end_pending = 1'b1;
+  endtask
+
 endmodule

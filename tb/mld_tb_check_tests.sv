@@ -416,10 +416,308 @@ module mld_tb_check_tests
     bench::wait_cycles(16);
   endtask
 
+  // Exact block timing. The partition sees an ld_reset bit sampled at edge t from the cycle
+  // that starts at edge t+1. The pipeline counts the cycle that ends with a header's
+  // transfer as cycle 0, so D7 reads the LD in the cycle that starts LAST_CHECK edges after
+  // the transfer of a header that never waited. In a stream of one header a cycle, the first
+  // refused header therefore marks the first cycle b in which the partition sees the LD
+  // blocked, which for ENABLE is otherwise known only to within its APB access. A granted
+  // entry is checked once more in the cycle after its grant and leaves the fabric port three
+  // cycles after that check, so no transfer of the LD may start after cycle b + 2.
+  localparam int LAST_CHECK = 6;
+  localparam int TRIAL_MAX = 1024;
+  localparam int STEADY = 10;
+
+  longint trial_accepted[TRIAL_MAX];
+  longint trial_done[TRIAL_MAX];
+  int     trial_outcome[TRIAL_MAX];
+
+  // The requests of one host from a sequence number on, in header order.
+  function automatic int collect(int port, int first_seq);
+    int count;
+    int k;
+    count = 0;
+    for (int i = 0; i < TRIAL_MAX; i++) begin
+      trial_outcome[i] = -1;
+    end
+    for (int i = 0; i < mld_tb.u_sb.WINDOW; i++) begin
+      k = mld_tb.u_sb.entries[port][i].seq - first_seq;
+      if (k < 0 || k >= TRIAL_MAX || k >= mld_tb.u_sb.next_seq[port] - first_seq) begin
+        continue;
+      end
+      trial_accepted[k] = mld_tb.u_sb.entries[port][i].accepted;
+      trial_done[k] = mld_tb.u_sb.entries[port][i].done;
+      trial_outcome[k] = int'(mld_tb.u_sb.entries[port][i].outcome);
+      if (k + 1 > count) begin
+        count = k + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  // First blocked cycle from the first header refused with the block's cause, or -1 when
+  // the headers around it did not arrive one a cycle.
+  function automatic longint first_blocked(int count, logic [3:0] cause);
+    int first;
+    first = -1;
+    for (int k = 0; k < count; k++) begin
+      if (trial_outcome[k] == int'(cause)) begin
+        first = k;
+        break;
+      end
+    end
+    if (first < STEADY || first + 1 >= count) begin
+      return -1;
+    end
+    for (int k = first - STEADY; k <= first; k++) begin
+      if (trial_outcome[k] < 0 || trial_accepted[k + 1] != trial_accepted[k] + 1) begin
+        return -1;
+      end
+    end
+    return trial_accepted[first] + LAST_CHECK;
+  endfunction
+
+  // One LD on four hosts, each streaming reads to its own fabric port, blocked by ld_reset
+  // or by clearing ENABLE.
+  task automatic block_trial(int group, int ld, bit by_pin, inout int steady_trials);
+    int first_seq[NUM_CHANNELS];
+    longint pin_edge;
+    longint blocked;
+    int count;
+    int killed;
+    int port;
+    logic [3:0] cause;
+    cause = by_pin ? CAUSE_LD_RESET : CAUSE_LD_DISABLED;
+
+    // The streams start shortly before their block, because a port that serves a little
+    // less than a read a cycle lets the queue grow until the credit check stalls.
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      port = group * NUM_CHANNELS + c;
+      mld_tb.u_traffic.run_host(port, 16'(1 << ld), 0, BEATS_AT_ONCE);
+      mld_tb.u_traffic.channel_mask[port] = 4'(1 << c);
+      mld_tb.u_traffic.active[port] = by_pin;
+    end
+    if (by_pin) begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        first_seq[c] = mld_tb.u_sb.next_seq[group * NUM_CHANNELS + c];
+      end
+      bench::wait_cycles(50);
+      pin_edge = cycle + 1;
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        bench::set_ld_reset(group * NUM_CHANNELS + c, ld, 1'b1);
+      end
+    end else begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        port = group * NUM_CHANNELS + c;
+        first_seq[c] = mld_tb.u_sb.next_seq[port];
+        mld_tb.u_traffic.active[port] = 1'b1;
+        bench::wait_cycles(40 + random_range(0, 10));
+        bench::reg_write(port, ld, WORD_LD_CTRL, {17'd0, 7'd64, 7'd0, 1'b0});
+        bench::wait_cycles(20);
+        mld_tb.u_traffic.active[port] = 1'b0;
+      end
+    end
+    bench::wait_cycles(30);
+    bench::drain();
+
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      port = group * NUM_CHANNELS + c;
+      count = collect(port, first_seq[c]);
+      blocked = first_blocked(count, cause);
+      killed = 0;
+      for (int k = 0; k < count; k++) begin
+        killed += (trial_outcome[k] == int'(CAUSE_KILLED)) ? 1 : 0;
+      end
+      if (blocked < 0) begin
+        note($sformatf("ldreset: host %0d LD %0d stream not steady at the block", port, ld));
+        continue;
+      end
+      steady_trials++;
+      if (by_pin) begin
+        require(blocked == pin_edge + 1,
+                $sformatf("ldreset: host %0d LD %0d reset at edge %0d, first refusal from edge %0d",
+                          port, ld, pin_edge, blocked - LAST_CHECK));
+      end
+      for (int k = 0; k < count; k++) begin
+        if (trial_outcome[k] == 0 && trial_done[k] > blocked + 2) begin
+          fail($sformatf("ldreset: host %0d LD %0d read from %0d left at %0d, blocked from %0d",
+                         port, ld, trial_accepted[k], trial_done[k], blocked));
+        end
+      end
+      require(killed > 0, $sformatf("ldreset: host %0d LD %0d had no KILLED request", port, ld));
+    end
+
+    // unblocked again
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      port = group * NUM_CHANNELS + c;
+      if (by_pin) begin
+        bench::set_ld_reset(port, ld, 1'b0);
+      end else begin
+        bench::reg_write(port, ld, WORD_LD_CTRL, {17'd0, 7'd64, 7'd0, 1'b1});
+      end
+    end
+    bench::wait_cycles(10);
+  endtask
+
+  task automatic block_trials();
+    int steady_trials;
+    steady_trials = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int l = 0; l < NUM_LDS; l++) begin
+        bench::program_ld(p, l, reference::standard_ld(p, l, 64));
+      end
+    end
+    for (int ld = 0; ld < NUM_LDS; ld++) begin
+      for (int group = 0; group < NUM_PORTS / NUM_CHANNELS; group++) begin
+        block_trial(group, ld, 1'b1, steady_trials);
+        block_trial(group, ld, 1'b0, steady_trials);
+        block_trial(group, ld, 1'b0, steady_trials);
+      end
+    end
+    require(steady_trials >= 3 * NUM_PORTS * NUM_LDS * 3 / 4,
+            $sformatf("ldreset: only %0d of %0d block trials had a steady stream", steady_trials,
+                      3 * NUM_PORTS * NUM_LDS));
+  endtask
+
+  // Every LD of every host with requests queued behind held fabric credits, blocked by
+  // ld_reset on one half and by clearing ENABLE on the other, then the other way round.
+  task automatic queued_kills();
+    longint killed_before[NUM_PORTS][NUM_LDS];
+    bit by_pin;
+    for (int round = 0; round < 2; round++) begin
+      bench::program_standard(ALL_PORTS, NUM_LDS, 16);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        mld_tb.u_traffic.run_host(p, 16'((32'd1 << NUM_LDS) - 1), 50, BEATS_MIXED);
+        mld_tb.u_traffic.depth[p] = 6;
+      end
+      mld_tb.u_fabric.hold_all(1'b1);
+      bench::wait_cycles(250);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        mld_tb.u_traffic.active[p] = 1'b0;
+      end
+      killed_before = mld_tb.u_sb.killed_count;
+
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int l = 0; l < NUM_LDS; l++) begin
+          if ((p + l + round) % 2 == 0) begin
+            bench::set_ld_reset(p, l, 1'b1);
+          end
+        end
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int l = 0; l < NUM_LDS; l++) begin
+          if ((p + l + round) % 2 == 1) begin
+            bench::reg_write(p, l, WORD_LD_CTRL, {17'd0, 7'd16, 7'd0, 1'b0});
+          end
+        end
+      end
+      bench::wait_cycles(20);
+      mld_tb.u_fabric.hold_all(1'b0);
+      bench::drain();
+
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int l = 0; l < NUM_LDS; l++) begin
+          by_pin = (p + l + round) % 2 == 0;
+          require(mld_tb.u_sb.killed_count[p][l] > killed_before[p][l],
+                  $sformatf("ldreset: host %0d LD %0d blocked by %s, no KILLED record", p, l,
+                            by_pin ? "ld_reset" : "ENABLE"));
+          bench::status_check(p, l, by_pin);
+          if (by_pin) begin
+            bench::set_ld_reset(p, l, 1'b0);
+          end else begin
+            bench::reg_write(p, l, WORD_LD_CTRL, {17'd0, 7'd16, 7'd0, 1'b1});
+          end
+        end
+      end
+    end
+  endtask
+
+  // A header waiting behind a stalled one is refused when its LD was blocked while it
+  // waited, even if the block is over by the time it reaches the credit check. The
+  // stalled header's LD has reached its credit limit of 2 with two reads that cannot leave
+  // while the fabric keeps its credits. The ingress register fills its two places in turn,
+  // so the waiting header is put into each place by the number of headers before it.
+  localparam int MARK_LD_STALLED = 0;
+  localparam int MARK_LD_WAITING = 1;
+  localparam int MARK_LD_FILL = 2;
+
+  task automatic waiting_mark(bit by_pin, int place);
+    logic [15:0] waiting_tag[NUM_PORTS];
+    logic [15:0] tag;
+    int ahead;
+
+    // fabric credits used up by reads of a third LD
+    mld_tb.u_fabric.hold_all(1'b1);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int n = 0; n < 2 * NUM_CHANNELS; n++) begin
+        require(bench::make_request(p, MARK_LD_FILL, CAUSE_NONE, n % NUM_CHANNELS, 1'b0,
+                                    BEATS_AT_ONCE, -1, tag), "ldreset: no address");
+      end
+    end
+    bench::wait_cycles(60);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int n = 0; n < 2; n++) begin
+        require(bench::make_request(p, MARK_LD_STALLED, CAUSE_NONE, n, 1'b0, BEATS_AT_ONCE, -1,
+                                    tag), "ldreset: no address");
+      end
+      ahead = mld_tb.u_hosts.headers_sent[p] + mld_tb.u_hosts.pending(p) + 1;
+      if (ahead % 2 != place) begin
+        require(bench::make_request(p, MARK_LD_WAITING, CAUSE_NONE, 2, 1'b0, BEATS_AT_ONCE, -1,
+                                    tag), "ldreset: no address");
+      end
+      require(bench::make_request(p, MARK_LD_STALLED, CAUSE_NONE, 3, 1'b0, BEATS_AT_ONCE, -1,
+                                  tag), "ldreset: no address");
+      require(bench::make_request(p, MARK_LD_WAITING, CAUSE_NONE, 1, 1'b0, BEATS_AT_ONCE, -1,
+                                  waiting_tag[p]), "ldreset: no address");
+    end
+    bench::wait_cycles(40);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      require(mld_tb.u_hosts.pending(p) == 0 && mld_tb.host_hdr_ready[p] == 1'b0,
+              $sformatf("ldreset: host %0d ingress register not holding two headers", p));
+    end
+
+    // a short block of the waiting header's LD
+    if (by_pin) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        bench::set_ld_reset(p, MARK_LD_WAITING, 1'b1);
+      end
+      bench::wait_cycles(2);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        bench::set_ld_reset(p, MARK_LD_WAITING, 1'b0);
+      end
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        bench::reg_write(p, MARK_LD_WAITING, WORD_LD_CTRL, {17'd0, 7'd16, 7'd0, 1'b0});
+        bench::reg_write(p, MARK_LD_WAITING, WORD_LD_CTRL, {17'd0, 7'd16, 7'd0, 1'b1});
+      end
+    end
+    bench::wait_cycles(10);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      mld_tb.u_sb.expect_only(p, waiting_tag[p],
+                              cause_bit(by_pin ? CAUSE_LD_RESET : CAUSE_LD_DISABLED));
+    end
+    mld_tb.u_fabric.hold_all(1'b0);
+    bench::drain();
+  endtask
+
+  task automatic waiting_marks();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      bench::program_ld(p, MARK_LD_STALLED, reference::standard_ld(p, MARK_LD_STALLED, 2));
+      bench::program_ld(p, MARK_LD_WAITING, reference::standard_ld(p, MARK_LD_WAITING, 16));
+      bench::program_ld(p, MARK_LD_FILL, reference::standard_ld(p, MARK_LD_FILL, 16));
+    end
+    for (int place = 0; place < 2; place++) begin
+      waiting_mark(1'b1, place);
+      waiting_mark(1'b0, place);
+    end
+    bench::program_standard(ALL_PORTS, NUM_LDS, 16);
+  endtask
+
   task automatic ldreset();
     logic [31:0] status;
     ld_cfg_t c;
     mld_tb.watchdog_limit = 80000;
+    block_trials();
     bench::program_standard(ALL_PORTS, 4, 16);
     for (int p = 0; p < NUM_PORTS; p++) begin
       mld_tb.u_traffic.run_host(p, 16'h000F, 50, BEATS_MIXED);
@@ -476,6 +774,8 @@ module mld_tb_check_tests
     bench::wait_cycles(400);
 
     bench::drain();
+    queued_kills();
+    waiting_marks();
     require(mld_tb.u_sb.error_count[CAUSE_KILLED] > 0, "ldreset: no KILLED record");
     require(mld_tb.u_sb.error_count[CAUSE_LD_RESET] > 0, "ldreset: no LD_RESET record");
     require(mld_tb.u_sb.error_count[CAUSE_LD_DISABLED] > 0, "ldreset: no LD_DISABLED record");
@@ -483,6 +783,12 @@ module mld_tb_check_tests
   endtask
 
   // registers
+
+  // Each byte steps by an odd amount per word, so no two words of an LD share a byte.
+  function automatic logic [31:0] word_value(logic [31:0] pattern, int word);
+    return {8'(int'(pattern[31:24]) + 29 * word), 8'(int'(pattern[23:16]) + 13 * word),
+            8'(int'(pattern[15:8]) + 11 * word), 8'(int'(pattern[7:0]) + 21 * word)};
+  endfunction
 
   task automatic expect_error(bit write, logic [15:0] address);
     logic [31:0] data;
@@ -535,10 +841,26 @@ module mld_tb_check_tests
       end
     end
 
-    // every LD of every port holds its own value, read back at the end
+    // Every word of every LD of every port gets its own value, in ascending order, so a
+    // write that also loads another word shows when the words are read back at the end.
+    // The last word is checked here, after one more write of LD_CTRL.
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int l = 0; l < NUM_LDS; l++) begin
-        bench::reg_write(p, l, 2, 32'(random32()));
+        pattern = random32();
+        for (int word = 0; word < REG_WORDS; word++) begin
+          if (word != WORD_LD_STATUS) begin
+            bench::reg_write(p, l, word, word_value(pattern, word));
+          end
+        end
+      end
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int l = 0; l < NUM_LDS; l++) begin
+        for (int word = 0; word < REG_WORDS; word++) begin
+          bench::reg_check(p, l, word);
+        end
+        bench::reg_write(p, l, WORD_LD_CTRL, word_value(random32(), REG_WORDS));
+        bench::reg_check(p, l, REG_WORDS - 1);
       end
     end
 
@@ -571,9 +893,10 @@ module mld_tb_check_tests
     expect_error(1'b1, 16'hF000);
     expect_error(1'b0, 16'hFFFC);
 
-    // no aliases, and none of the refused accesses changed a register
+    // none of the refused accesses changed a register
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int l = 0; l < NUM_LDS; l++) begin
+        bench::reg_check(p, l, 0);
         bench::reg_check(p, l, 2);
       end
     end

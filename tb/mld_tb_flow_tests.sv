@@ -8,6 +8,48 @@ module mld_tb_flow_tests
 );
 
   localparam logic [NUM_PORTS-1:0] ALL_PORTS = '1;
+  localparam longint NEVER_WAITED = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // Fair shares under contention: every host that loads a port gets a share of it
+  // near the even one, and no host's oldest request to a port waits longer than the
+  // bound of the round robin and its claim.
+  localparam int SHARE_TOLERANCE = 30;
+  localparam longint HEAD_WAIT_LIMIT = 2100;
+
+  function automatic void check_shares(longint start_counts[NUM_PORTS][NUM_CHANNELS],
+                                       logic [NUM_PORTS-1:0] ports, string name);
+    longint total;
+    longint count;
+    longint even;
+    string text;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      total = 0;
+      text = "";
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (ports[p]) begin
+          total += mld_tb.u_sb.pair_requests[p][c] - start_counts[p][c];
+        end
+      end
+      even = total / longint'($countones(ports));
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (!ports[p]) begin
+          continue;
+        end
+        count = mld_tb.u_sb.pair_requests[p][c] - start_counts[p][c];
+        text = {text, $sformatf(" %0d", count)};
+        require(count * 100 >= even * (100 - SHARE_TOLERANCE)
+                && count * 100 <= even * (100 + SHARE_TOLERANCE),
+                $sformatf("%s: host %0d got %0d of %0d requests on fabric port %0d", name, p, count,
+                          total, c));
+      end
+      note($sformatf("%s: fabric port %0d requests by host:%s", name, c, text));
+    end
+    note($sformatf("%s: longest wait at the head %0d cycles, %s", name,
+                   mld_tb.u_sb.head_wait_max, mld_tb.u_sb.head_wait_text));
+    require(mld_tb.u_sb.head_wait_max <= HEAD_WAIT_LIMIT,
+            $sformatf("%s: %s waited %0d cycles at the head of its queue", name,
+                      mld_tb.u_sb.head_wait_text, mld_tb.u_sb.head_wait_max));
+  endfunction
 
   // Sustained traffic from every host to every port, about half writes.
   task automatic workload();
@@ -15,6 +57,7 @@ module mld_tb_flow_tests
     localparam int WINDOW = 3000;
     longint per_kcycle;
     longint done_before;
+    longint pairs_before[NUM_PORTS][NUM_CHANNELS];
     mld_tb.watchdog_limit = 80000;
     bench::program_standard(ALL_PORTS, NUM_LDS, 32);
     mld_tb.u_fabric.set_latency(1, 4);
@@ -24,16 +67,20 @@ module mld_tb_flow_tests
     end
     bench::wait_cycles(WARM_UP);
     done_before = mld_tb.u_sb.fabric_reads + mld_tb.u_sb.fabric_writes;
+    pairs_before = mld_tb.u_sb.pair_requests;
+    mld_tb.u_sb.measure_waits(1'b1);
     mld_tb.measured_cycles = 0;
     mld_tb.measured_transfers = 0;
     mld_tb.measuring = 1'b1;
     bench::wait_cycles(WINDOW);
     mld_tb.measuring = 1'b0;
+    mld_tb.u_sb.measure_waits(1'b0);
     per_kcycle = mld_tb.measured_transfers * 1000 / mld_tb.measured_cycles;
     $display("FIGURE fabric_per_kcycle %0d", per_kcycle);
     note($sformatf("workload: %0d transfers in %0d cycles, %0d requests finished in the window",
                    mld_tb.measured_transfers, mld_tb.measured_cycles,
                    mld_tb.u_sb.fabric_reads + mld_tb.u_sb.fabric_writes - done_before));
+    check_shares(pairs_before, ALL_PORTS, "workload");
     bench::drain();
     require(mld_tb.u_sb.fabric_writes > 1000 && mld_tb.u_sb.fabric_reads > 1000,
             $sformatf("workload finished only %0d reads and %0d writes", mld_tb.u_sb.fabric_reads,
@@ -163,28 +210,38 @@ module mld_tb_flow_tests
   endtask
 
   // One host alone: a read for one port must not wait behind a stream of alternating
-  // reads and writes to the others.
-  task automatic starve_round(int port, logic [NUM_CHANNELS-1:0] stream, int target, int count);
+  // reads and writes to the others. A stream of writes to port 0 keeps the host busy in
+  // every cycle, so its reads for port 1 are served only by the claim, which binds once
+  // the pair has waited 63 cycles.
+  localparam longint CLAIM_WAIT = 63;
+
+  task automatic starve_round(int port, logic [NUM_CHANNELS-1:0] stream, int target, int count,
+                              bit claimed = 1'b0);
     logic [15:0] tags[$];
     logic [15:0] tag;
     longint waited;
     longint worst;
+    longint shortest;
     int channel;
     int sent;
     worst = 0;
+    shortest = NEVER_WAITED;
     channel = 0;
     sent = 0;
-    for (int n = 0; n < count; n++) begin
-      require(bench::make_request(port, 0, CAUSE_NONE, target, 1'b0, BEATS_AT_ONCE, -1, tag),
-              "starve: no address");
-      tags.push_back(tag);
+    for (int n = 0; n <= count; n++) begin
+      if (n > 0) begin
+        require(bench::make_request(port, 0, CAUSE_NONE, target, 1'b0, BEATS_AT_ONCE, -1, tag),
+                "starve: no address");
+        tags.push_back(tag);
+      end
       for (int s = random_range(40, 90); s > 0; s--) begin
         while (!stream[channel]) begin
           channel = (channel + 1) % NUM_CHANNELS;
         end
         wait_queue_below(port, 8);
-        require(bench::make_request(port, sent % 2, CAUSE_NONE, channel, sent % 2 == 1,
-                                    BEATS_AT_ONCE, -1, tag), "starve: no address");
+        require(bench::make_request(port, sent % 2, CAUSE_NONE, channel,
+                                    claimed || sent % 2 == 1, BEATS_AT_ONCE, -1, tag),
+                "starve: no address");
         sent++;
         channel = (channel + 1) % NUM_CHANNELS;
       end
@@ -198,9 +255,17 @@ module mld_tb_flow_tests
       if (waited > worst) begin
         worst = waited;
       end
+      if (waited < shortest) begin
+        shortest = waited;
+      end
     end
-    note($sformatf("starve: host %0d, %0d reads for port %0d among %0d others, longest wait %0d",
-                   port, count, target, sent, worst));
+    note($sformatf("starve: host %0d, %0d reads for port %0d among %0d others, waits %0d to %0d",
+                   port, count, target, sent, shortest, worst));
+    if (claimed) begin
+      require(shortest >= CLAIM_WAIT,
+              $sformatf("starve: host %0d read for port %0d served %0d cycles after its header",
+                        port, target, shortest));
+    end
   endtask
 
   task automatic starve();
@@ -208,11 +273,191 @@ module mld_tb_flow_tests
     mld_tb.watchdog_limit = 60000;
     bench::program_standard(ALL_PORTS, 2, 32);
     port3_start = mld_tb.u_sb.channel_requests[3];
+    starve_round(3, 4'b0001, 1, 12, 1'b1);
     starve_round(0, 4'b0111, 3, 16);
     starve_round(6, 4'b0001, 3, 12);
     starve_round(5, 4'b1110, 0, 12);
     require(mld_tb.u_sb.channel_requests[3] - port3_start >= 28, "starve: too few port-3 requests");
     require(mld_tb.u_sb.fabric_writes > 500, "starve: the stream was too short");
+  endtask
+
+  // LD address space of the standard LDs cut to 768 MB, so each LD has addresses that pass
+  // and addresses that fail the bounds check.
+  localparam logic [15:0] SHORT_PART = 16'd3;
+
+  // Every slot of every port. A1 takes the lowest free slot, so with the slots below held by
+  // reads that cannot leave, each step reaches the next slot with three requests in turn: a
+  // write refused at the bounds check whose beat 1 comes after its refusal, a write to a
+  // port with credits whose beat 1 comes after it is queued, and a read that stays. The
+  // first write leaves both beat-present bits and its refused mark behind, and none of them
+  // may let the second one go early or give its slot back twice.
+  localparam int SWEEP_WRITE_LD = 0;
+  localparam int SWEEP_READ_LD = 2;
+  localparam int SWEEP_REFUSED_LD = 3;
+
+  // Waits until every host has sent the given number of beats, or of headers.
+  task automatic wait_sent(ref int target[NUM_PORTS], input bit beats);
+    bit behind;
+    int waited;
+    waited = 0;
+    do begin
+      bench::wait_cycles(1);
+      waited++;
+      behind = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        behind |= (beats ? mld_tb.u_hosts.beats_sent[p] : mld_tb.u_hosts.headers_sent[p])
+                  < target[p];
+      end
+    end while (behind && waited < 500);
+    require(!behind, "beats: slot sweep step did not finish");
+  endtask
+
+  task automatic slot_sweep();
+    ld_cfg_t c;
+    logic [63:0] hpa;
+    logic [15:0] tag;
+    logic [15:0] write_tag[NUM_PORTS];
+    int target[NUM_PORTS];
+    int waited;
+    bit open;
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      bench::program_ld(p, SWEEP_WRITE_LD, reference::standard_ld(p, SWEEP_WRITE_LD, 8));
+      bench::program_ld(p, SWEEP_READ_LD, reference::standard_ld(p, SWEEP_READ_LD, 64));
+      c = reference::standard_ld(p, SWEEP_REFUSED_LD, 8);
+      c.part_size = SHORT_PART;
+      bench::program_ld(p, SWEEP_REFUSED_LD, c);
+    end
+
+    // ports 1 to 3 keep the credits of the first requests, so later reads for them stay
+    for (int ch = 1; ch < NUM_CHANNELS; ch++) begin
+      mld_tb.u_fabric.hold[ch] = 1'b1;
+    end
+    for (int n = 0; n < 2; n++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int ch = 1; ch < NUM_CHANNELS; ch++) begin
+          require(bench::make_request(p, SWEEP_READ_LD, CAUSE_NONE, ch, 1'b0, BEATS_AT_ONCE, -1,
+                                      tag), "beats: no address");
+        end
+      end
+    end
+    bench::wait_cycles(60);
+
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        c = mld_tb.u_sb.shadow[p][SWEEP_REFUSED_LD];
+        require(reference::find_hpa(c, CAUSE_BOUNDS, -1, hpa), "beats: no address");
+        bench::push_timed(p, bench::random_header(SWEEP_REFUSED_LD, hpa, 1'b1), cycle, 0, 12,
+                          tag);
+        target[p] = mld_tb.u_hosts.beats_sent[p] + 2;
+      end
+      wait_sent(target, 1'b1);
+      bench::wait_cycles(4);
+
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        c = mld_tb.u_sb.shadow[p][SWEEP_WRITE_LD];
+        require(reference::find_hpa(c, CAUSE_NONE, 0, hpa), "beats: no address");
+        bench::push_timed(p, bench::random_header(SWEEP_WRITE_LD, hpa, 1'b1), cycle, 0, 14,
+                          write_tag[p]);
+      end
+      waited = 0;
+      do begin
+        bench::wait_cycles(1);
+        waited++;
+        open = 1'b0;
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          open |= mld_tb.u_sb.done_cycle(p, write_tag[p]) < 0;
+        end
+      end while (open && waited < 500);
+      bench::wait_cycles(4);
+
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        require(bench::make_request(p, SWEEP_READ_LD, CAUSE_NONE, 1 + slot % 3, 1'b0,
+                                    BEATS_AT_ONCE, -1, tag), "beats: no address");
+        target[p] = mld_tb.u_hosts.headers_sent[p] + 1;
+      end
+      wait_sent(target, 1'b0);
+      bench::wait_cycles(4);
+    end
+    for (int ch = 1; ch < NUM_CHANNELS; ch++) begin
+      mld_tb.u_fabric.hold[ch] = 1'b0;
+    end
+    bench::drain();
+  endtask
+
+  // A full write-order list: twenty writes of alternating LDs, every other one refused
+  // at the bounds check, whose beats are held back until sixteen writes wait for them.
+  // Each late beat of a refused write returns its slot to that write's own LD.
+  task automatic order_list_full();
+    ld_cfg_t c;
+    logic [63:0] hpa;
+    logic [15:0] tag;
+    int ld;
+    bit refused;
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int n = 0; n < 20; n++) begin
+          refused = (n + round) % 2 == 1;
+          ld = refused ? SWEEP_REFUSED_LD : (round + n / 2) % 3;
+          c = mld_tb.u_sb.shadow[p][ld];
+          require(reference::find_hpa(c, refused ? CAUSE_BOUNDS : CAUSE_NONE, -1, hpa),
+                  "beats: no address");
+          bench::push_timed(p, bench::random_header(ld, hpa, 1'b1), cycle, (n == 0) ? 60 : 0,
+                            (n == 0) ? 62 : random_range(0, 8), tag);
+        end
+      end
+      bench::drain();
+    end
+  endtask
+
+  // Three slot returns of one LD in one cycle: the grant of a read, the refusal of a read
+  // after the credit check, and the late beat 1 of a write refused after the credit check.
+  // A header is at Q8 in its cycle 8, which starts 7 edges after its transfer, and a beat is
+  // stored in the cycle that starts at its own transfer, so a beat sent 7 cycles after the
+  // refused read's header meets its refusal. The spacing of the reads is swept to meet the
+  // grant as well. The credit limit is 3, so a lost return would soon hang the LD.
+  localparam int TRIPLE_LD = 1;
+  localparam int TRIPLE_BEAT = 7;
+
+  task automatic triple_returns();
+    ld_cfg_t c;
+    logic [63:0] hpa;
+    logic [15:0] tag;
+    longint base;
+    int waited;
+    int delay;
+    bit busy;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      c = reference::standard_ld(p, TRIPLE_LD, 3);
+      c.part_size = SHORT_PART;
+      bench::program_ld(p, TRIPLE_LD, c);
+    end
+    for (int round = 0; round < 12; round++) begin
+      for (int spacing = 2; spacing <= 11; spacing++) begin
+        delay = 1 + spacing + TRIPLE_BEAT + ((round % 2 == 0) ? 0 : (round % 4) - 2);
+        base = cycle + 2;
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          c = mld_tb.u_sb.shadow[p][TRIPLE_LD];
+          require(reference::find_hpa(c, CAUSE_BOUNDS, -1, hpa), "beats: no address");
+          bench::push_timed(p, bench::random_header(TRIPLE_LD, hpa, 1'b1), base, 0, delay, tag);
+          require(reference::find_hpa(c, CAUSE_NONE, p % NUM_CHANNELS, hpa), "beats: no address");
+          bench::push_timed(p, bench::random_header(TRIPLE_LD, hpa, 1'b0), base + 1, -1, -1, tag);
+          require(reference::find_hpa(c, CAUSE_BOUNDS, -1, hpa), "beats: no address");
+          bench::push_timed(p, bench::random_header(TRIPLE_LD, hpa, 1'b0), base + 1 + spacing,
+                            -1, -1, tag);
+        end
+        waited = 0;
+        do begin
+          bench::wait_cycles(1);
+          waited++;
+          busy = 1'b0;
+          for (int p = 0; p < NUM_PORTS; p++) begin
+            busy |= mld_tb.u_sb.live[p][TRIPLE_LD] != 0 || mld_tb.u_hosts.pending(p) != 0;
+          end
+        end while (busy && waited < 400);
+      end
+    end
+    bench::drain();
   endtask
 
   // Beats 0 to 20 cycles after their headers, beats ahead of headers, and refused writes
@@ -261,9 +506,13 @@ module mld_tb_flow_tests
     require(mld_tb.u_sb.refused_writes[CAUSE_BOUNDS] > 50,
             $sformatf("beats: only %0d writes refused at the bounds check",
                       mld_tb.u_sb.refused_writes[CAUSE_BOUNDS]));
-    for (int p = 0; p < NUM_PORTS; p += 2) begin
-      bench::status_check(p, 2, 1'b0);
-      bench::status_check(p + 1, 3, 1'b0);
+    slot_sweep();
+    order_list_full();
+    triple_returns();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int l = 0; l < NUM_LDS; l++) begin
+        bench::status_check(p, l, 1'b0);
+      end
     end
   endtask
 

@@ -65,6 +65,8 @@ module mld_tb_hosts
       beat_queue[p].delete();
       writes_pushed[p] = 0;
       writes_sent[p] = 0;
+      headers_sent[p] = 0;
+      beats_sent[p] = 0;
       sent[p] = 1'b0;
     end
   endfunction

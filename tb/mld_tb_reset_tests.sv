@@ -264,12 +264,93 @@ module mld_tb_reset_tests
     bench::drain();
   endtask
 
+  // With the synchronizer bypassed, a unit's reset follows core_rst_n by the two edges of
+  // the reset tree, so the readies change at the third edge.
+  localparam int TEST_MODE_READY_EDGES = 3;
+
+  // An access waiting through an APB reset completes by the 7th edge after it ends in
+  // functional mode. Test mode saves the two synchronizer edges and the one left for
+  // metastability.
+  localparam int TEST_MODE_APB_EDGES = 4;
+
+  // An ID read set up during an APB reset, which ends 2 ns after a falling edge.
+  task automatic read_across_apb_reset(output int edges);
+    logic [31:0] value;
+    bit error;
+    mld_tb.apb_rst_n = 1'b0;
+    fork
+      mld_tb.u_apb.read_through_reset(ADDR_ID, value, error, edges);
+      begin
+        repeat (6) @(negedge apb_clk);
+        /* verilator lint_off ZERODLY */
+        #2ns;
+        /* verilator lint_on ZERODLY */
+        mld_tb.apb_rst_n = 1'b1;
+      end
+    join
+    require(!error && value == id_value(),
+            $sformatf("test mode: ID read through an APB reset gave 0x%08h, pslverr %0d", value,
+                      error));
+  endtask
+
+  // Test mode bypasses both reset synchronizers, so each reset acts straight from its pin.
+  // No traffic is sent, since the SRAMs are held idle in test mode.
+  task automatic test_mode_resets();
+    logic [31:0] value;
+    bit error;
+    int functional_edges;
+    int edges;
+
+    read_across_apb_reset(functional_edges);
+    mld_tb.test_mode = 1'b1;
+    bench::wait_cycles(8);
+    require(mld_tb.host_hdr_ready == '1 && mld_tb.host_beat_ready == '1,
+            "test mode: host readies low before the core reset");
+
+    // core reset from its pin
+    mld_tb.core_reset_begin();
+    bench::wait_cycles(TEST_MODE_READY_EDGES);
+    require(mld_tb.host_hdr_ready == '0 && mld_tb.host_beat_ready == '0,
+            $sformatf("test mode: host readies %b/%b still up %0d edges after core_rst_n fell",
+                      mld_tb.host_hdr_ready, mld_tb.host_beat_ready, TEST_MODE_READY_EDGES));
+    bench::wait_cycles(mld_tb.core_reset_cycles - TEST_MODE_READY_EDGES);
+    mld_tb.core_reset_end();
+    bench::wait_cycles(TEST_MODE_READY_EDGES);
+    require(mld_tb.host_hdr_ready == '1 && mld_tb.host_beat_ready == '1,
+            $sformatf("test mode: host readies %b/%b not up %0d edges after core_rst_n rose",
+                      mld_tb.host_hdr_ready, mld_tb.host_beat_ready, TEST_MODE_READY_EDGES));
+
+    // registers work once the APB side has seen the core leave reset
+    bench::wait_cycles(40);
+    bench::reg_write(TARGET_PORT, TARGET_LD, TARGET_WORD, 32'h00C3_3C5A);
+    bench::reg_check(TARGET_PORT, TARGET_LD, TARGET_WORD);
+    bench::reg_access(1'b0, ADDR_ID, '0, value, error);
+    require(!error && value == id_value(), $sformatf("test mode: ID reads 0x%08h", value));
+
+    // APB reset from its pin
+    read_across_apb_reset(edges);
+    note($sformatf("test mode: read done %0d edges after an APB reset, %0d in functional mode",
+                   edges, functional_edges));
+    require(edges <= TEST_MODE_APB_EDGES,
+            $sformatf("test mode: read done %0d edges after an APB reset, at most %0d expected",
+                      edges, TEST_MODE_APB_EDGES));
+    bench::reg_check(TARGET_PORT, TARGET_LD, TARGET_WORD);
+
+    // back to functional mode through a full reset
+    mld_tb.test_mode = 1'b0;
+    bench::wait_cycles(4);
+    mld_tb.reset_both_pulse();
+    bench::wait_cycles(40);
+    bench::reg_check(TARGET_PORT, TARGET_LD, TARGET_WORD);
+  endtask
+
   // Both resets together from a random point of traffic and APB accesses.
   task automatic reset_both();
     logic [31:0] value;
     bit error;
     int tries;
     mld_tb.watchdog_limit = 60000;
+    test_mode_resets();
     background_stop = 1'b0;
     for (int round = 0; round < 2; round++) begin
       setup_traffic();

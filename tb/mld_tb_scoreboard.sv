@@ -7,8 +7,14 @@ module mld_tb_scoreboard
   localparam int WINDOW = 4096;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
-  // A blocked LD starts no transfer later than this after the block.
+  // A blocked LD starts no transfer later than this after the APB write that
+  // blocked it has completed.
   localparam longint KILL_LIMIT = 8;
+
+  // The partition sees an ld_reset bit sampled at edge t from cycle t+1, and an
+  // entry that passed its last LD check in cycle t leaves in cycle t+3. Every
+  // later one is killed, however short the reset.
+  localparam longint PIN_KILL_LIMIT = 3;
 
   // Requests accepted this long after an ld_reset edge may still see the old state.
   localparam int PIN_SETTLE = 8;
@@ -33,6 +39,7 @@ module mld_tb_scoreboard
     longint            deadline;
     int                label;
     bit                reported;
+    logic [3:0]        outcome;
   } entry_t;
 
   entry_t entries[NUM_PORTS][WINDOW];
@@ -46,6 +53,7 @@ module mld_tb_scoreboard
   bit         ld_reset_pin[NUM_PORTS][NUM_LDS];
   logic [3:0] block_cause[NUM_PORTS][NUM_LDS];
   longint     blocked_since[NUM_PORTS][NUM_LDS];
+  longint     block_limit[NUM_PORTS][NUM_LDS];
   longint     settle_end[NUM_PORTS][NUM_LDS];
   outcome_t   settle_causes[NUM_PORTS][NUM_LDS];
   int         live[NUM_PORTS][NUM_LDS + 1];
@@ -63,9 +71,18 @@ module mld_tb_scoreboard
   longint fabric_reads;
   longint fabric_writes;
   longint error_count[9];
+  longint killed_count[NUM_PORTS][NUM_LDS];
   longint refused_writes[9];
   longint channel_requests[NUM_CHANNELS];
   longint latency_max[NUM_CHANNELS];
+
+  // Requests per host and fabric port, and the longest time that the oldest open
+  // request of one host to one port waited, while wait_measuring is set
+  longint pair_requests[NUM_PORTS][NUM_CHANNELS];
+  longint last_leave[NUM_PORTS][NUM_CHANNELS];
+  bit     wait_measuring;
+  longint head_wait_max;
+  string  head_wait_text;
 
   initial begin
     clear();
@@ -88,6 +105,7 @@ module mld_tb_scoreboard
         ld_reset_pin[p][l] = 1'b0;
         block_cause[p][l] = CAUSE_LD_DISABLED;
         blocked_since[p][l] = 0;
+        block_limit[p][l] = KILL_LIMIT;
         settle_end[p][l] = -1;
         settle_causes[p][l] = '0;
       end
@@ -104,11 +122,23 @@ module mld_tb_scoreboard
       error_count[c] = 0;
       refused_writes[c] = 0;
     end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int l = 0; l < NUM_LDS; l++) begin
+        killed_count[p][l] = 0;
+      end
+    end
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       beat1_due[c] = 1'b0;
       channel_requests[c] = 0;
       latency_max[c] = 0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        pair_requests[p][c] = 0;
+        last_leave[p][c] = 0;
+      end
     end
+    wait_measuring = 1'b0;
+    head_wait_max = 0;
+    head_wait_text = "";
   endfunction
 
   function automatic string describe(int port, int index);
@@ -144,8 +174,11 @@ module mld_tb_scoreboard
     tag_count[port] = count;
   endfunction
 
-  // LD state
-  function automatic void update_block(int port, int ld, longint at_cycle, int settle);
+  // LD state. A block from the pin has an exact time, so requests that were in the
+  // partition during it stay refused when it ends. The end of a block by APB is only
+  // known to within the access, so then any outcome is allowed again.
+  function automatic void update_block(int port, int ld, longint at_cycle, int settle,
+                                       longint kill_limit, bit from_pin);
     logic [3:0] old_cause;
     logic [3:0] new_cause;
     old_cause = block_cause[port][ld];
@@ -176,15 +209,16 @@ module mld_tb_scoreboard
         entries[port][i].allowed |= cause_bit(new_cause);
         if (entries[port][i].allowed[0]) begin
           entries[port][i].allowed |= OUT_KILLED;
-          if (entries[port][i].deadline > blocked_since[port][ld] + KILL_LIMIT) begin
-            entries[port][i].deadline = blocked_since[port][ld] + KILL_LIMIT;
+          if (entries[port][i].deadline > blocked_since[port][ld] + kill_limit) begin
+            entries[port][i].deadline = blocked_since[port][ld] + kill_limit;
           end
         end
-      end else begin
+      end else if (!from_pin) begin
         entries[port][i].allowed |= entries[port][i].normal;
         entries[port][i].deadline = NEVER;
       end
     end
+    block_limit[port][ld] = kill_limit;
   endfunction
 
   // An LD_CTRL write under way on APB. The core may apply it before the access completes,
@@ -229,14 +263,14 @@ module mld_tb_scoreboard
                                       longint at_cycle);
     shadow[port][ld] = reference::cfg_set_word(shadow[port][ld], word, value);
     if (word == WORD_LD_CTRL) begin
-      update_block(port, ld, at_cycle, 0);
+      update_block(port, ld, at_cycle, 0, KILL_LIMIT, 1'b0);
     end
   endfunction
 
   // an ld_reset bit that the DUT samples at the given edge
   function automatic void set_ld_reset(int port, int ld, bit value, longint at_cycle);
     ld_reset_pin[port][ld] = value;
-    update_block(port, ld, at_cycle, PIN_SETTLE);
+    update_block(port, ld, at_cycle, PIN_SETTLE, PIN_KILL_LIMIT, 1'b1);
   endfunction
 
   // A core reset clears every request and register. Records and transfers may still
@@ -315,6 +349,7 @@ module mld_tb_scoreboard
     entries[port][index].accepted = at_cycle;
     entries[port][index].deadline = NEVER;
     entries[port][index].reported = 1'b0;
+    entries[port][index].outcome = 4'hF;
     next_seq[port]++;
     accepted_count++;
 
@@ -347,7 +382,7 @@ module mld_tb_scoreboard
       end
       if (blocked != CAUSE_NONE && allowed[0]) begin
         allowed |= OUT_KILLED;
-        entries[port][index].deadline = blocked_since[port][ld] + KILL_LIMIT;
+        entries[port][index].deadline = blocked_since[port][ld] + block_limit[port][ld];
       end
       live[port][ld]++;
     end
@@ -368,7 +403,7 @@ module mld_tb_scoreboard
 
   // A finished request leaves its port's order queue, so that a reused tag is never
   // mistaken for it.
-  function automatic void resolve(int port, int index, longint now);
+  function automatic void resolve(int port, int index, longint now, logic [3:0] outcome);
     int ld;
     int position;
     ld = int'(entries[port][index].hdr.ld);
@@ -380,8 +415,24 @@ module mld_tb_scoreboard
     end
     entries[port][index].state = FREE;
     entries[port][index].done = now;
+    entries[port][index].outcome = outcome;
     live[port][(ld >= NUM_LDS) ? NUM_LDS : ld]--;
     live_all--;
+  endfunction
+
+  // The oldest open request of a host to a port is at the head of its queue from
+  // its header or from the previous request's transfer, whichever is later.
+  function automatic void note_head_wait(int src, int c, int index, longint now);
+    longint since;
+    since = entries[src][index].accepted;
+    if (last_leave[src][c] > since) begin
+      since = last_leave[src][c];
+    end
+    last_leave[src][c] = now;
+    if (wait_measuring && now - since > head_wait_max) begin
+      head_wait_max = now - since;
+      head_wait_text = describe(src, index);
+    end
   endfunction
 
   // fabric transfers of one cycle
@@ -494,10 +545,12 @@ module mld_tb_scoreboard
         fabric_reads++;
       end
       channel_requests[c]++;
+      pair_requests[src][c]++;
       if (now - entries[src][index].accepted > latency_max[c]) begin
         latency_max[c] = now - entries[src][index].accepted;
       end
-      resolve(src, index, now);
+      note_head_wait(src, c, index, now);
+      resolve(src, index, now, CAUSE_NONE);
     end
   endfunction
 
@@ -541,13 +594,16 @@ module mld_tb_scoreboard
         end
         last_ordered_seq[p] = entries[p][index].seq;
       end
+      if (cause == CAUSE_KILLED && ld < NUM_LDS) begin
+        killed_count[p][ld]++;
+      end
       if (cause <= 4'd8) begin
         error_count[cause]++;
         if (entries[p][index].hdr.write) begin
           refused_writes[cause]++;
         end
       end
-      resolve(p, index, now);
+      resolve(p, index, now, cause);
     end
   endfunction
 
@@ -602,6 +658,26 @@ module mld_tb_scoreboard
 
   function automatic longint accepted_cycle(int port, logic [15:0] tag);
     return entries[port][tag_index(tag)].accepted;
+  endfunction
+
+  // A test that knows where a request waits narrows its outcome.
+  function automatic void expect_only(int port, logic [15:0] tag, outcome_t set);
+    int index;
+    index = tag_index(tag);
+    if (entries[port][index].state != LIVE || entries[port][index].hdr.tag != tag) begin
+      fail($sformatf("host %0d tag 0x%04h finished before its outcome could be narrowed", port,
+                     tag));
+      return;
+    end
+    entries[port][index].allowed = set;
+  endfunction
+
+  function automatic void measure_waits(bit on);
+    wait_measuring = on;
+    if (on) begin
+      head_wait_max = 0;
+      head_wait_text = "";
+    end
   endfunction
 
   function automatic longint errors_total();
