@@ -21,24 +21,35 @@ module mld_ld_ctrl
 );
 
   logic [NUM_PORTS*NUM_LDS-1:0] ld_reset_q;
+  logic [NUM_PORTS-1:0]         err_valid_mid;
+  logic [NUM_PORTS*TAG_W-1:0]   err_tag_mid;
+  logic [NUM_PORTS*LD_W-1:0]    err_ld_mid;
+  logic [NUM_PORTS*4-1:0]       err_cause_mid;
   logic [NUM_PORTS-1:0]         err_valid_q;
   logic [NUM_PORTS*TAG_W-1:0]   err_tag_q;
   logic [NUM_PORTS*LD_W-1:0]    err_ld_q;
   logic [NUM_PORTS*4-1:0]       err_cause_q;
 
+  // Error records take two stages on their way east, because the record of
+  // partition 0 crosses about 600 um of the row and does not fit one cycle.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      err_valid_mid <= '0;
       err_valid_q <= '0;
     end else begin
-      err_valid_q <= port_err_valid;
+      err_valid_mid <= port_err_valid;
+      err_valid_q <= err_valid_mid;
     end
   end
 
   always_ff @(posedge core_clk) begin
     ld_reset_q <= ld_reset;
-    err_tag_q <= port_err_tag;
-    err_ld_q <= port_err_ld;
-    err_cause_q <= port_err_cause;
+    err_tag_mid <= port_err_tag;
+    err_ld_mid <= port_err_ld;
+    err_cause_mid <= port_err_cause;
+    err_tag_q <= err_tag_mid;
+    err_ld_q <= err_ld_mid;
+    err_cause_q <= err_cause_mid;
   end
 
   assign port_ld_reset = ld_reset_q;

@@ -1,0 +1,145 @@
+# Humboldt-MLD implementation flow, one level and revision a run
+
+LEVEL ?= mld_port
+REV ?= a
+NUM_THREADS ?= 4
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+ifeq ($(filter $(LEVEL),mld_port mld_top),)
+$(error LEVEL must be mld_port or mld_top)
+endif
+ifeq ($(filter $(REV),a b),)
+$(error REV must be a or b)
+endif
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+# Stages run one at a time; each tool run takes NUM_THREADS itself.
+.NOTPARALLEL:
+
+# Outputs
+# The synthesized and scan-inserted netlist is shared by both revisions.
+NETLIST_DIR := build/$(LEVEL)
+RUN_DIR := build/$(LEVEL)-$(REV)
+VIEW_DIR := $(RUN_DIR)/views
+PARTITION_VIEW_DIR := build/mld_port-$(REV)/views
+
+RTL_FILES := rtl/mld_pkg.sv $(filter-out rtl/mld_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SETTINGS := flow/settings/common.tcl flow/settings/$(LEVEL).tcl
+SDC := flow/constraints/$(LEVEL).sdc
+
+export LEVEL REV NUM_THREADS NETLIST_DIR RUN_DIR VIEW_DIR PARTITION_VIEW_DIR RTL_FILES SDC
+export FLOW_DIR := flow
+
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
+TOOLS = $(shell $(YOSYS) -V) $(shell $(OPENROAD) -version)
+
+# Stage inputs
+# A stage reruns when the content of its inputs changes. The digest file is
+# rewritten only then, so fresh checkouts with new file dates rebuild nothing.
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(TOOLS) $(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: synth scan floorplan pdn place views check clean FORCE
+FORCE:
+
+synth: $(NETLIST_DIR)/synth.v
+scan: $(NETLIST_DIR)/scan.v
+floorplan: $(RUN_DIR)/floorplan.odb
+pdn: $(RUN_DIR)/pdn.odb
+place: $(RUN_DIR)/place.odb
+check: $(RUN_DIR)/reports/check_floorplan.txt
+
+# Synthesis
+$(NETLIST_DIR)/synth.digest: FORCE
+	$(call digest,$(RTL_FILES) $(SETTINGS) flow/scripts/synth.tcl)
+
+# Runs of both revisions share the netlist, so its stages take a lock.
+$(NETLIST_DIR)/synth.v: $(NETLIST_DIR)/synth.digest
+	@mkdir -p $(@D)/logs
+	flock $(@D)/.lock $(YOSYS) -q -l $(@D)/logs/synth.log -c flow/scripts/synth.tcl
+	@grep -A0 "cells$$" $(@D)/reports/synth_stat.txt | head -1 | awk '{print "$(LEVEL) synthesized: " $$1 " cells"}'
+
+# Scan insertion
+# The top's scan step links the partitions through a pin-only stub made from
+# the partition's netlist, so it does not wait for a placed partition.
+SCAN_INPUTS := $(NETLIST_DIR)/synth.v
+ifeq ($(LEVEL),mld_top)
+SCAN_INPUTS += $(NETLIST_DIR)/mld_port_stub.lef
+
+build/mld_port/synth.v: FORCE
+	$(MAKE) --no-print-directory synth LEVEL=mld_port
+
+$(NETLIST_DIR)/mld_port_stub.lef: build/mld_port/synth.v flow/scripts/stub_lef.py
+	$(PYTHON) flow/scripts/stub_lef.py build/mld_port/synth.v > $@
+endif
+
+$(NETLIST_DIR)/scan.digest: $(SCAN_INPUTS) FORCE
+	$(call digest,$(SCAN_INPUTS) $(SETTINGS) flow/scripts/scan.tcl flow/scripts/kit.tcl)
+
+$(NETLIST_DIR)/scan.v: $(NETLIST_DIR)/scan.digest
+	flock $(@D)/.lock $(OPENROAD_RUN) -log $(@D)/logs/scan.log flow/scripts/scan.tcl
+
+# Partition views for the top
+ifeq ($(LEVEL),mld_top)
+PARTITION_VIEWS := $(PARTITION_VIEW_DIR)/mld_port.lef $(PARTITION_VIEW_DIR)/mld_port_slow.lib
+
+$(PARTITION_VIEWS): FORCE
+	$(MAKE) --no-print-directory views LEVEL=mld_port REV=$(REV)
+endif
+
+# Floorplan
+$(RUN_DIR)/floorplan.digest: $(NETLIST_DIR)/scan.v $(PARTITION_VIEWS) FORCE
+	$(call digest,$(NETLIST_DIR)/scan.v $(filter %.lef,$(PARTITION_VIEWS)) $(SETTINGS) flow/scripts/floorplan.tcl flow/scripts/kit.tcl)
+
+$(RUN_DIR)/floorplan.odb: $(RUN_DIR)/floorplan.digest
+	@mkdir -p $(@D)/logs
+	$(OPENROAD_RUN) -log $(@D)/logs/floorplan.log flow/scripts/floorplan.tcl
+
+# Power grid
+$(RUN_DIR)/pdn.digest: $(RUN_DIR)/floorplan.odb FORCE
+	$(call digest,$(RUN_DIR)/floorplan.odb $(SETTINGS) flow/scripts/pdn.tcl)
+
+$(RUN_DIR)/pdn.odb: $(RUN_DIR)/pdn.digest
+	$(OPENROAD_RUN) -log $(@D)/logs/pdn.log flow/scripts/pdn.tcl
+
+# Placement
+$(RUN_DIR)/place.digest: $(RUN_DIR)/pdn.odb $(PARTITION_VIEWS) FORCE
+	$(call digest,$(RUN_DIR)/pdn.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/place.tcl flow/scripts/kit.tcl)
+
+$(RUN_DIR)/place.odb: $(RUN_DIR)/place.digest
+	$(OPENROAD_RUN) -log $(@D)/logs/place.log flow/scripts/place.tcl
+
+# Partition timing view and abstract
+views: $(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL)_slow.lib
+
+$(VIEW_DIR)/views.digest: $(RUN_DIR)/place.odb FORCE
+	$(call digest,$(RUN_DIR)/place.odb $(SDC) $(SETTINGS) flow/scripts/views.tcl flow/scripts/kit.tcl)
+
+$(VIEW_DIR)/$(LEVEL)_slow.lib: $(VIEW_DIR)/views.digest
+	VIEW_CORNER=SS $(OPENROAD_RUN) -log $(RUN_DIR)/logs/views_slow.log flow/scripts/views.tcl
+	VIEW_CORNER=TT $(OPENROAD_RUN) -log $(RUN_DIR)/logs/views_typical.log flow/scripts/views.tcl
+	VIEW_CORNER=FF $(OPENROAD_RUN) -log $(RUN_DIR)/logs/views_fast.log flow/scripts/views.tcl
+
+$(VIEW_DIR)/$(LEVEL).lef: $(VIEW_DIR)/$(LEVEL)_slow.lib
+
+# Floorplan and scan targets on the placed partition
+$(RUN_DIR)/reports/check_floorplan.txt: $(RUN_DIR)/place.odb flow/scripts/check_floorplan.tcl $(SETTINGS)
+	$(OPENROAD_RUN) -log $(RUN_DIR)/logs/check_floorplan.log flow/scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(NETLIST_DIR) $(RUN_DIR)
+
+# Checks of every landing (README: test command)
+.PHONY: ci
+ci:
+	NUM_THREADS=$(NUM_THREADS) scripts/ci.sh

@@ -1,0 +1,26 @@
+# Kit views for the OpenROAD stages
+source $::env(FLOW_DIR)/settings/common.tcl
+source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
+source $platform/liberty_suppressions.tcl
+
+proc read_kit_lefs {{partition_lef ""}} {
+    global tech_lef cell_lefs sram_lefs
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $sram_lefs] {
+        read_lef $lef
+    }
+    if {$partition_lef ne ""} {
+        read_lef $partition_lef
+    }
+}
+
+# The kit's cells come first, so the SDC's units are theirs (ps and fF).
+proc read_kit_liberty {corner {partition_lib ""}} {
+    global sram_libs
+    foreach lib [concat [kit_liberty $corner] $sram_libs] {
+        read_liberty $lib
+    }
+    if {$partition_lib ne ""} {
+        read_liberty $partition_lib
+    }
+}

@@ -1,0 +1,42 @@
+# Host-port partition, hardened once and placed eight times
+
+# Synthesis
+set blackboxes {}
+
+# Scan: four chains from scan_in[k] to scan_out[k]
+set scan_chains {0 1 2 3}
+
+# Floorplan
+# The outline is 72 um wide. Revision A is sized from the netlist so that
+# revision B, 9% shorter, holds cells and macros at 56% of its core.
+set die_width 72.0
+set core_margin 0.54
+set height_pitch 0.54
+set utilization_b 0.56
+set macro_halo 2.0
+# Both SRAM columns stand this far above the south edge, so that the south
+# pins under them have a channel to the logic.
+set sram_south_gap 5.4
+set routing_layers M2-M5
+set clock_layers M4-M5
+
+# Pins, west to east in each list; core_clk sits at the middle of the south edge
+set pin_layer M5
+set north_pins {host_hdr_valid host_hdr_ready host_hdr host_beat_valid host_beat_ready host_beat_data}
+set south_pins {
+    core_rst_n scan_en test_mode scan_in
+    cfg_req cfg_write cfg_addr cfg_wdata cfg_ack cfg_err cfg_rdata
+    ld_reset err_valid err_tag err_ld err_cause
+    xb_offer_count xb_offer_write xb_grant xb_grant_channel
+    xb_valid xb_kill xb_channel xb_beat xb_hdr xb_data
+    scan_out
+}
+
+# Power grid: M1 and M2 rails under M5 straps, which are the supply pins
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+
+# Placement
+set place_density 0.60

@@ -1,0 +1,54 @@
+# Top level: eight partitions, the crossbar and the APB slave
+
+# Synthesis
+set blackboxes {mld_port}
+
+# Scan: chain 4 for core_clk flops, chain 5 for apb_clk flops
+set scan_chains {4 5}
+set scan_chain_clocks {4 core_clk 5 apb_clk}
+
+# Floorplan
+# Eight partitions in one row, each under its host port, above a strip of
+# top logic along the south edge.
+set channel_width 10.0
+set east_west_margin 12.0
+set north_margin 4.0
+set strip_height 50.0
+# Heights step by 2.16 um, a whole number of rows and of M4 tracks, so east
+# and west pins keep their offsets from the north edge in both revisions.
+set height_pitch 2.16
+# Rows and straps stop short of the die edge, clear of the pins. The north
+# margin keeps one row only, so its rows have room for a pair of M8 straps.
+set core_margin 1.08
+set north_core_margin 0.27
+set macro_halo 1.0
+set routing_layers M2-M7
+set clock_layers M4-M7
+
+# Pins: host ports over their partitions, fabric ports at 1/8, 3/8, 5/8 and
+# 7/8 of the south edge, APB and scan on the west, LD and error on the east.
+set vertical_pin_layer M5
+set horizontal_pin_layer M4
+set fabric_pins {fab_req_valid fab_req_beat fab_req_src fab_req_hdr fab_req_data fab_credit_return}
+set south_pins {core_rst_n core_clk}
+set west_pins {apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr scan_en test_mode scan_in scan_out}
+set east_pins {ld_reset err_valid err_tag err_ld err_cause}
+set side_pin_offset 6.0
+
+# Power grid: rails, M5 straps as in the partitions, then M8 and M9 straps.
+# Stacked vias through M6 and M7 join the M5 straps, the partitions' own M5
+# straps included, to M8.
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set strap_spacing 0.4
+set m8_width 0.8
+set m8_pitch 10.0
+set m9_width 1.6
+set m9_pitch 20.0
+# Cut pitches that keep pdngen's V6 and V8 arrays within the deck's spacing
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# Placement
+set place_density 0.60

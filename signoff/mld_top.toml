@@ -1,0 +1,43 @@
+include = "signoff/mld_top.limits.toml"
+name = "mld_top-$rev"
+design = "designs/mld_top.json"
+patience = 4
+
+[vars]
+rev = "a"
+
+[files]
+synth = "build/mld_top/scan.v"
+odb = "build/mld_top-$rev/final.odb"
+gds = "build/mld_top-$rev/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/mld_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/mld_top.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "mld_port"
+lef = "build/mld_port-$rev/views/mld_port.lef"
+gds = "build/mld_port-$rev/final.gds"
+lib = { slow = "build/mld_port-$rev/views/mld_port_slow.lib", typical = "build/mld_port-$rev/views/mld_port_typical.lib", fast = "build/mld_port-$rev/views/mld_port_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# scan is stitched into the synthesized netlist, before floorplanning
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "scan chains are stitched into the synthesized netlist; functional mode holds scan_en and test_mode at 0"
