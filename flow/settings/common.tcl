@@ -15,8 +15,11 @@ proc kit_liberty {corner} {
     foreach tag $vt_tags {
         set vt [dict get $vt_names $tag]
         lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-        foreach group {AO INVBUF OA SIMPLE} {
-            lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+        lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        # The kit also holds a newer SIMPLE RVT FF file; we keep the release
+        # that every other group and corner comes from.
+        foreach group {AO OA SIMPLE} {
+            lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
         }
     }
     return $files
