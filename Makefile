@@ -143,3 +143,15 @@ clean:
 .PHONY: ci
 ci:
 	NUM_THREADS=$(NUM_THREADS) scripts/ci.sh
+
+# Own gate-level checks on the scan-inserted netlists of both levels
+.PHONY: scan-sim reset-sim
+scan-sim:
+	$(MAKE) --no-print-directory scan LEVEL=mld_port
+	$(MAKE) --no-print-directory scan LEVEL=mld_top
+	$(PYTHON) tests/scan_shift/scan_sim.py
+
+reset-sim:
+	$(MAKE) --no-print-directory scan LEVEL=mld_port
+	$(MAKE) --no-print-directory scan LEVEL=mld_top
+	$(PYTHON) tests/reset_x/reset_sim.py
