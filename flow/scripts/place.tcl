@@ -77,8 +77,37 @@ foreach tie [list $tie_low $tie_high] {
 }
 buffer_ports
 
+# East-edge registers of the top
+# The last stage of the error records and the LD reset inputs have their
+# pins on the east edge and only 450 ps outside. The placer pulls them toward
+# the partitions that they talk to, so each is held next to its pin, in the
+# margin east of the last partition, while the rest is placed around it.
+set east_registers {}
+if {$level eq "mld_top"} {
+    set inset [$block micronsToDbu 4]
+    foreach inst [$block getInsts] {
+        if {![regexp {^(err_(?:valid|tag|ld|cause)|port_ld_reset)\\?\[([0-9]+)\\?\]_reg$} [$inst getName] -> name bit]} continue
+        set pin_name [regsub {^port_} $name ""]
+        set bterm [$block findBTerm "$pin_name\[$bit\]"]
+        if {$bterm eq "NULL"} {
+            error "Placement: no pin $pin_name\[$bit\] for [$inst getName]"
+        }
+        $inst setLocation [expr {[$core_box xMax] - $inset}] [[$bterm getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        lappend east_registers $inst
+    }
+    set pins [llength [get_ports {err_* ld_reset*}]]
+    if {[llength $east_registers] != $pins} {
+        error "Placement: [llength $east_registers] east-edge registers for $pins east pins"
+    }
+}
+
 # Global placement, timing-driven
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+foreach inst $east_registers {
+    $inst setPlacementStatus PLACED
+}
+
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout, then setup
