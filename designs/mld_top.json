@@ -91,6 +91,7 @@
   "spec": "doc/spec.rst",
   "model": "model/mld_model.py",
   "macros": [
+    "mld_port",
     "fakeregfile_64x64",
     "fakeregfile_128x64"
   ],

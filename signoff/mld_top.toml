@@ -21,6 +21,19 @@ name = "shift"
 sdc = ["flow/constraints/mld_top.sdc"]
 vars = { MODE = "shift" }
 
+# Scan data ports in functional mode: scan_en is 0 there, so scan_in only
+# reaches scan-data pins that capture nothing and scan_out only repeats a
+# functional flop. They keep 100 ps outside and the rest of a cycle inside.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
 [[macro]]
 name = "mld_port"
 lef = "build/mld_port-$rev/views/mld_port.lef"

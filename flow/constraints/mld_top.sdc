@@ -83,12 +83,16 @@ if {$mode eq "func"} {
 
     # Scan ports, west
     # Nothing samples them with scan_en held low, and scan_out follows the
-    # last flop of each chain across the whole row, so they keep a bound of
-    # one cycle only. Shift mode holds them to their budget.
-    set_input_delay {*}$core 0 $core_scan_inputs
-    set_output_delay {*}$core 0 $core_scan_outputs
-    set_input_delay {*}$apb 0 [get_ports {scan_in[5]}]
-    set_output_delay {*}$apb 0 [get_ports {scan_out[5]}]
+    # last flop of each chain across the whole row, so they keep only 100 ps
+    # outside. Shift mode holds them to their budget.
+    set_input_delay {*}$core -max 100 $core_scan_inputs
+    set_input_delay {*}$core -min 0 $core_scan_inputs
+    set_output_delay {*}$core -max 100 $core_scan_outputs
+    set_output_delay {*}$core -min 0 $core_scan_outputs
+    set_input_delay {*}$apb -max 100 [get_ports {scan_in[5]}]
+    set_input_delay {*}$apb -min 0 [get_ports {scan_in[5]}]
+    set_output_delay {*}$apb -max 100 [get_ports {scan_out[5]}]
+    set_output_delay {*}$apb -min 0 [get_ports {scan_out[5]}]
 } else {
     # Shift: every port gets 40% of the 10 ns period outside
     set core_inputs [concat $host_inputs $fabric_inputs $ld_inputs $core_scan_inputs]
