@@ -223,22 +223,11 @@ the table.
 Results
 -------
 
-``signoff run --only bench`` on commit d4df244, with the first version of
-the testbench and ``NUM_LDS`` still at 8, passed all eleven bench runs. They
-have not yet been repeated at ``NUM_LDS`` = 4. The placed-timing runs and the
-flat-timing script named in the table have not been run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - result
-   * - ``+test=workload``
-     - pass, ``fabric_per_kcycle`` 4000
-   * - ``+test=cases``, ``+test=errors``, ``+test=beats``, ``+test=ldreset``
-     - pass
-   * - ``+test=order``, ``+test=starve``
-     - pass
-   * - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``,
-       ``+test=apb``
-     - pass
+The bench runs named in the table pass at ``NUM_LDS`` = 4 on commit 95ba3bd
+(``signoff run --only lock,design,bench,coverage,mutants`` in CI on a clean
+clone, run ``ci-1`` of the run table), with ``fabric_per_kcycle`` 4000,
+coverage above 90% and 29 of 30 and 19 of 20 mutants caught. Both levels
+meet setup at SS after placement in both revisions (run ``place-2``), which
+is the evidence so far for R8, R9 and S7. The timing with clock trees and
+routed wires, R10's SRAM-bound paths at FF, and the flat-timing script for
+R11 have not been run.

@@ -1,0 +1,141 @@
+Runs
+====
+
+Every run that decided something, newest last. Records: ``sizing.rst``,
+``throughput.rst``, ``placement.rst``. Timing is at SS with OCV, before clock
+trees. Area is the core utilization (cells, taps and SRAMs over the core).
+Overflow and DRC count are blank where the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level, rev
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - ``sizing``
+     - d4df244, ``NUM_LDS`` 4 to 10
+     - ``mld_port``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 23,899 to 30,356 cells
+   * - ``bench-1``
+     - 81cde1e to a57f129
+     - ``mld_top``
+     - RTL bench, mutants
+     -
+     -
+     -
+     -
+     -
+     - 25 of 30, 13 of 20 caught
+   * - ``bench-2``
+     - 1a30e8f
+     - ``mld_top``
+     - RTL bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - 29 of 30, 19 of 20 caught; 4,000 per kcycle
+   * - ``place-1``
+     - working files before e716d03
+     - ``mld_port`` A
+     - placement
+     - +14.8 ps
+     - 0
+     - +12.2 ps
+     - 0 (trial)
+     -
+     - 52.4%
+   * - ``place-1``
+     - working files before e716d03
+     - ``mld_port`` B
+     - placement
+     - +19.0 ps
+     - 0
+     - +11.8 ps
+     - 0 (trial)
+     -
+     - 57.5%
+   * - ``place-1``
+     - working files before e716d03
+     - ``mld_top`` A
+     - placement
+     - -41.2 ps
+     - -41.2 ps
+     - +18.4 ps
+     - 47,837 (trial)
+     -
+     - 65.1%
+   * - ``place-1``
+     - working files before e716d03
+     - ``mld_top`` B
+     - placement
+     - -47.2 ps
+     - -47.2 ps
+     - +21.1 ps
+     -
+     -
+     - 65.3%
+   * - ``place-2``
+     - 95ba3bd
+     - ``mld_port`` A
+     - placement
+     - +1.2 ps
+     - 0
+     - +12.0 ps
+     - 
+     - 
+     - 52.4%
+   * - ``place-2``
+     - 95ba3bd
+     - ``mld_port`` B
+     - placement
+     - +9.9 ps
+     - 0
+     - +11.8 ps
+     - 
+     - 
+     - 57.5%
+   * - ``place-2``
+     - 95ba3bd
+     - ``mld_top`` A
+     - placement
+     - +1.0 ps
+     - 0
+     - +13.6 ps
+     - 
+     - 
+     - 65.1%
+   * - ``place-2``
+     - 95ba3bd
+     - ``mld_top`` B
+     - placement
+     - +1.7 ps
+     - 0
+     - +13.6 ps
+     - 
+     - 
+     - 65.4%
+   * - ``ci-1``
+     - 95ba3bd
+     - both
+     - CI on a clean clone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7 of 7 steps pass; 29 of 30, 19 of 20 mutants

@@ -1,0 +1,98 @@
+# Humboldt-MLD
+
+Humboldt-MLD is the decode and isolation front end of a pooled CXL memory
+expander, in ASAP7 at a 1.0 GHz core clock. Each of eight host ports has its
+own partition (`mld_port`), which decodes CXL.mem requests through the HDM
+decoders of their logical device (LD), translates them to device physical
+addresses, refuses what an LD may not reach, and queues the rest in SRAM. The
+top level (`mld_top`) switches the queues through an 8x4 crossbar to four
+memory-fabric ports, one per DDR5 channel, and holds the APB configuration
+slave. The partition is hardened once and placed eight times.
+
+![mld_top revision A after placement](runs/mld_top-a_place.png)
+
+*`mld_top` revision A after placement (partitions grey, top-level flops
+coloured by unit, other cells light grey), run `place-2` of
+[the run table](runs/runs.rst).*
+
+## Status
+
+Figures come from commit 95ba3bd unless a row says otherwise. The design
+is placed at both levels in both revisions; clock trees, routing, GDS and the
+full sign-off run are not done yet, so nothing here is signed off.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, setup at SS with OCV, after placement | WNS no worse than -50 ps | `mld_port` A +1.2 ps, B +9.9 ps; `mld_top` A +1.0 ps, B +1.7 ps | `place-2` |
+| sustained throughput | 4,000 fabric transfers per 1,000 cycles | 4,000 | `ci-1` |
+| header in to header SRAM write | 8 cycles or fewer | 8 (stages I0 to Q8) | by construction, doc/spec.rst |
+| cells per partition | about 22,000 | 23,899 synthesized, 24,445 placed (`NUM_LDS` = 4) | `sizing`, `place-2` |
+| top-level cells of its own | about 18,000 | 17,749 synthesized, 27,579 placed with 4,300 port buffers | `place-2` |
+| SRAMs | 40 | 40 (5 per partition) | |
+| SLVT share | 28% of cells or less | partition 11.0%, top 6.4% | `place-2` |
+| partition utilization, revision B | 56% | 57.5% placed (cells, taps and SRAMs over the core) | `place-2` |
+| channels between partitions | 12 um or less | 10 um | floorplan |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `ci-1` |
+| RTL line and branch coverage | 90% | passed | `ci-1` |
+| scan chains flushed, control outputs known after reset | own scripts | 10 chains pass; 13 outputs known | `make scan-sim`, `make reset-sim` at 15dfca1 |
+| hold at SS after placement | 8 ps uncertainty | +11.8 to +13.6 ps | `place-2` |
+| routing, IR drop, DRC, LVS, hold at FF | limits files | not run | |
+
+## Closed
+
+The specification, interface specification and design review; the Python
+reference model and its decode cases; the full-size RTL of both levels with
+`NUM_LDS` set from the cell count; the testbench with its eleven runs,
+coverage and mutants; constraints by level and mode; the flow through
+placement of both levels in both revisions with setup met at SS; the
+scan-shift and reset simulations; and CI.
+
+## Open
+
+- Clock-tree synthesis, routing, fill, GDS, the partition's post-route views
+  and the full `signoff run` at both levels have not been run.
+- `mld_top` overflowed in a trial global route of its first placement
+  (47,837 overflows around the die centre, where the crossbar's six buses
+  cross the strip and its registers gather). The top is not expected to
+  route as it stands.
+- Setup is met at placement with 1 to 10 ps of margin only.
+- Two mutants survive (a reset value of the arbiter's channel register and a
+  beat-0 flag that no output reads); the bars are met with them.
+- The partition's `core_rst_n` reaches flops through logic, against the
+  interface rule for south-edge ports.
+- Hold is repaired and reported only at placement, at SS.
+- The own scripts for flat timing, skew, IR split, clock slew and the pin
+  comparison of revisions A and B are not written yet. The scan-shift and
+  four-state reset simulations exist and pass.
+- RTL freeze is not declared.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module per file; `mld_pkg.sv` holds `NUM_LDS` |
+| `sim/` | our own simulation models of the kit SRAMs and clock gate |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | Python reference model and the generator of `tests/cases/` |
+| `tests/` | decode cases from the model, and the scan-shift and four-state reset simulations |
+| `flow/` | Yosys and OpenROAD scripts per stage, settings and the SDC of each level |
+| `designs/`, `signoff/` | what the sign-off command reads, with the locked limits |
+| `doc/` | specification, interface specification, design review |
+| `runs/` | run table, run records and layout pictures |
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off),
+Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 and
+GNU make, with the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME` (default `/opt/orfs/flow`).
+
+## Use
+
+    make ci                                  # test command: the checks of every landing
+    make place LEVEL=mld_port REV=a          # synthesis, scan, floorplan, grid, placement
+    make place LEVEL=mld_top REV=b           # builds the partition's views of the same revision first
+    make views LEVEL=mld_port REV=a          # partition LEF and Liberty at SS, TT and FF
+
+`build/` may be a link to a cache folder. Each stage is redone when the content
+of its inputs changes, and `NUM_THREADS` (default 4) pins the thread count.
