@@ -65,6 +65,8 @@ scan-shift and reset simulations; and CI.
   comparison of revisions A and B are not written yet. The scan-shift and
   four-state reset simulations exist and pass.
 - RTL freeze is not declared.
+- `signoff/pending` lists the two locked cell counts, which are twice the
+  specification's planned sizes; the locked files are unchanged.
 
 ## Layout of the repository
 
