@@ -119,6 +119,25 @@ $(RUN_DIR)/place.digest: $(RUN_DIR)/pdn.odb $(PARTITION_VIEWS) FORCE
 $(RUN_DIR)/place.odb: $(RUN_DIR)/place.digest
 	$(OPENROAD_RUN) -log $(@D)/logs/place.log flow/scripts/place.tcl
 
+# Clock tree
+.PHONY: cts grt
+cts: $(RUN_DIR)/cts.odb
+
+$(RUN_DIR)/cts.digest: $(RUN_DIR)/place.odb FORCE
+	$(call digest,$(RUN_DIR)/place.odb $(SDC) $(SETTINGS) flow/scripts/cts.tcl flow/scripts/kit.tcl)
+
+$(RUN_DIR)/cts.odb: $(RUN_DIR)/cts.digest
+	$(OPENROAD_RUN) -log $(@D)/logs/cts.log flow/scripts/cts.tcl
+
+# Global route
+grt: $(RUN_DIR)/grt.odb
+
+$(RUN_DIR)/grt.digest: $(RUN_DIR)/cts.odb FORCE
+	$(call digest,$(RUN_DIR)/cts.odb $(SDC) $(SETTINGS) flow/scripts/grt.tcl flow/scripts/kit.tcl)
+
+$(RUN_DIR)/grt.odb: $(RUN_DIR)/grt.digest
+	$(OPENROAD_RUN) -log $(@D)/logs/grt.log flow/scripts/grt.tcl
+
 # Partition timing view and abstract
 views: $(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL)_slow.lib
 

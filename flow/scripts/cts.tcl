@@ -1,0 +1,165 @@
+# Clock tree, then setup and hold repair against the built tree
+source $::env(FLOW_DIR)/scripts/kit.tcl
+
+set out $::env(RUN_DIR)
+set reports $out/reports
+file mkdir $reports
+read_db $out/place.odb
+read_kit_liberty SS
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+read_sdc $::env(SDC)
+set_dont_use $dont_use
+set cells_before [llength [$block getInsts]]
+
+# Clock wires on M5
+# The platform estimates clock wires at about 51 ohm/um, while the tree is
+# routed on M4 and M5, and M5 has about 19.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# SRAM clock pins off the tree
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of the flops and costs hold buffers. Their clock pins are taken off
+# the net here and joined to the nearest register leaf after the tree.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {wclk rclk}} continue
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "core_clk"} {
+            error "Clock tree: [$inst getName]/[[$iterm getMTerm] getName] is not on core_clk"
+        }
+        $iterm disconnect
+        lappend sram_clock_pins $iterm
+    }
+}
+
+# Tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# SRAM clock pins onto the register tree
+# Each clock pin joins the leaf net of its nearest flop, a leaf of its own,
+# because a pin adds 25 fF against the 7 fF or so of a leaf's flops. Only
+# leaves that the root reaches through buffers alone are taken, never those
+# behind a clock gate.
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+set leaf_pins {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *DFF* $master] && ![string match SDF* $master]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [$net getName] ne "core_clk"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set net NULL
+            break
+        }
+        set net [input_net [$driver getInst]]
+    }
+    if {$net ne "NULL"} {
+        lappend leaf_pins $iterm
+    }
+}
+
+set taken {}
+foreach iterm $sram_clock_pins {
+    set pin_box [$iterm getBBox]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaf_pins {
+        if {[[$leaf getNet] getName] in $taken} continue
+        set leaf_box [$leaf getBBox]
+        set distance [expr {abs([$leaf_box xCenter] - [$pin_box xCenter])
+            + abs([$leaf_box yCenter] - [$pin_box yCenter])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "Clock tree: no register leaf for [[$iterm getInst] getName]"
+    }
+    set net [$best getNet]
+    $iterm connect $net
+    lappend taken [$net getName]
+    puts [format "Clock tree: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$net getName] [expr {$best_distance / 1000.0}]]
+}
+
+estimate_parasitics -placement
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+utl::teeStringBegin
+read_sdc $::env(SDC)
+set messages [utl::teeStringEnd]
+if {[regexp -line {^\[(WARNING|ERROR) STA-\d+\].*$} $messages line]} {
+    error "Clock tree: the constraints do not read cleanly: $line"
+}
+
+# Setup, then hold
+# Only the SS views are loaded, so hold is repaired at SS with a margin,
+# and FF hold is left to the sign-off corners.
+set hold_margin 20
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Reports at SS
+estimate_parasitics -placement
+report_tns > $reports/cts_timing.txt
+report_wns >> $reports/cts_timing.txt
+report_worst_slack -max >> $reports/cts_timing.txt
+report_worst_slack -min >> $reports/cts_timing.txt
+report_tns
+report_wns
+report_worst_slack -min
+report_clock_skew -setup > $reports/cts_clock.txt
+report_clock_skew -hold >> $reports/cts_clock.txt
+report_clock_latency >> $reports/cts_clock.txt
+report_clock_skew -setup
+report_clock_latency
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap input_pin fanout} -digits 1 > $reports/cts_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap input_pin fanout} -digits 1 > $reports/cts_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.txt
+
+# Cells added by the tree and by repair
+set added [dict create clkbuf 0 clkload 0 hold 0]
+foreach inst [$block getInsts] {
+    foreach prefix [dict keys $added] {
+        if {[string match $prefix* [$inst getName]]} {
+            dict incr added $prefix
+        }
+    }
+}
+set summary [format "Clock tree: %d cells added (%d clock buffers, %d dummy loads, %d hold buffers), %d cells now" \
+    [expr {[llength [$block getInsts]] - $cells_before}] [dict get $added clkbuf] [dict get $added clkload] \
+    [dict get $added hold] [llength [$block getInsts]]]
+puts $summary
+set channel [open $reports/cts_area.txt w]
+puts $channel $summary
+close $channel
+
+write_db $out/cts.odb

@@ -1,0 +1,44 @@
+# Global route and timing with its parasitics
+source $::env(FLOW_DIR)/scripts/kit.tcl
+
+set out $::env(RUN_DIR)
+set reports $out/reports
+file mkdir $reports
+read_db $out/cts.odb
+read_kit_liberty SS
+source $platform/setRC.tcl
+
+# Layers
+# M1 carries only the cells' pins. The clock stays on M4 and M5, whose
+# resistance the tree was built for.
+set_routing_layers -signal $routing_layers -clock $clock_layers
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+# Port budgets against the built tree
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+utl::teeStringBegin
+read_sdc $::env(SDC)
+set messages [utl::teeStringEnd]
+if {[regexp -line {^\[(WARNING|ERROR) STA-\d+\].*$} $messages line]} {
+    error "Global route: the constraints do not read cleanly: $line"
+}
+
+# Reports at SS
+report_tns > $reports/grt_timing.txt
+report_wns >> $reports/grt_timing.txt
+report_worst_slack -max >> $reports/grt_timing.txt
+report_worst_slack -min >> $reports/grt_timing.txt
+report_tns
+report_wns
+report_worst_slack -min
+report_clock_skew -setup > $reports/grt_clock.txt
+report_clock_skew -hold >> $reports/grt_clock.txt
+report_clock_latency >> $reports/grt_clock.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap input_pin fanout} -digits 1 > $reports/grt_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap input_pin fanout} -digits 1 > $reports/grt_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_drv.txt
+
+write_db $out/grt.odb
