@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, newest last. Records: ``sizing.rst``,
-``throughput.rst``, ``placement.rst``. Timing is at SS with OCV, before clock
+``throughput.rst``, ``placement.rst``, ``cts.rst``. Timing is at SS with OCV, before clock
 trees. Area is the core utilization (cells, taps and SRAMs over the core).
 Overflow and DRC count are blank where the stage was not reached.
 
@@ -139,3 +139,13 @@ Overflow and DRC count are blank where the stage was not reached.
      - 
      - 
      - 7 of 7 steps pass; 29 of 30, 19 of 20 mutants
+   * - ``cts-1``
+     - 0f9b42c
+     - ``mld_port`` A
+     - global route
+     - -112.6 ps
+     - -2,536 ps
+     - +18.3 ps
+     - 0
+     -
+     - 27,835 cells

@@ -49,8 +49,11 @@ scan-shift and reset simulations; and CI.
 
 ## Open
 
-- Clock-tree synthesis, routing, fill, GDS, the partition's post-route views
-  and the full `signoff run` at both levels have not been run.
+- Detailed routing, fill, GDS, the partition's post-route views and the
+  full `signoff run` at both levels have not been run. A first clock tree
+  and global route of the partition (run `cts-1`, runs/cts.rst) routes with
+  no overflow but misses setup by 112.6 ps on the unregistered `core_rst_n`
+  port, which is the next RTL change.
 - `mld_top` overflowed in a trial global route of its first placement
   (47,837 overflows around the die centre, where the crossbar's six buses
   cross the strip and its registers gather). The top is not expected to
