@@ -3,7 +3,7 @@ Partition clock tree and global route, first trial
 
 Run ``cts-1`` took ``mld_port`` revision A from its ``place-2`` database
 through the new ``cts`` and ``grt`` stages (``make grt LEVEL=mld_port
-REV=a``, flow of the commit that adds them), at SS only. The tree is built
+REV=a``, commit 0f9b42c), at SS only. The tree is built
 with clock wires rated on M5 and a BUFx12f root. The ten SRAM clock pins come
 off the clock before the tree and each joins the leaf net of its nearest
 ungated flop afterwards.
