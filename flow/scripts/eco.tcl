@@ -51,7 +51,16 @@ if {$::env(ECO_REPAIR)} {
     # Slew and capacitance on the extracted wires first (signoff-port-b1
     # failed on five pins just over the slew limit after routing).
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -skip_last_gasp
+    # Every signal wire is routed again after the repair, so the wires that
+    # signoff extracts differ from those the repair saw. The top's setup
+    # repair reached +0.1 ps on the first route (run top-a-s7d) and now aims
+    # 10 ps above zero to keep room for that change; the partitions, signed
+    # off without it, keep no margin.
+    if {$level eq "mld_top"} {
+        repair_timing -setup -skip_last_gasp -setup_margin 10
+    } else {
+        repair_timing -setup -skip_last_gasp
+    }
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
     legalize
 }
