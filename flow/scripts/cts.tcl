@@ -222,11 +222,21 @@ if {$::env(LEVEL) eq "mld_top"} {
 # A buffer at the clock port feeds one buffer for the west half of the row
 # and one for the east, each at the middle of its four partitions' clock
 # pins, through repeaters at most 80 um apart (one long wire from the port
-# had 278 ps of slew on estimated parasitics). Each pin gets a buffer of its own fed from its half's buffer, then
-# delay buffers in front of that buffer
-# until the pin's clock arrives at the top registers' mean less the
-# partition's insertion delay, within 10 ps, at the slow corner. This tree
-# loads no net of the top's own, so it leaves the top's balance alone.
+# had 278 ps of slew on estimated parasitics). Each pin gets a buffer of its
+# own, fed from its half's buffer through repeaters at most 30 um apart, then
+# delay buffers in front of that buffer until the pin's clock arrives at the
+# top registers' mean less the partition's insertion delay, at the slow and
+# the fast corner. This tree loads no net of the top's own, so it leaves the
+# top's balance alone.
+# In run top-a-s7d each half's buffer drove its four pins over single wires
+# of 40 to 125 um, and the tree was balanced at SS alone on the placement's
+# estimate. On the routed wires the partitions' registers then came 31.6 ps
+# early to 17.6 ps late at SS and 18.1 ps early to 27.2 ps late at FF, about
+# the top registers' mean, and hold repair at global route, where the two far
+# east partitions read late, put 401 buffers on their host inputs that the
+# routed clock no longer needed (runs/pass_5.rst). Repeated branches make
+# each pin's clock a path of buffers, whose delay scales between corners as
+# the top's tree does and moves little with the router's choice of layers.
 # Repeaters at most a pitch apart on the way from a buffer to a point
 proc clock_repeaters {block master prefix driver x y pitch} {
     set box [$driver getBBox]
@@ -240,12 +250,24 @@ proc clock_repeaters {block master prefix driver x y pitch} {
     return $driver
 }
 
+# Clock arrival at a pin at one corner (ps), the latest of its rise paths
+proc pin_arrival_at {iterm corner} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [sta::time_sta_ui [dict get $times core_clk $corner]]
+}
+
+proc read_latency {corner} {
+    set channel [open $::env(PARTITION_VIEW_DIR)/mld_port_$corner.latency]
+    set value [string trim [read $channel]]
+    close $channel
+    return $value
+}
+
 if {[llength $block_pins]} {
     set ::clock_tree_built 1
     estimate_parasitics -placement
-    set channel [open $::env(PARTITION_VIEW_DIR)/mld_port_slow.latency]
-    set insertion [string trim [read $channel]]
-    close $channel
+    set insertion [dict create slow [read_latency slow] fast [read_latency fast]]
     set master [[ord::get_db] findMaster $clock_root_buffer]
     set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
     set port_x [$port_box xCenter]
@@ -268,8 +290,10 @@ if {[llength $block_pins]} {
         set trunk [clock_buffer $block $master clkrow_$name [[$feed findITerm Y] getNet] $x [expr {$y - 3 * $step}]]
         foreach entry $side {
             lassign $entry iterm x
-            set leaf [clock_buffer $block $master clkbuf_[[$iterm getInst] getName] [[$trunk findITerm Y] getNet] \
-                $x [expr {[[$iterm getBBox] yMin] - $step}]]
+            set name_pin [[$iterm getInst] getName]
+            set leaf_y [expr {[[$iterm getBBox] yMin] - $step}]
+            set branch [clock_repeaters $block $master clkbranch_$name_pin $trunk $x $leaf_y [$block micronsToDbu 30]]
+            set leaf [clock_buffer $block $master clkbuf_$name_pin [[$branch findITerm Y] getNet] $x $leaf_y]
             $iterm connect [[$leaf findITerm Y] getNet]
             lappend leaves $iterm $leaf
         }
@@ -287,11 +311,22 @@ if {[llength $block_pins]} {
             lappend roots $iterm
         }
     }
-    estimate_parasitics -placement
-    set latest [tcl::mathfunc::max {*}[lmap {iterm leaf} $leaves {pin_arrival $iterm}]]
-    set mean [mean_clock_arrival core_clk slow]
+    proc pin_targets {leaves insertion} {
+        estimate_parasitics -placement
+        set targets {}
+        foreach corner {slow fast} {
+            set mean [mean_clock_arrival core_clk $corner]
+            set latest [tcl::mathfunc::max {*}[lmap {iterm leaf} $leaves {pin_arrival_at $iterm $corner}]]
+            dict set targets $corner [list [expr {$mean - [dict get $insertion $corner]}] $latest $mean]
+        }
+        return $targets
+    }
+    set targets [pin_targets $leaves $insertion]
     set top_delays 0
-    while {$mean - $insertion < $latest + 5.0 && $top_delays < 20} {
+    while {$top_delays < 20} {
+        lassign [dict get $targets slow] target_slow latest_slow
+        lassign [dict get $targets fast] target_fast latest_fast
+        if {$target_slow >= $latest_slow + 5.0 && $target_fast >= $latest_fast + 3.0} break
         set delay [clock_buffer $block $master clkrow_top_delay_$top_delays [$block findNet core_clk] \
             [expr {$port_x + $step}] [expr {[$port_box yMax] + $step}]]
         foreach iterm $roots {
@@ -301,19 +336,25 @@ if {[llength $block_pins]} {
         }
         set roots [list [$delay findITerm A]]
         incr top_delays
-        estimate_parasitics -placement
-        set mean [mean_clock_arrival core_clk slow]
+        set targets [pin_targets $leaves $insertion]
     }
-    set target [expr {$mean - $insertion}]
-    puts [format "Clock tree: top registers' mean %.1f ps at SS after %d delay buffers at the root, partition insertion %.1f ps, latest partition pin %.1f ps, target %.1f ps" \
-        $mean $top_delays $insertion $latest $target]
+    dict for {corner values} $targets {
+        lassign $values target latest mean
+        puts [format "Clock tree: %s, top registers' mean %.1f ps after %d delay buffers at the root, partition insertion %.1f ps, latest partition pin %.1f ps, target %.1f ps" \
+            $corner $mean $top_delays [dict get $insertion $corner] $latest $target]
+    }
+    set target_slow [lindex [dict get $targets slow] 0]
+    set target_fast [lindex [dict get $targets fast] 0]
 
+    # A delay buffer adds about 11 ps at SS and 7 ps at FF; the chain stops
+    # where one more would pass the target by over half of that at either
+    # corner.
     set delays 0
     foreach {iterm leaf} $leaves {
         set name [[$iterm getInst] getName]
         for {set stage 0} {$stage < 30} {incr stage} {
             estimate_parasitics -placement
-            if {[pin_arrival $iterm] >= $target - 10.0} break
+            if {[pin_arrival_at $iterm slow] >= $target_slow - 5.5 || [pin_arrival_at $iterm fast] >= $target_fast - 3.5} break
             set feed [[$leaf findITerm A] getNet]
             [$leaf findITerm A] disconnect
             set box [$leaf getBBox]
@@ -322,10 +363,12 @@ if {[llength $block_pins]} {
             incr delays
         }
         estimate_parasitics -placement
-        set arrival [pin_arrival $iterm]
-        puts [format "Clock tree: %s/%s clock at %.1f ps, target %.1f ps" $name [[$iterm getMTerm] getName] $arrival $target]
-        if {abs($arrival - $target) > 20.0} {
-            error [format "Clock tree: %s clock %.1f ps from its target" $name [expr {$arrival - $target}]]
+        set off_slow [expr {[pin_arrival_at $iterm slow] - $target_slow}]
+        set off_fast [expr {[pin_arrival_at $iterm fast] - $target_fast}]
+        puts [format "Clock tree: %s/%s clock %+.1f ps from its target at SS, %+.1f ps at FF" \
+            $name [[$iterm getMTerm] getName] $off_slow $off_fast]
+        if {abs($off_slow) > 20.0 || abs($off_fast) > 20.0} {
+            error [format "Clock tree: %s clock %+.1f ps (SS) and %+.1f ps (FF) from its target" $name $off_slow $off_fast]
         }
     }
     puts "Clock tree: [llength $block_pins] partition clock pins on a tree of their own, $delays delay buffers"

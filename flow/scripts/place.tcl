@@ -103,6 +103,14 @@ if {$level eq "mld_top"} {
 }
 
 # Global placement, timing-driven
+# The top-level cells outside the regions stall near 19% overflow at either
+# outline. At 0.60 the placer of A detected the divergence and went back to
+# its iteration-295 snapshot (overflow 0.194), while that of B stopped on an
+# invalid step length (GPL-0305, run top-b-1). At 0.65 B takes the same way
+# back as A (iteration 293, overflow 0.192, run top-b-2).
+if {$level eq "mld_top" && $::env(REV) eq "b"} {
+    set place_density 0.65
+}
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 foreach inst $east_registers {
     $inst setPlacementStatus PLACED
