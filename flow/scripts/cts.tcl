@@ -250,8 +250,11 @@ proc clock_repeaters {block master prefix driver x y pitch} {
     return $driver
 }
 
-# Clock arrival at a pin at one corner (ps), the latest of its rise paths
+# Clock arrival at a pin at one corner (ps), midway between early and late
+# The path iterator reads arrivals as they stand, so timing is brought up to
+# date first, as the port-budget procedures do.
 proc pin_arrival_at {iterm corner} {
+    sta::worst_slack_cmd max
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     return [sta::time_sta_ui [dict get $times core_clk $corner]]
