@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, newest last. Records: ``sizing.rst``,
-``throughput.rst``, ``placement.rst``, ``cts.rst``, ``route.rst``, ``own_checks.rst``, ``first_pass.rst``, ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``top_ir.rst``. Timing is at SS with OCV before clock trees, and worst of SS and FF from
+``throughput.rst``, ``placement.rst``, ``cts.rst``, ``route.rst``, ``own_checks.rst``, ``first_pass.rst``, ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_5.rst``, ``top_ir.rst``. Timing is at SS with OCV before clock trees, and worst of SS and FF from
 the tree on. Area is the core utilization (cells, taps and SRAMs over the
 core) unless the row says otherwise. Overflow and DRC count are blank where
 the stage was not reached.
@@ -610,3 +610,53 @@ the stage was not reached.
      -
      -
      - 6 of 6 steps pass (function group 833 s beside the top's route)
+   * - ``top-a-s8``
+     - 9643557 (RTL 3bcdc16)
+     - ``mld_top`` A
+     - ECO on the routed top, full reroute
+     - +10.1 ps before the reroute
+     - 0 before the reroute
+     - +3.0 ps before the reroute
+     -
+     - 6 router markers (M1) after 64 passes; placement check failed, no database
+     - 49 resized cells on locked neighbours; 1,448 cells added, 688 resized
+   * - ``top-b-1``
+     - 9643557 (RTL 3bcdc16)
+     - ``mld_top`` B
+     - global placement at 0.60, stopped (GPL-0305)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top-b-2``
+     - 9643557, density by hand
+     - ``mld_top`` B
+     - global placement trials at 0.65, 0.70 and without timing-driven resizing
+     -
+     -
+     -
+     -
+     -
+     - 0.65 goes back to its iteration-293 snapshot as A does; the others diverge or stall
+   * - ``top-b-3``
+     - dcd903a
+     - ``mld_top`` B
+     - placement; clock tree stopped on an empty arrival
+     - 0
+     - 0
+     -
+     -
+     -
+     - 40,956 cells, 68.1%, SLVT 4.2%
+   * - ``top-b-4``
+     - 05727c1
+     - ``mld_top`` B
+     - clock tree with repeated partition branches, then global route
+     -
+     -
+     -
+     -
+     -
+     - partition pins -15.2 to -9.2 ps at SS, -1.6 to +4.2 ps at FF from target (estimate); 644 hold buffers, 29 ahead of host pins

@@ -1,0 +1,221 @@
+Fifth pass, the top's ECO and revision B
+========================================
+
+This pass takes the routed top of revision A (``top-a-s7d``) through its
+ECO stage, works the host-input hold buffers through, rebuilds the
+partitions' clock branches at the top, and starts the top of revision B
+from the same scan netlist.
+
+ECO of the top, first full reroute
+----------------------------------
+
+Run ``top-a-s8`` (flow 9643557, 8 threads) repaired the routed top of
+``top-a-s7d`` on its extracted wires and routed every signal net again.
+The setup repair now aims 10 ps above zero at the top, since the reroute
+changes the wires that signoff extracts:
+
+::
+
+    [INFO RSZ-0034] Found 201 slew violations.
+    [INFO RSZ-0038] Inserted 133 buffers in 180 nets.
+    final |  0 |  764 |  0 |  5 | 13 | +0.0% |  10.133 | ... | u_xbar.g_column\[4\].u_stage\/out_payload\[290\]_reg/D
+    [INFO RSZ-0032] Inserted 1310 hold buffers.
+    ECO: 1448 cells added, 688 resized, 4240 nets touched
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the repair
+     - after it, before the reroute
+   * - setup WNS, worst of SS and FF
+     - -147.7 ps (389 endpoints)
+     - +10.1 ps
+   * - hold WNS, worst of SS and FF
+     - -55.3 ps (933 endpoints)
+     - +3.0 ps
+
+The reroute took about two hours at 8 threads. It left 33,460 markers after
+its first pass (32,891 on the first route), then 9,959, 8,321, 957, 209,
+86, 56 and 46, and stayed between 6 and 11 through the remaining stubborn
+passes, ending at 6 on M1 (4 metal spacing, 2 shorts). The fill step's
+placement check then failed, so no ECO database was written:
+
+::
+
+    [WARNING DPL-0005] Overlap check failed (49).
+     u_xbar.g_column\[0\].u_stage\/_2196_ (AND5x2_ASAP7_75t_L) overlaps u_xbar.g_column\[0\].u_stage\/_2191_ (AND5x2_ASAP7_75t_SL)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Every existing cell is locked while repair runs, and a cell resized in
+place keeps its lock, so the legalizer left 49 upsized cells on their
+neighbours. The router's last markers are on exactly those cells
+(``_2196_``, ``_2191_`` and ``_2256_`` in column 0). From commit b0d23af the
+top unlocks its resized cells before legalizing. The partitions' ECOs
+passed the same check and keep the locked legalize they were signed off
+with.
+
+Host-input hold buffers
+-----------------------
+
+Of the 5,892 hold buffers of ``top-a-s7d``, 1,930 sit on the paths from the
+host pins to the partitions: 435 from the tree stage (ports 0, 3, 4 and 7)
+and 1,495 more from global route (ports 3, 4, 6 and 7, with 829 on port 7
+alone). One such path, worked through at FF on the routed wires before the
+ECO (``route.odb`` with its extracted SPEF, ``report_checks -path_delay
+min -format full_clock_expanded``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ps
+   * - reference register ``fab_req_data[208]_reg``, clock at FF
+     - 294.3
+   * - input delay (-min 0 from the reference)
+     - 294.3
+   * - pin ``host_hdr[563]`` and port buffer ``input2639``
+     - +10.4
+   * - three hold buffers
+     - +35.4
+   * - arrival at ``u_port7/host_hdr[38]``
+     - 340.1
+   * - partition clock pin ``u_port7/core_clk``
+     - 229.0
+   * - uncertainty and the view's hold arc
+     - +8.0 and +67.9
+   * - required
+     - 304.9
+   * - slack with the three buffers
+     - +35.3
+
+The port budgets count from the register nearest the top registers' mean at
+every corner, and that register is 24.1 ps ahead of the mean (318.4 ps) at
+FF. The view's hold arc is 67.9 ps for an insertion delay of 110.2 ps. Both
+together leave a host input 4 to 6 ps of hold slack at FF when the
+partition's registers sit exactly on the top's mean, so a partition whose
+clock comes a few picoseconds late at the stage that repairs hold gets a
+buffer on most of its host inputs, against a margin of 8 ps at the tree
+stage and 5 ps at global route. On the routed wires the three partitions
+without host-input buffers bear this out, their worst slack and their
+registers' lateness at FF adding up to 3.7 to 5.9 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - registers off the top's mean, SS / FF
+     - worst host-input hold slack at FF
+   * - ``u_port0`` (136 buffers)
+     - -4.8 / +5.8 ps
+     - +3.0 ps
+   * - ``u_port1``
+     - -31.6 / -18.1 ps
+     - +24.0 ps
+   * - ``u_port2``
+     - -27.8 / -14.8 ps
+     - +20.5 ps
+   * - ``u_port3`` (143 buffers)
+     - -7.0 / +3.6 ps
+     - +5.8 ps
+   * - ``u_port4`` (281 buffers)
+     - +17.6 / +27.2 ps
+     - -12.4 ps
+   * - ``u_port5``
+     - +10.0 / +15.8 ps
+     - -12.1 ps
+   * - ``u_port6`` (471 buffers)
+     - -6.2 / +1.7 ps
+     - +18.8 ps
+   * - ``u_port7`` (899 buffers)
+     - -4.6 / +7.3 ps
+     - +29.9 ps
+
+The cause is the partitions' clock branches. Each half of the row had one
+buffer at the middle of its four clock pins, driving single wires of 40 to
+125 um, and the delay chains sat at the pins. The chains were sized at SS
+on the placement's estimate, where every pin came within 10 ps of its
+target. On the routed wires the far branches' first stage alone takes 60.4
+ps at FF (``clkdelay_u_port7_0``), and the registers spread from 31.6 ps
+early to 27.2 ps late. Hold repair at global route buffered the host inputs
+of ports 6 and 7 most, on that stage's parasitics, while on the routed
+wires ports 4 and 5 are the late ones.
+
+From commit dcd903a each pin is fed from its half's buffer through
+repeaters at most 30 um apart, so its clock is a path of buffers, and the
+delay chain stops where one more buffer would pass the target at SS or at
+FF. The tree of ``top-b-4`` then reads, on the placement's estimate:
+
+::
+
+    Clock tree: slow, top registers' mean 461.2 ps after 9 delay buffers at the root, partition insertion 165.0 ps, latest partition pin 271.3 ps, target 296.2 ps
+    Clock tree: fast, top registers' mean 285.3 ps after 9 delay buffers at the root, partition insertion 106.9 ps, latest partition pin 172.9 ps, target 178.4 ps
+    Clock tree: u_port0/core_clk clock -9.2 ps from its target at SS, +4.2 ps at FF
+    Clock tree: u_port6/core_clk clock -15.2 ps from its target at SS, -1.6 ps at FF
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-a-s7d`` (A, single branches)
+     - ``top-b-4`` (B, repeated branches)
+   * - partition pins against their target, estimate
+     - -9.5 to +6.6 ps at SS
+     - -15.2 to -9.2 ps at SS, -1.6 to +4.2 ps at FF
+   * - hold buffers at the tree stage
+     - 1,671
+     - 644
+   * - of them ahead of partition host pins
+     - 435
+     - 29
+
+The tree of revision A was not rebuilt, so A keeps its host-input buffers
+and the figures of its routed tree above. Whether B's pins keep their
+balance on routed wires is measured once B is routed.
+
+Top of revision B
+-----------------
+
+Run ``top-b-1`` placed the top of B from the scan netlist of A
+(``build/mld_top/scan.v``) at density 0.60. Global placement stopped:
+
+::
+
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The cells outside the floorplan's regions stall near 19% overflow at
+either outline. In A, at 0.60, the placer detected the divergence and went
+back to a snapshot (``Revert to iter: 295 overflow: 0.194``), while in B
+the step length became invalid first. Densities of 0.65 and 0.70 and
+timing-driven resizing left out were tried on B's grid database, two
+threads each (``top-b-2``). At 0.70 the placement diverged after 330
+iterations, without resizing the top-level cells stalled at 25% overflow,
+and at 0.65 the placer took the same way back as A (``Revert to iter: 293
+overflow: 0.192``). The top of B now places at 0.65.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-a-s7d`` (A, 0.60)
+     - ``top-b-3`` (B, 0.65)
+   * - outline
+     - 670 x 203.04 um
+     - 670 x 183.6 um
+   * - cells placed, without taps
+     - 40,981
+     - 40,956
+   * - utilization (cells, taps and macros over the core)
+     - 67.4%
+     - 68.1%
+   * - SLVT share
+     - 4.2%
+     - 4.2%
+   * - setup WNS after placement repair
+     - 0
+     - 0
+
+In ``top-b-3`` the clock-tree stage then stopped on an empty arrival
+(``key "core_clk" not known in dictionary``), because the new chain sizing
+read a pin's arrival before timing was brought up to date. After that fix
+``top-b-4`` built the tree above and went on to global route.
