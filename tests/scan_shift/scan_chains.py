@@ -9,7 +9,8 @@ PORT_DECLARATION = re.compile(
     re.S,
 )
 FLOP = re.compile(r"^SDFH")
-BUFFER = re.compile(r"^(BUF|HB)")
+# An assign statement is traced as a buffer.
+BUFFER = re.compile(r"^(BUF|HB)|^assign$")
 INVERTER = re.compile(r"^INV")
 
 
@@ -19,6 +20,7 @@ class Module:
         self.ports = {}
         self.widths = {}
         self.instances = {}
+        self.assigns = []
 
 
 class ChainError(Exception):
@@ -82,7 +84,14 @@ def read_netlist(path):
                     module.ports[name] = tokens[0]
             continue
         if tokens[0] == "assign":
-            raise ChainError(f"{path}: assign statements are not supported by this tracer")
+            target, position = parse_expression(tokens, 1, module)
+            value = []
+            if tokens[position:position + 1] == ["="]:
+                value, position = parse_expression(tokens, position + 1, module)
+            if position != len(tokens) or not target or len(target) != len(value):
+                raise ChainError(f"{path}: cannot read {' '.join(tokens)}")
+            module.assigns.extend(zip(target, value))
+            continue
         master, name = tokens[0], tokens[1]
         module.instances[name] = (master, parse_connections(tokens[2:], module))
     return modules
@@ -167,6 +176,12 @@ class Level:
                             raise ChainError(f"net {net} has two drivers")
                         self.driver[net] = (name, pin_bit)
             self.pins[name] = (master, pins)
+        for target, value in module.assigns:
+            if target in self.driver:
+                raise ChainError(f"net {target} has two drivers")
+            name = f"assign {target}"
+            self.driver[target] = (name, "Y")
+            self.pins[name] = ("assign", {"Y": target, "A": value})
 
     def port_bits(self, port):
         if port in self.module.widths:
@@ -289,6 +304,19 @@ def read_report(path):
     return lengths
 
 
+def read_report_ends(path):
+    """First and last flop of each chain in the flow's report, without the Tcl escapes."""
+    ends = {}
+    for line in Path(path).read_text().splitlines():
+        if not line.startswith("chain "):
+            continue
+        match = re.fullmatch(r"chain (\d+): \d+ flops, (\S+) to (\S+)", line)
+        if not match:
+            raise ChainError(f"{path}: cannot read {line}")
+        ends[int(match.group(1))] = tuple(re.sub(r"\\(.)", r"\1", name) for name in match.group(2, 3))
+    return ends
+
+
 def load_level(netlist, directions, children=None):
     children = children or {}
     modules = read_netlist(netlist)
@@ -326,6 +354,10 @@ def break_chain(netlist, level, chain, output):
 def check_level(level, report_path, child_reports):
     """Compare each traced chain with the flow's reports and give the bench its length and polarity."""
     report = read_report(report_path)
+    ends = read_report_ends(report_path)
+    missing = sorted(set(report) - set(range(len(level.port_bits("scan_out")))))
+    if missing:
+        raise ChainError(f"the flow's report has chains {missing}, which {level.module.name} lacks")
     instances = {}
     for master, _ in level.pins.values():
         instances[master] = instances.get(master, 0) + 1
@@ -341,6 +373,11 @@ def check_level(level, report_path, child_reports):
             continue
         traced = level.chains[chain]
         result.update(length=traced["length"], invert=traced["inversions"] % 2, clocks=traced["clocks"], hops=traced["hops"])
+        if chain in ends:
+            flops = tuple(name.removeprefix("\\") for name in traced["flops"][:1] + traced["flops"][-1:])
+            if flops != ends[chain]:
+                result["faults"].append(f"first and last flop {' and '.join(flops) or 'missing'}, "
+                                        f"the flow's report gives {' and '.join(ends[chain])}")
         if traced["length"] != expected:
             result["faults"].append(f"{traced['length']} flops, the flow's report gives {expected}")
         if expected == 0:
