@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset simulation of the synthesized netlists of both levels in Icarus Verilog."""
+"""Four-state reset simulation in Icarus Verilog of the scan netlists of both levels, or of one revision's routed netlists."""
 
 import argparse
 import re
@@ -18,14 +18,16 @@ LEVELS = ("mld_port", "mld_top")
 TIMEOUT_S = 900
 
 
-def run_level(level, models, no_reset, outcome):
+def run_level(level, models, no_reset, rev, outcome):
     try:
-        work = ROOT / "build/reset_x" / level
-        netlists = [gate_sim.copy_netlist(level, work)[0]]
-        defines = []
-        if level == "mld_top":
-            netlists.insert(0, gate_sim.copy_netlist("mld_port", work)[0])
-            defines = ["-DRESET_TOP"]
+        work = ROOT / "build" / ("reset_x" if rev is None else f"reset_x_{rev}") / level
+        levels = ["mld_port", "mld_top"] if level == "mld_top" else [level]
+        netlists = []
+        for name in levels:
+            netlist, _, skipped = gate_sim.copy_netlist(name, work, rev)
+            netlists.append(netlist)
+            gate_sim.print_physical(name, skipped)
+        defines = ["-DRESET_TOP"] if level == "mld_top" else []
 
         binary = work / "reset_x.vvp"
         command = ["iverilog", "-g2012", *defines, "-o", binary, PACKAGE, BENCH, *models, *netlists]
@@ -47,6 +49,8 @@ def main():
     parser.add_argument("--level", choices=LEVELS, action="append", help="default: both")
     parser.add_argument("--no-reset", action="store_true",
                         help="hold both resets high throughout, to see the check fail")
+    parser.add_argument("--rev", choices=("a", "b"),
+                        help="the routed netlists build/LEVEL-REV/final.v (default: the scan netlists)")
     options = parser.parse_args()
     levels = options.level or list(LEVELS)
 
@@ -58,7 +62,7 @@ def main():
         return 1
 
     outcome = {}
-    workers = [threading.Thread(target=run_level, args=(level, models, options.no_reset, outcome)) for level in levels]
+    workers = [threading.Thread(target=run_level, args=(level, models, options.no_reset, options.rev, outcome)) for level in levels]
     for worker in workers:
         worker.start()
     for worker in workers:
@@ -85,10 +89,11 @@ def main():
         else:
             print(f"{level}: {verdict.removeprefix('reset-x bench: ')}")
 
+    netlists = "" if options.rev is None else f", routed netlists of revision {options.rev}"
     if failures:
-        print(f"reset-sim: FAIL ({', '.join(failures)})")
+        print(f"reset-sim: FAIL{netlists} ({', '.join(failures)})")
         return 1
-    print(f"reset-sim: {outputs} control outputs on {len(levels)} levels known after reset, all pass")
+    print(f"reset-sim: {outputs} control outputs on {len(levels)} level{'s' if len(levels) > 1 else ''} known after reset{netlists}, all pass")
     return 0
 
 

@@ -2,8 +2,10 @@
 
 import fcntl
 import hashlib
+import re
 import shutil
 import subprocess
+from collections import Counter
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -32,20 +34,68 @@ def cell_models():
     return models
 
 
-def copy_netlist(level, work):
-    """Copy a level's scan netlist and chain report while holding the flow's lock on them."""
+def copy_netlist(level, work, rev=None):
+    """Copy a level's chain report and its scan netlist, or its routed netlist of revision rev.
+
+    Returns the netlist copy, the report copy and the count of physical-only cells left out.
+    """
     source = ROOT / "build" / level
     netlist = source / "scan.v"
     report = source / "reports/scan_chains.txt"
-    for path in (netlist, report):
+    for path in (netlist, report) if rev is None else (report,):
         if not path.is_file():
             raise CheckError(f"{path.relative_to(ROOT)} is missing (make scan LEVEL={level})")
     work.mkdir(parents=True, exist_ok=True)
     with open(source / ".lock", "a") as lock:
         fcntl.flock(lock, fcntl.LOCK_SH)
-        shutil.copyfile(netlist, work / f"{level}.v")
+        if rev is None:
+            shutil.copyfile(netlist, work / f"{level}.v")
         shutil.copyfile(report, work / f"{level}_chains.txt")
-    return work / f"{level}.v", work / f"{level}_chains.txt"
+    skipped = Counter()
+    if rev is not None:
+        skipped = copy_final(level, rev, work / f"{level}.v")
+    return work / f"{level}.v", work / f"{level}_chains.txt", skipped
+
+
+PHYSICAL_ONLY = re.compile(r"^[ \t]*((?:TAPCELL|FILLER|DECAP)\w*)[ \t]+\S+[ \t]*\(\s*\)[ \t]*;[ \t]*\n", re.M)
+PHYSICAL_MASTER = re.compile(r"^[ \t]*(?:TAPCELL|FILLER|DECAP)\w*[ \t].*", re.M)
+
+
+def copy_final(level, rev, copy):
+    """Copy the routed netlist without its tap, filler and decap cells, counted by master."""
+    source = ROOT / "build" / f"{level}-{rev}" / "final.v"
+    if not source.is_file():
+        raise CheckError(f"{source.relative_to(ROOT)} is missing (make final LEVEL={level} REV={rev})")
+
+    # The flow takes no lock on a run folder, so this is a plain copy, refused when the file
+    # changed while it was read or ends early.
+    before = source.stat()
+    data = source.read_bytes()
+    after = source.stat()
+    if (before.st_size, before.st_mtime_ns) != (after.st_size, after.st_mtime_ns) or len(data) != after.st_size:
+        raise CheckError(f"{source.relative_to(ROOT)} changed while it was copied")
+    text = data.decode()
+    if not text.rstrip().endswith("endmodule"):
+        raise CheckError(f"{source.relative_to(ROOT)} ends before its last endmodule")
+
+    # Physical-only cells have no signal pins and no simulation model, so they are left out by
+    # master name. One with a connection stops the check.
+    skipped = Counter(match.group(1) for match in PHYSICAL_ONLY.finditer(text))
+    text = PHYSICAL_ONLY.sub("", text)
+    connected = PHYSICAL_MASTER.search(text)
+    if connected:
+        raise CheckError(f"{source.relative_to(ROOT)}: physical-only cell with connections: {connected.group(0).strip()}")
+    copy.write_text(text)
+    return skipped
+
+
+def print_physical(level, skipped):
+    if skipped:
+        kinds = Counter()
+        for master, count in skipped.items():
+            kinds[re.match(r"[A-Z]+", master).group(0)] += count
+        listed = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+        print(f"{level}: {sum(skipped.values())} physical-only cells left out ({listed})")
 
 
 def start(command, log):

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of the scan-inserted netlists of both levels."""
+"""Scan shift simulation of the scan-inserted netlists of both levels, or of one revision's routed netlists."""
 
 import argparse
 import re
@@ -22,14 +22,16 @@ BROKEN_CHAIN = {"mld_port": 1, "mld_top": 4}
 TIMEOUT_S = 900
 
 
-def trace(level, work, models, broken):
-    netlist, report = gate_sim.copy_netlist(level, work)
+def trace(level, work, models, broken, rev):
+    netlist, report, skipped = gate_sim.copy_netlist(level, work, rev)
+    gate_sim.print_physical(level, skipped)
     directions = scan_chains.read_pin_directions(models)
     children = {}
     child_reports = {}
     netlists = [netlist]
     if level == "mld_top":
-        port_netlist, port_report = gate_sim.copy_netlist("mld_port", work)
+        port_netlist, port_report, port_skipped = gate_sim.copy_netlist("mld_port", work, rev)
+        gate_sim.print_physical("mld_port", port_skipped)
         port = scan_chains.load_level(port_netlist, directions)
         if port.errors:
             raise CheckError("mld_port chains are broken, so the top's cannot be traced")
@@ -140,10 +142,11 @@ def judge(level, results, flops, level_faults, runs):
     return failures
 
 
-def run_level(level, models, broken, jobs, outcome):
+def run_level(level, models, broken, rev, jobs, outcome):
     try:
-        work = ROOT / "build/scan_shift" / (level + ("-broken" if broken else ""))
-        netlists, results, flops, level_faults, plusargs = trace(level, work, models, broken)
+        folder = "scan_shift" if rev is None else f"scan_shift_{rev}"
+        work = ROOT / "build" / folder / (level + ("-broken" if broken else ""))
+        netlists, results, flops, level_faults, plusargs = trace(level, work, models, broken, rev)
         if level == "mld_port":
             runs = simulate_icarus(work, models, netlists, plusargs)
         else:
@@ -158,6 +161,9 @@ def main():
     parser.add_argument("--level", choices=LEVELS, action="append", help="default: both")
     parser.add_argument("--break", dest="broken", action="store_true",
                         help="simulate copies with one chain broken, to see the check fail")
+    parser.add_argument("--rev", choices=("a", "b"),
+                        help="the routed netlists build/LEVEL-REV/final.v (default: the scan netlists)")
+    parser.add_argument("--jobs", type=int, default=4, help="processes in all (default: 4)")
     options = parser.parse_args()
     levels = options.level or list(LEVELS)
 
@@ -170,8 +176,9 @@ def main():
 
     # The four-state run takes one core while Verilator builds the top on the others.
     outcome = {}
-    jobs = 3 if len(levels) > 1 else 4
-    workers = [threading.Thread(target=run_level, args=(level, models, options.broken, jobs, outcome)) for level in levels]
+    jobs = max(1, options.jobs - 1 if len(levels) > 1 else options.jobs)
+    workers = [threading.Thread(target=run_level, args=(level, models, options.broken, options.rev, jobs, outcome))
+               for level in levels]
     for worker in workers:
         worker.start()
     for worker in workers:
@@ -192,10 +199,11 @@ def main():
             print(f"{level}: {error}")
             failures.append(f"{level} did not finish")
 
+    netlists = "" if options.rev is None else f" of the routed netlists of revision {options.rev}"
     if failures:
-        print(f"scan-sim: FAIL, {chains} chains checked ({', '.join(failures)})")
+        print(f"scan-sim: FAIL, {chains} chains{netlists} checked ({', '.join(failures)})")
         return 1
-    print(f"scan-sim: {chains} chains, all pass")
+    print(f"scan-sim: {chains} chains{netlists}, all pass")
     return 0
 
 
