@@ -251,16 +251,24 @@ ci:
 	NUM_THREADS=$(NUM_THREADS) scripts/ci.sh
 
 # Own gate-level checks on the scan-inserted netlists of both levels
-.PHONY: scan-sim reset-sim
-scan-sim:
+# With REV on the command line they read that revision's routed netlists as
+# make gds left them, and build nothing, so a missing netlist fails the check.
+.PHONY: scan-sim reset-sim sim-netlists
+ifeq ($(origin REV),file)
+SIM_OPTIONS :=
+sim-netlists:
 	$(MAKE) --no-print-directory scan LEVEL=mld_port
 	$(MAKE) --no-print-directory scan LEVEL=mld_top
-	$(PYTHON) tests/scan_shift/scan_sim.py
+else
+SIM_OPTIONS := --rev $(REV)
+sim-netlists:
+endif
 
-reset-sim:
-	$(MAKE) --no-print-directory scan LEVEL=mld_port
-	$(MAKE) --no-print-directory scan LEVEL=mld_top
-	$(PYTHON) tests/reset_x/reset_sim.py
+scan-sim: sim-netlists
+	$(PYTHON) tests/scan_shift/scan_sim.py $(SIM_OPTIONS) --jobs $(NUM_THREADS)
+
+reset-sim: sim-netlists
+	$(PYTHON) tests/reset_x/reset_sim.py $(SIM_OPTIONS)
 
 # Sign-off of one revision from a clean checkout: both levels to GDS, the
 # signoff command at each level and the project's own checks. Revision b

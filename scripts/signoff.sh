@@ -43,6 +43,8 @@ for level in mld_port mld_top; do
     openroad -no_init -no_splash -exit scripts/checks/layout_figures.tcl
 done
 step ir-split python3 scripts/checks/ir_split.py "$so_port/report.json" "$so_top/report.json"
+step scan-sim make --no-print-directory scan-sim REV="$rev" NUM_THREADS="$threads"
+step reset-sim make --no-print-directory reset-sim REV="$rev"
 if [ "$rev" = b ]; then
   for level in mld_port mld_top; do
     step "$level-pins" env A_ODB="build/$level-a/final.odb" B_ODB="build/$level-b/final.odb" \

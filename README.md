@@ -138,6 +138,8 @@ GNU make, with the ASAP7 platform of OpenROAD-flow-scripts under
     make place LEVEL=mld_top REV=b           # builds the partition's views of the same revision first
     make gds LEVEL=mld_port REV=a            # on to clock tree, routes, ECO, extraction and GDS
     make views LEVEL=mld_port REV=a          # partition LEF and Liberty at SS, TT and FF, from the routed block
+    make scan-sim reset-sim                  # scan shift and four-state reset on the scan netlists
+    make scan-sim reset-sim REV=a            # the same on the routed netlists of revision a
     make signoff REV=a                       # both levels, signoff run at each, then the own checks
 
 `build/` may be a link to a cache folder. Each stage is redone when the content
