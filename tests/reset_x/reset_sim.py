@@ -21,13 +21,15 @@ TIMEOUT_S = 900
 def run_level(level, models, no_reset, rev, outcome):
     try:
         work = ROOT / "build" / ("reset_x" if rev is None else f"reset_x_{rev}") / level
-        levels = ["mld_port", "mld_top"] if level == "mld_top" else [level]
-        netlists = []
-        for name in levels:
-            netlist, _, skipped = gate_sim.copy_netlist(name, work, rev)
-            netlists.append(netlist)
-            gate_sim.print_physical(name, skipped)
-        defines = ["-DRESET_TOP"] if level == "mld_top" else []
+        netlist, _, skipped = gate_sim.copy_netlist(level, work, rev)
+        gate_sim.print_physical(level, skipped)
+        netlists = [netlist]
+        defines = []
+        if level == "mld_top":
+            netlist, _, skipped = gate_sim.copy_netlist("mld_port", work, rev)
+            gate_sim.print_physical("mld_top, its mld_port", skipped)
+            netlists.insert(0, netlist)
+            defines = ["-DRESET_TOP"]
 
         binary = work / "reset_x.vvp"
         command = ["iverilog", "-g2012", *defines, "-o", binary, PACKAGE, BENCH, *models, *netlists]

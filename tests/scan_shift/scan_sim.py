@@ -31,7 +31,7 @@ def trace(level, work, models, broken, rev):
     netlists = [netlist]
     if level == "mld_top":
         port_netlist, port_report, port_skipped = gate_sim.copy_netlist("mld_port", work, rev)
-        gate_sim.print_physical("mld_port", port_skipped)
+        gate_sim.print_physical("mld_top, its mld_port", port_skipped)
         port = scan_chains.load_level(port_netlist, directions)
         if port.errors:
             raise CheckError("mld_port chains are broken, so the top's cannot be traced")
