@@ -219,3 +219,37 @@ In ``top-b-3`` the clock-tree stage then stopped on an empty arrival
 (``key "core_clk" not known in dictionary``), because the new chain sizing
 read a pin's arrival before timing was brought up to date. After that fix
 ``top-b-4`` built the tree above and went on to global route.
+
+The global route of ``top-b-4`` reached 0 overflow only after 41 extra
+iterations, in 1 hour 42 minutes against 14 minutes for A, with 11.7% more
+wire, and timing before repair far worse than A's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, global route before repair
+     - ``top-a-s7d`` (A)
+     - ``top-b-4`` (B)
+   * - extra iterations to 0 overflow
+     - about 20
+     - 41
+   * - wire length
+     - 1,607,801 um
+     - 1,796,041 um
+   * - setup WNS / TNS
+     - -138.5 ps / -8.0 ns
+     - -1,329.1 ps / -364.9 ns
+   * - hold WNS
+     - -48.8 ps
+     - -610.4 ps
+
+B's strip is 45.7 um tall against 51.6 um in A, so the four chains of 326
+bits cross each column on about 11% fewer horizontal tracks, with 45% of M2
+and 15% of M3 still held back for pin access. The router cleared the
+overflow by long detours, and a hold miss of 610 ps points at detoured
+clock nets as well. The run was stopped before its repair, since nothing
+that repair could reach would have made the detours short, and no
+database of it was kept. The partition's abstract obstructs M1 to M5 only,
+so M6 and M7 over the partitions stay open to the top. The next step for
+B is to read its congestion map after the first global route and to give
+the chains room at the cause, not to repeat the run.

@@ -660,3 +660,23 @@ the stage was not reached.
      -
      -
      - partition pins -15.2 to -9.2 ps at SS, -1.6 to +4.2 ps at FF from target (estimate); 644 hold buffers, 29 ahead of host pins
+   * - ``top-b-4 grt``
+     - 05727c1
+     - ``mld_top`` B
+     - global route before repair; stopped
+     - -1,329.1 ps
+     - -364.9 ns
+     - -610.4 ps
+     - 0 after 41 extra iterations
+     -
+     - 1,796,041 um of global-route wire (A: 1,607,801)
+   * - ``ci-11``
+     - 6cf6ab6
+     - both
+     - CI on a clean clone
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass (function group 480 s beside the top's ECO)
