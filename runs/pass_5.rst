@@ -253,3 +253,28 @@ database of it was kept. The partition's abstract obstructs M1 to M5 only,
 so M6 and M7 over the partitions stay open to the top. The next step for
 B is to read its congestion map after the first global route and to give
 the chains room at the cause, not to repeat the run.
+
+To see where B runs out of tracks, run ``top-b-5`` routed the same tree
+database of B once more with no extra iterations and congestion allowed
+(``global_route -congestion_iterations 0 -allow_congestion``, 4 threads,
+about 10 minutes) and drew the demand over the offered tracks per gcell
+(``scripts/congestion_png.py``, `map <mld_top-b_congestion.png>`_):
+
+::
+
+    M2   912044   367327   40.28%   6 / 0 /  832
+    M4  1673767   778642   46.52%   4 / 0 / 1011
+    M6  2172946   715624   32.93%   9 / 0 / 4519
+    M7  3342124    12583    0.38%   0 / 0 /    0
+    Total wirelength: 1516303 um
+
+All of the overflow is on the horizontal layers, M6 most. Per band of the
+die, 2,721 of the 6,362 overflowing tracks are in the strip (worst at x =
+350 to 400 um and 250 to 300 um, columns 3 and 4), 1,036 in the south band
+under columns 3 and 4 (fabric ports 1 and 2 and the configuration stage),
+680 in the first rows above the strip at the partitions' south pins, and
+1,900 higher up beside the partitions, in the channels. M7 carries almost
+nothing, and M6 over the partitions is nearly empty in the map. These are
+the places to give the chains room in B; none was changed in this pass.
+
+.. _map <mld_top-b_congestion.png>: mld_top-b_congestion.png

@@ -670,6 +670,16 @@ the stage was not reached.
      - 0 after 41 extra iterations
      -
      - 1,796,041 um of global-route wire (A: 1,607,801)
+   * - ``top-b-5``
+     - 05727c1
+     - ``mld_top`` B
+     - global route of ``top-b-4``'s tree, no extra iterations, congestion allowed (diagnosis)
+     -
+     -
+     -
+     - 6,362 (M6 4,519, M4 1,011, M2 832)
+     -
+     - 1,516,303 um of global-route wire; map ``mld_top-b_congestion.png``
    * - ``ci-11``
      - 6cf6ab6
      - both
