@@ -272,9 +272,12 @@ All of the overflow is on the horizontal layers, M6 most. Per band of the
 die, 2,721 of the 6,362 overflowing tracks are in the strip (worst at x =
 350 to 400 um and 250 to 300 um, columns 3 and 4), 1,036 in the south band
 under columns 3 and 4 (fabric ports 1 and 2 and the configuration stage),
-680 in the first rows above the strip at the partitions' south pins, and
-1,900 higher up beside the partitions, in the channels. M7 carries almost
-nothing, and M6 over the partitions is nearly empty in the map. These are
-the places to give the chains room in B; none was changed in this pass.
+696 in the first rows above the strip at the partitions' south pins, and
+1,900 over the partitions themselves, spread along the row, where the
+abstract leaves only M6 and M7 to the top. M7 carries almost nothing. The
+map draws each gcell against every track of its layers, without the
+abstract's obstructions, so it shows the partitions light although M6 over
+them overflows. These are the places to give the chains room in B; none was
+changed in this pass.
 
 .. _map <mld_top-b_congestion.png>: mld_top-b_congestion.png
