@@ -680,6 +680,16 @@ the stage was not reached.
      - 6,362 (M6 4,519, M4 1,011, M2 832)
      -
      - 1,516,303 um of global-route wire; map ``mld_top-b_congestion.png``
+   * - ``sims-final-1``
+     - 4601428 (merged in 6cf6ab6)
+     - ``mld_port`` A and B
+     - scan shift and four-state reset on the routed netlists (``--rev a``, ``--rev b``)
+     -
+     -
+     -
+     -
+     -
+     - 4 chains and 7 control outputs pass in each; ``--break`` and ``--no-reset`` fail as they must; 160,312 fillers and 1,631 taps left out by name in A
    * - ``ci-11``
      - 6cf6ab6
      - both

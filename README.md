@@ -21,16 +21,17 @@ The README is at the commit that last changed it; each row names its run
 and the commit that the run built. Both revisions of `mld_port` sign off
 (`SIGNOFF PASS`, runs `signoff-port-a7` and `signoff-port-b3`, rebuilt from
 an empty build folder on flow c65981d). The top of revision A is not signed
-off: its last `signoff run` (`signoff-top-1`) is of the first pass, and the
+off: its last `signoff run` (`signoff-top-1`) is of the first pass. The
 rebuilt top (chain crossbar with self-clearing chain registers, RTL
-3bcdc16) has been routed with 0 router markers (`top-a-s7d`, 12 passes of
-the detailed router). Its ECO repaired setup and hold on extracted
-parasitics, but the reroute of only the touched nets failed and was
-stopped, so the top has no GDS or `signoff run` yet (runs/pass_4.rst). The top of revision B is not built. Records:
-runs/first_pass.rst, runs/pass_2.rst, runs/pass_3.rst, runs/pass_4.rst,
-runs/top_ir.rst, runs/own_checks.rst and [the run table](runs/runs.rst).
-Integration notes are in doc/integration.rst. Every miss stands in
-`signoff/pending`.
+3bcdc16) was routed with 0 router markers (`top-a-s7d`), and its first ECO
+reroute (`top-a-s8`) ended at 6 markers on cells that the ECO had resized
+onto their neighbours, so no database was kept. The ECO fix (b0d23af) is
+being run on the same routed top (`top-a-s9`). The top of revision B is
+placed and has a clock tree, but its global route needed long detours and
+was stopped (`top-b-4`); its congestion is mapped (`top-b-5`). Records:
+runs/first_pass.rst, runs/pass_2.rst to runs/pass_5.rst, runs/top_ir.rst,
+runs/own_checks.rst and [the run table](runs/runs.rst). Integration notes
+are in doc/integration.rst. Every miss stands in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -54,11 +55,14 @@ Integration notes are in doc/integration.rst. Every miss stands in
 | `mld_top` A, setup / hold WNS, first pass | 0 or better | -290.6 / -36.5 ps | `signoff-top-1` |
 | `mld_top` A, global route of the chain crossbar | no overflow, strip spread along the row | 0 overflow with 45% of M2 and 15% of M3 held back; 4 to 17% of the strip's cells per tenth of the row ([map](runs/mld_top-a_congestion.png)) | `top-a-s7d` (flow c28ae62, RTL 3bcdc16) |
 | `mld_top` A, setup / hold WNS at global route | 0 or better | setup +0.015 ps after repair on the route's parasitics; -75.8 ps (TNS -1.51 ns) and hold -61.9 ps after the full reroute that follows | `top-a-s7d` |
-| `mld_top` A, hold buffers | what the worked host-input path explains | 5,892 (1,671 at the tree, 4,221 at global route), 399 of them on partition host inputs; not yet explained | `top-a-s7d` |
+| `mld_top` A, hold buffers | what the worked host-input path explains | 5,892 (1,671 at the tree, 4,221 at global route), 1,930 of them on host-input paths; explained by the partitions' clock branches (host inputs keep 4 to 6 ps of hold slack at FF with a partition on the top's mean) | `top-a-s7d`, runs/pass_5.rst |
+| `mld_top` B, hold buffers at the tree | | 644, 29 of them on host-input paths, with repeated partition branches | `top-b-4` (flow 05727c1) |
 | `mld_top` A, detailed route | 0 markers | 0 router markers after 12 passes (32,891 after the first; 80,757 in `top-trial`) | `top-a-s7d` (flow c28ae62) |
+| `mld_top` A, ECO reroute | 0 markers | 6 M1 markers on 49 overlapping resized cells, placement check failed; setup +10.1 ps and hold +3.0 ps before the reroute | `top-a-s8` (flow 9643557) |
+| `mld_top` B, placement and global route | no overflow | placed at density 0.65 (40,956 cells, 68.1%, SLVT 4.2%); 0 overflow only after 41 extra iterations, setup -1,329 ps before repair, stopped | `top-b-3`, `top-b-4` (flow 05727c1) |
 | `mld_top` A, static IR drop | 2% (share of 3%) | 5.52% first pass; 2.58 / 2.90% (VDD / VSS) with the new top grid, 1.36 / 1.70% estimated with the wider partition straps; signoff's figure needs a routed top | `signoff-top-1`, `ir-7`, `ir-8` |
 | flat timing across both levels, func SS / FF | 0 or better | setup -550.4 / -180.7 ps, hold -20.0 / -54.3 ps (first pass) | `own-checks-1` |
-| partition clock arrival off the top's mean | 30 ps (ours) | 73.9 ps first pass; -1.3 to +2.8 ps at SS and +10.6 to +16.5 ps at FF on the global route's wires | `own-checks-1`, `top-a-s6` |
+| partition clock arrival off the top's mean | 30 ps (ours) | 73.9 ps first pass; on A's routed wires before the ECO -31.6 to +17.6 ps at SS and -18.1 to +27.2 ps at FF (own probe, not the check); B's tree -15.2 to -9.2 ps at SS and -1.6 to +4.2 ps at FF on the placement's estimate | `own-checks-1`, `top-a-s7d`, `top-b-4` |
 | top registers' clock arrival off their mean | 30 ps at the port registers | -22 to +43 ps at SS (5th to 95th percentile), latest +69 ps; not yet met | `top-a-s6` |
 | sustained throughput | 4,000 fabric transfers per 1,000 cycles | 4,000 | `signoff-port-a7`, `ci-9` |
 | header in to header SRAM write | 8 cycles or fewer | 8 (stages I0 to Q8) | by construction, doc/spec.rst |
@@ -69,7 +73,7 @@ Integration notes are in doc/integration.rst. Every miss stands in
 | channels between partitions | 12 um or less | 10 um | floorplan |
 | mutants caught | 85% of 30, 70% of 20 | partition 29 of 30, 20 of 20; top 29 of 30, 19 of 20 | `signoff-port-a7`, `ci-9` |
 | RTL line and branch coverage | 90% | top 99.7% and 99.4% | `ci-9` |
-| scan chains flushed, control outputs known after reset | own scripts | 10 chains pass; 13 outputs known | `make scan-sim`, `make reset-sim` at 3bcdc16 |
+| scan chains flushed, control outputs known after reset | own scripts | 10 chains pass; 13 outputs known; on the routed partition netlists of A and B, 4 chains and 7 outputs each | `make scan-sim`, `make reset-sim` at 3bcdc16; `--rev a`, `--rev b` on `mld_port` (`sims-final-1`, 6cf6ab6) |
 
 ## Closed
 
@@ -84,31 +88,34 @@ with their pins compared; the scan-shift and reset simulations; and CI.
 
 ## Open
 
-- The top of revision A is not closed. The chain crossbar's registers now
-  clear themselves, so no valid bit masks a payload (RTL 3bcdc16), and the
-  top's global route holds back M2 and M3 tracks for pin access, where the
-  trial detailed route had failed. `top-a-s7d` reached global route with
-  no overflow and setup met on the repair's parasitics, and its detailed
-  route ended with 0 router markers. The full reroute after repair leaves
-  setup -75.8 ps and hold -61.9 ps on the global route's parasitics, and
-  -147.7 / -55.3 ps extracted. The ECO repaired both (+0.1 / +3.0 ps before
-  rerouting), but its reroute of only the touched nets counted over three
-  million markers and was stopped; `eco.tcl` now routes the whole top
-  again, as the partition does. ECO,
-  `signoff run` (timing, DRC, LVS, IR of the new grid), flat timing and the
-  clock-level check of the rebuilt top are still to run.
-- Hold buffers at the top rose to 5,892 (`top-a-s7d`) from 870
-  (`top-a-s6`), 399 of them on partition host inputs; the cause is not yet
-  worked through.
-- The top's own registers still spread too far for the 30 ps port skew on
-  the last measurement (`top-a-s6`); not measured on the new tree.
-- A lower placement density at the top was tried and failed (`top-a-s7a`,
-  runs/pass_4.rst).
+- The top of revision A is not closed. Its first ECO reroute
+  (`top-a-s8`) repaired setup to +10.1 ps and hold to +3.0 ps on the
+  extracted wires, but the legalizer left 49 resized cells locked on their
+  neighbours, the router ended with 6 markers on them and the fill check
+  failed. `top-a-s9` runs the same repair with the resized cells unlocked,
+  from the routed top of `top-a-s7d` (flow 9643557 with the ECO fix,
+  branch commit 7b00b99, run by hand because main's clock tree has changed
+  since). `signoff run` (timing, DRC, LVS, IR of the new grid), flat timing,
+  the clock-level check and the scan and reset checks on the top's routed
+  netlist are still to run on it.
+- The top of A keeps the partitions' old clock branches, whose routed
+  balance (-31.6 to +27.2 ps about the top's mean) is near the 30 ps bar
+  and cost 1,930 hold buffers on host inputs. The repeated branches of
+  dcd903a apply to B and to any rebuild of A.
+- The top of revision B needs room for the chains: its strip is 11% lower
+  than A's, and its first global route overflowed 6,362 horizontal tracks,
+  mostly on M6 in the strip and over the partitions (`top-b-5`,
+  runs/pass_5.rst). Its global route cleared that only by long detours
+  (`top-b-4`). Routing, ECO and sign-off of B, the top's pin comparison,
+  the views of the top and Release 1.0 all wait for it.
+- The top's own registers spread too far for the 30 ps port skew on the
+  last measurement (`top-a-s6`); not measured on the new tree.
+- `final.tcl` passes the physical-only cells to `write_verilog
+  -remove_cells`, yet the routed netlists still list the tap and filler
+  cells; the gate-level checks leave them out by name.
 - Two mutants survive in the top's run: the partition's `slot_beat0` and
   `~xb_kill` in column 2's transfer term, both redundant logic
   (doc/spec.rst, RTL freeze).
-- Revision B of the top waits for the top of A, and with it the top's pin
-  comparison and the release.
 
 ## Layout of the repository
 
