@@ -277,7 +277,9 @@ under columns 3 and 4 (fabric ports 1 and 2 and the configuration stage),
 abstract leaves only M6 and M7 to the top. M7 carries almost nothing. The
 map draws each gcell against every track of its layers, without the
 abstract's obstructions, so it shows the partitions light although M6 over
-them overflows. These are the places to give the chains room in B; none was
-changed in this pass.
+them overflows. The grid's stacked vias from the partitions' M5 straps to M8
+land on M6 over every partition (``flow/settings/mld_top.tcl``, power
+grid), and how many M6 tracks they take there was not counted. These are
+the places to give the chains room in B; none was changed in this pass.
 
 .. _map <mld_top-b_congestion.png>: mld_top-b_congestion.png
