@@ -279,7 +279,11 @@ map draws each gcell against every track of its layers, without the
 abstract's obstructions, so it shows the partitions light although M6 over
 them overflows. The grid's stacked vias from the partitions' M5 straps to M8
 land on M6 over every partition (``flow/settings/mld_top.tcl``, power
-grid), and how many M6 tracks they take there was not counted. These are
+grid). In B's grid database they are 663 columns of 14 landings, each 0.6
+um tall and about 9.8 um apart, in the same rows across the row of
+partitions, so they take about 6.5% of the M6 tracks over the partitions
+(counted from the special wires of ``pdn.odb``); that alone does not
+explain the overflow there. These are
 the places to give the chains room in B; none was changed in this pass.
 
 .. _map <mld_top-b_congestion.png>: mld_top-b_congestion.png
