@@ -174,11 +174,21 @@ $(RUN_DIR)/eco.digest: $(RUN_DIR)/route.odb $(PARTITION_VIEWS) FORCE
 $(RUN_DIR)/eco.odb: $(RUN_DIR)/eco.digest
 	$(OPENROAD_RUN) -log $(@D)/logs/eco.log flow/scripts/eco.tcl
 
+# Last misses by threshold voltage alone, on the rerouted wires
+.PHONY: eco_vt
+eco_vt: $(RUN_DIR)/eco_vt.odb
+
+$(RUN_DIR)/eco_vt.digest: $(RUN_DIR)/eco.odb $(PARTITION_VIEWS) FORCE
+	$(call digest,$(RUN_DIR)/eco.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco_vt.tcl flow/scripts/kit.tcl)
+
+$(RUN_DIR)/eco_vt.odb: $(RUN_DIR)/eco_vt.digest
+	$(OPENROAD_RUN) -log $(@D)/logs/eco_vt.log flow/scripts/eco_vt.tcl
+
 # Extraction, final timing, netlist, DEF and SPEF
 final: $(RUN_DIR)/final.odb
 
-$(RUN_DIR)/final.digest: $(RUN_DIR)/eco.odb $(PARTITION_VIEWS) FORCE
-	$(call digest,$(RUN_DIR)/eco.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/final.tcl flow/scripts/kit.tcl)
+$(RUN_DIR)/final.digest: $(RUN_DIR)/eco_vt.odb $(PARTITION_VIEWS) FORCE
+	$(call digest,$(RUN_DIR)/eco_vt.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/final.tcl flow/scripts/kit.tcl)
 
 $(RUN_DIR)/final.odb: $(RUN_DIR)/final.digest
 	$(OPENROAD_RUN) -log $(@D)/logs/final.log flow/scripts/final.tcl

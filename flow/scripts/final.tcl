@@ -5,7 +5,7 @@ set level $::env(LEVEL)
 set out $::env(RUN_DIR)
 set reports $out/reports
 file mkdir $reports
-read_db $out/eco.odb
+read_db $out/eco_vt.odb
 set block [ord::get_db_block]
 
 if {$level eq "mld_top"} {
