@@ -287,3 +287,50 @@ explain the overflow there. These are
 the places to give the chains room in B; none was changed in this pass.
 
 .. _map <mld_top-b_congestion.png>: mld_top-b_congestion.png
+
+ECO of the top, second full reroute
+-----------------------------------
+
+Run ``top-a-s9`` ran the ECO again on the routed top of ``top-a-s7d``
+with the resized cells unlocked (flow 9643557 with b0d23af, as commit
+7b00b99 of a branch, 10 threads). Main's clock tree had changed since
+(dcd903a), so make would have rebuilt A from its tree stage, and the ECO,
+extraction and GDS were run by hand from a worktree at 7b00b99 with the
+same commands as the Makefile's. The repair gave the same figures as in
+``top-a-s8`` (setup +10.1 ps, hold +3.0 ps, 1,448 cells added, 688
+resized), the legalizer moved 2,136 cells by at most 36.8 um, and the
+reroute ended with no marker after ten passes (33,137, 10,182, 8,922, 955,
+249, 93, 37, 30, 30, 0; 1,505,663 um of wire, 809,710 vias).
+
+The full reroute cost what the repair had won. On the extracted wires of
+the new route, setup is -99.2 ps at SS and hold -1.0 ps at FF:
+
+::
+
+    tns max -3725.21
+    wns max -99.24
+    worst slack min -0.99
+
+The worst paths run from ``u_port7/xb_kill`` through a buffer tree of 22,
+51 and 114 loads (``place21526``, ``place21525``, the repair's clone
+``clone30065``, 90 ps of wire on one branch) into column 7's AND4 and the
+AO21 merges of columns 6, 5 and 4, to port 0's east chain register in
+column 4. Every net was routed again along the global route's guides, and
+these long nets came out longer than the wires that the repair had timed.
+
+From commit 3b912b7 a stage after the ECO (``eco_vt.tcl``) takes the last
+misses back by threshold voltage alone. The kit's cells of the three
+threshold voltages share footprint and pins, so no wire moves: setup
+repair may only swap to a faster cell, and a cell on a hold-missing path
+takes the next slower one where that helps the endpoint and leaves setup
+no worse. On ``top-a-s9``:
+
+::
+
+    [INFO RSZ-0051] Resized 172 instances: 0 up, 0 up match, 0 down, 172 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    ECO by threshold voltage: 174 cells swapped (2 for hold), setup -99.2 to -15.3 ps, hold -1.0 to 0.5 ps
+
+Six endpoints in column 3 stay up to 15.3 ps short (TNS -38.3 ps); their
+cells are at the fastest threshold voltage already, so what remains needs
+larger cells and a route.
