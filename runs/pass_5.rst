@@ -331,6 +331,6 @@ no worse. On ``top-a-s9``:
     [WARNING RSZ-0062] Unable to repair all setup violations.
     ECO by threshold voltage: 174 cells swapped (2 for hold), setup -99.2 to -15.3 ps, hold -1.0 to 0.5 ps
 
-Six endpoints in column 3 stay up to 15.3 ps short (TNS -38.3 ps); their
-cells are at the fastest threshold voltage already, so what remains needs
-larger cells and a route.
+Six endpoints in column 3 stay up to 15.3 ps short (TNS -38.3 ps). The
+resizer found no further swap on their paths, so what remains needs larger
+cells or buffers, and a route.
