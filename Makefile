@@ -183,6 +183,7 @@ $(RUN_DIR)/eco_vt.digest: $(RUN_DIR)/eco.odb $(PARTITION_VIEWS) FORCE
 
 $(RUN_DIR)/eco_vt.odb: $(RUN_DIR)/eco_vt.digest
 	$(OPENROAD_RUN) -log $(@D)/logs/eco_vt.log flow/scripts/eco_vt.tcl
+	ECO_VT_APPLY=1 $(OPENROAD_RUN) -log $(@D)/logs/eco_vt_apply.log flow/scripts/eco_vt.tcl
 
 # Extraction, final timing, netlist, DEF and SPEF
 final: $(RUN_DIR)/final.odb

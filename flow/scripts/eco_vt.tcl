@@ -3,6 +3,9 @@
 # pins, so a swap leaves every routed wire where it is and no route follows.
 # The full reroute of the ECO stage cost the top about 110 ps of setup slack
 # (run top-a-s9), which this stage takes back as far as it can.
+# Extraction drops the router's patches from the database in memory, so
+# the swaps are chosen in one session and applied to the routed database,
+# as read, in a second one (ECO_VT_APPLY=1).
 source $::env(FLOW_DIR)/scripts/kit.tcl
 
 set level $::env(LEVEL)
@@ -11,6 +14,27 @@ set reports $out/reports
 file mkdir $reports
 read_db $out/eco.odb
 set block [ord::get_db_block]
+
+# Second session: the chosen swaps onto the routed database
+if {[info exists ::env(ECO_VT_APPLY)]} {
+    set channel [open $out/eco_vt_swaps.txt]
+    set swaps [split [string trim [read $channel]] "\n"]
+    close $channel
+    foreach line $swaps {
+        if {$line eq ""} continue
+        lassign $line name old new
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+            error "ECO by threshold voltage: $name is not a $old in the routed database"
+        }
+        $inst swapMaster [[ord::get_db] findMaster $new]
+    }
+    puts "ECO by threshold voltage: [llength $swaps] swaps applied"
+    write_db $out/eco_vt.odb
+    file delete $out/eco_vt_swaps.txt
+    exit
+}
+
 if {$level eq "mld_top"} {
     read_flow_liberty $::env(PARTITION_VIEW_DIR)/mld_port
 } else {
@@ -95,6 +119,7 @@ foreach {endpoint_name cells} $candidates {
 global_route -end_incremental
 
 set swapped 0
+set channel [open $out/eco_vt_swaps.txt w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters_before $name]} {
@@ -106,8 +131,10 @@ foreach inst [$block getInsts] {
     if {[regsub {_(SL|L|R)$} $old {}] ne [regsub {_(SL|L|R)$} $new {}]} {
         error "ECO by threshold voltage: $name changed from $old to $new"
     }
+    puts $channel [list $name $old $new]
     incr swapped
 }
+close $channel
 set summary [format "ECO by threshold voltage: %d cells swapped (%d for hold), setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
     $swapped $hold_swaps [sta::time_sta_ui $setup_before] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
     [sta::time_sta_ui $hold_before] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -116,4 +143,3 @@ set channel [open $reports/eco_vt_summary.txt w]
 puts $channel $summary
 close $channel
 file delete $out/eco_vt_before.spef
-write_db $out/eco_vt.odb
