@@ -334,3 +334,87 @@ no worse. On ``top-a-s9``:
 Six endpoints in column 3 stay up to 15.3 ps short (TNS -38.3 ps). The
 resizer found no further swap on their paths, so what remains needs larger
 cells or buffers, and a route.
+
+The first version of the stage wrote its database after extraction, and
+extraction drops the router's patches from the database in memory: the
+extraction of ``final.tcl`` on that database found 797,625 wires against
+820,179 in the ECO's database. From commit 512bb3e the stage chooses its
+swaps in one session and applies them to the routed database, as read, in
+a second. That run, and a sign-off of its layout, had not ended when this
+record was written.
+
+Sign-off of the rebuilt top
+---------------------------
+
+``signoff run signoff/mld_top.toml -D rev=a -j 10 --record`` (run
+``signoff-top-a2``, 56 minutes) judged the layout of ``top-a-s9`` before
+the threshold-voltage stage, with the views of ``port-a-s7``. It ends
+``SIGNOFF FAIL``: 22 checks pass, LVS, IR and record fail only on their
+pending rows, which nothing fails under any more and which are removed,
+and timing, routing, DRC, clocks and electrical stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-top-1`` (first pass)
+     - ``signoff-top-a2``
+   * - setup WNS func SS / TT / FF
+     - -290.6 / -106.6 / -1.1 ps
+     - -99.2 / +145.6 / +263.2 ps (86 endpoints at SS, TNS -3.73 ns)
+   * - hold WNS func SS / TT / FF
+     - -10.2 / -2.9 / -36.5 ps
+     - +6.3 / +5.6 / -1.0 ps (2 endpoints at FF); shift the same
+   * - router markers (signoff's check)
+     - 84,718
+     - 2 items, 1 marker on M4 (VDD and ``net20507`` at (414.42, 38.05) um)
+   * - DRC beyond a stock block's rules
+     - 30,854 markers in 23 rules
+     - 493 of M4.W.3, all inside the partitions' outlines
+   * - LVS (traced)
+     - 311 shorts
+     - no short, no open; the GDS carries every wire of the database
+   * - static IR drop, VDD / VSS
+     - 5.06 / 5.52%
+     - 1.35 / 1.69% (at most 2%)
+   * - power (workload, TT)
+     -
+     - 316.3 mW
+   * - core_clk port skew SS / TT / FF
+     - 186 ps
+     - 84.6 / 56.3 / 49.9 ps (at most 50)
+   * - clock slew at TT
+     - 85.3 ps
+     - 225.1 ps on 200 of 7,203 clock pins, worst on ``apb_clk``
+   * - pins over the slew limit, SS / TT / FF
+     - 2,709 at SS
+     - 34 / 26 / 46
+   * - cells (signoff's count, buffers and ties aside)
+     -
+     - 29,516
+   * - die area
+     -
+     - 136,040 um2
+
+``ir_split.py`` on this report and that of ``signoff-port-a7`` passes
+(run ``ir-split-a1``): every SRAM at 5.51 or 5.52 mW, the partition at
+0.37%, the top at 1.69%, 2.06% together against 3%. The grid of ``ir-7``
+with the wider partition straps brought the top within its share, as
+``ir-8`` had estimated.
+
+The die area, 136,040 um2 as signoff counts it, passes the locked goal of
+136,100 um2 (the goals check). What the run leaves open, by class:
+
+- Setup and slew: the ECO's full reroute, above. The threshold-voltage
+  stage takes setup to -15.3 ps and hold to +0.5 ps; slew it cannot reach.
+- Clocks: the port registers of the LD reset come early (``port_ld_reset``
+  at 417.9 ps against a mean of 502.4 ps at SS), and ``apb_clk`` reaches
+  its registers with 225 ps of slew at TT. Neither was worked through in
+  this pass.
+- Routing: one end-of-line marker on M4 beside a VDD shape in the strip
+  that the router did not report.
+- DRC: the M4.W.3 markers lie in the partitions' outlines (first at
+  (243.90, 57.62) um). Whether they
+  come from the partition's layout, whose own runs sample other windows, or
+  from the top's shapes over it was not checked.
+

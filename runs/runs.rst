@@ -700,3 +700,43 @@ the stage was not reached.
      -
      -
      - 6 of 6 steps pass (function group 480 s beside the top's ECO)
+   * - ``top-a-s9``
+     - 9643557 with b0d23af (branch commit 7b00b99), by hand
+     - ``mld_top`` A
+     - ECO with resized cells unlocked, full reroute, extraction, GDS
+     - -99.2 ps after the reroute (+10.1 before)
+     - -3.73 ns
+     - -1.0 ps (+3.0 before)
+     -
+     - 0 router markers after 10 passes
+     - 1,448 cells added, 688 resized; 1,505,663 um of wire, 809,710 vias
+   * - ``top-a-s9 eco_vt``
+     - 3b912b7 (first version), on the database of ``top-a-s9``
+     - ``mld_top`` A
+     - threshold-voltage ECO
+     - -15.3 ps
+     - -38.3 ps
+     - +0.5 ps
+     -
+     -
+     - 174 cells swapped, 2 of them for hold; its database had lost the router's patches, so it was not used (512bb3e)
+   * - ``signoff-top-a2``
+     - layout of ``top-a-s9`` before the threshold-voltage stage; configuration of 5504ec7
+     - ``mld_top`` A
+     - signoff run --record
+     - -99.2 ps (SS)
+     - -3.73 ns
+     - -1.0 ps (FF)
+     -
+     - 1 routing marker; 493 DRC markers of M4.W.3
+     - FAIL: 22 pass; IR 1.35 / 1.69%, LVS clean, 316.3 mW, port skew 84.6 ps, clock slew 225.1 ps
+   * - ``ir-split-a1``
+     - 5504ec7
+     - both, A
+     - ir_split.py on ``signoff-port-a7`` and ``signoff-top-a2``
+     -
+     -
+     -
+     -
+     -
+     - pass: 0.37% + 1.69% = 2.06% of 3%, SRAMs 5.51 to 5.52 mW
