@@ -21,17 +21,19 @@ The README is at the commit that last changed it; each row names its run
 and the commit that the run built. Both revisions of `mld_port` sign off
 (`SIGNOFF PASS`, runs `signoff-port-a7` and `signoff-port-b3`, rebuilt from
 an empty build folder on flow c65981d). The top of revision A is not signed
-off: its last `signoff run` (`signoff-top-1`) is of the first pass. The
-rebuilt top (chain crossbar with self-clearing chain registers, RTL
-3bcdc16) was routed with 0 router markers (`top-a-s7d`), and its first ECO
-reroute (`top-a-s8`) ended at 6 markers on cells that the ECO had resized
-onto their neighbours, so no database was kept. The ECO fix (b0d23af) is
-being run on the same routed top (`top-a-s9`). The top of revision B is
-placed and has a clock tree, but its global route needed long detours and
-was stopped (`top-b-4`); its congestion is mapped (`top-b-5`). Records:
-runs/first_pass.rst, runs/pass_2.rst to runs/pass_5.rst, runs/top_ir.rst,
-runs/own_checks.rst and [the run table](runs/runs.rst). Integration notes
-are in doc/integration.rst. Every miss stands in `signoff/pending`.
+off. Its rebuilt layout (chain crossbar with self-clearing chain
+registers, RTL 3bcdc16; ECO run `top-a-s9`) passes LVS, IR drop, power,
+equivalence and the function checks in `signoff-top-a2`, and misses setup
+by 99.2 ps at SS, hold by 1.0 ps at FF, port skew, clock slew, 80 pins of
+data slew, one routing marker and one DRC rule. A threshold-voltage stage
+after the ECO takes setup to -15.3 ps and hold to +0.5 ps on the same
+wires; its corrected run and sign-off had not ended at this commit. The
+top of revision B is placed and has a clock tree, but its global route
+needed long detours and was stopped (`top-b-4`); its congestion is mapped
+(`top-b-5`). Records: runs/first_pass.rst, runs/pass_2.rst to
+runs/pass_5.rst, runs/top_ir.rst, runs/own_checks.rst and [the run
+table](runs/runs.rst). Integration notes are in doc/integration.rst. Every
+miss stands in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -51,16 +53,22 @@ are in doc/integration.rst. Every miss stands in `signoff/pending`.
 | partition utilization, revision B | 56% within a point | 56.5% (signoff's count); A 51.0% | `signoff-port-b3`, `signoff-port-a7` |
 | pin comparison, `mld_port` A against B | pass | pass, 802 signal pins | `pins-port-1` |
 | pin comparison, `mld_top` A against B | pass | not run: no top of B | |
-| `mld_top` A, sign-off | SIGNOFF PASS | FAIL on the first pass; the rebuilt top not yet run | `signoff-top-1` (RTL d0d11e1) |
-| `mld_top` A, setup / hold WNS, first pass | 0 or better | -290.6 / -36.5 ps | `signoff-top-1` |
+| `mld_top` A, sign-off | SIGNOFF PASS | FAIL: 22 checks pass (LVS, IR, power, equivalence, bench, mutants among them); timing, routing, DRC, clocks and slew open | `signoff-top-a2` (layout of `top-a-s9`, flow 9643557 with b0d23af, RTL 3bcdc16) |
+| `mld_top` A, setup WNS func SS / TT / FF | 0 or better | -99.2 / +145.6 / +263.2 ps (86 endpoints at SS); -15.3 ps at SS after the threshold-voltage stage, on the same wires | `signoff-top-a2`; `top-a-s9 eco_vt` |
+| `mld_top` A, hold WNS func SS / TT / FF | 0 or better | +6.3 / +5.6 / -1.0 ps (2 endpoints at FF), shift the same; +0.5 ps after the threshold-voltage stage | `signoff-top-a2`; `top-a-s9 eco_vt` |
+| `mld_top` A, router markers, DRC | none, no rule beyond a stock block's | 1 M4 end-of-line marker; 493 M4.W.3 markers inside the partitions' outlines | `signoff-top-a2` |
+| `mld_top` A, LVS, power | clean, | no short or open; 316.3 mW (workload, TT) | `signoff-top-a2` |
+| `mld_top` A, port skew SS / TT / FF, clock slew | 50 ps, 60 ps | 84.6 / 56.3 / 49.9 ps; 225.1 ps on 200 clock pins (`apb_clk`) | `signoff-top-a2` |
+| `mld_top` A, pins over the slew limit SS / TT / FF | none | 34 / 26 / 46 | `signoff-top-a2` |
+| `mld_top` A, die area | at most 136,100 um2 | 136,040 um2 (670 x 203.04 um) | `signoff-top-a2` |
 | `mld_top` A, global route of the chain crossbar | no overflow, strip spread along the row | 0 overflow with 45% of M2 and 15% of M3 held back; 4 to 17% of the strip's cells per tenth of the row ([map](runs/mld_top-a_congestion.png)) | `top-a-s7d` (flow c28ae62, RTL 3bcdc16) |
 | `mld_top` A, setup / hold WNS at global route | 0 or better | setup +0.015 ps after repair on the route's parasitics; -75.8 ps (TNS -1.51 ns) and hold -61.9 ps after the full reroute that follows | `top-a-s7d` |
 | `mld_top` A, hold buffers | what the worked host-input path explains | 5,892 (1,671 at the tree, 4,221 at global route), 1,930 of them on host-input paths; explained by the partitions' clock branches (host inputs keep 4 to 6 ps of hold slack at FF with a partition on the top's mean) | `top-a-s7d`, runs/pass_5.rst |
 | `mld_top` B, hold buffers at the tree | | 644, 29 of them on host-input paths, with repeated partition branches | `top-b-4` (flow 05727c1) |
 | `mld_top` A, detailed route | 0 markers | 0 router markers after 12 passes (32,891 after the first; 80,757 in `top-trial`) | `top-a-s7d` (flow c28ae62) |
-| `mld_top` A, ECO reroute | 0 markers | 6 M1 markers on 49 overlapping resized cells, placement check failed; setup +10.1 ps and hold +3.0 ps before the reroute | `top-a-s8` (flow 9643557) |
+| `mld_top` A, ECO reroute | 0 markers | 0 router markers after 10 passes (`top-a-s9`); in `top-a-s8` 6 M1 markers on 49 overlapping resized cells | `top-a-s9` (flow 9643557 with b0d23af), `top-a-s8` |
 | `mld_top` B, placement and global route | no overflow | placed at density 0.65 (40,956 cells, 68.1%, SLVT 4.2%); 0 overflow only after 41 extra iterations, setup -1,329 ps before repair, stopped | `top-b-3`, `top-b-4` (flow 05727c1) |
-| `mld_top` A, static IR drop | 2% (share of 3%) | 5.52% first pass; 2.58 / 2.90% (VDD / VSS) with the new top grid, 1.36 / 1.70% estimated with the wider partition straps; signoff's figure needs a routed top | `signoff-top-1`, `ir-7`, `ir-8` |
+| `mld_top` A, static IR drop | 2% (share of 3%) | 1.35 / 1.69% (VDD / VSS); with the partition's 0.37%, 2.06% of 3% | `signoff-top-a2`, `ir-split-a1` |
 | flat timing across both levels, func SS / FF | 0 or better | setup -550.4 / -180.7 ps, hold -20.0 / -54.3 ps (first pass) | `own-checks-1` |
 | partition clock arrival off the top's mean | 30 ps (ours) | 73.9 ps first pass; on A's routed wires before the ECO -31.6 to +17.6 ps at SS and -18.1 to +27.2 ps at FF (own probe, not the check); B's tree -15.2 to -9.2 ps at SS and -1.6 to +4.2 ps at FF on the placement's estimate | `own-checks-1`, `top-a-s7d`, `top-b-4` |
 | top registers' clock arrival off their mean | 30 ps at the port registers | -22 to +43 ps at SS (5th to 95th percentile), latest +69 ps; not yet met | `top-a-s6` |
@@ -84,32 +92,39 @@ from the cell count, the partition frozen at d0d11e1 and the top at 3bcdc16
 (doc/spec.rst, RTL freeze); the testbench with its twelve runs, coverage and
 mutants; constraints by level and mode; the flow from synthesis to GDS and
 views; both revisions of the partition at their final outlines, signed off,
-with their pins compared; the scan-shift and reset simulations; and CI.
+with their pins compared; the scan-shift and reset simulations, on the
+scan netlists and on the routed partition netlists; the top's grid, whose
+static IR drop now sits within its 2% share, and the top's LVS, both in
+`signoff-top-a2`; and CI.
 
 ## Open
 
-- The top of revision A is not closed. Its first ECO reroute
-  (`top-a-s8`) repaired setup to +10.1 ps and hold to +3.0 ps on the
-  extracted wires, but the legalizer left 49 resized cells locked on their
-  neighbours, the router ended with 6 markers on them and the fill check
-  failed. `top-a-s9` runs the same repair with the resized cells unlocked,
-  from the routed top of `top-a-s7d` (flow 9643557 with the ECO fix,
-  branch commit 7b00b99, run by hand because main's clock tree has changed
-  since). `signoff run` (timing, DRC, LVS, IR of the new grid), flat timing,
-  the clock-level check and the scan and reset checks on the top's routed
-  netlist are still to run on it.
-- The top of A keeps the partitions' old clock branches, whose routed
-  balance (-31.6 to +27.2 ps about the top's mean) is near the 30 ps bar
-  and cost 1,930 hold buffers on host inputs. The repeated branches of
-  dcd903a apply to B and to any rebuild of A.
+- The top of revision A is not closed (`signoff-top-a2`, runs/pass_5.rst).
+  The ECO repairs setup to +10.1 ps and hold to +3.0 ps on the routed
+  wires, but the full reroute that follows costs about 110 ps of setup and
+  brings back 80 pins of slew. The threshold-voltage stage (512bb3e)
+  takes setup to -15.3 ps and hold to +0.5 ps without a route; the rest
+  needs larger cells and a route of only the touched nets, which failed at
+  the top in `top-a-s7d`'s first ECO and was not worked through.
+- Clocks of A: the LD reset port registers come early (port skew 84.6 ps at
+  SS), and `apb_clk` has 225 ps of slew at TT. The partitions' old clock
+  branches put their registers 31.6 ps early to 27.2 ps late about the
+  top's mean on the routed wires and cost 1,930 hold buffers on host
+  inputs; the repeated branches of dcd903a apply to B and to any rebuild of
+  A. The flat clock-level check and flat timing were not rerun on the new
+  top.
+- One routing marker (M4 beside VDD) and 493 M4.W.3 DRC markers inside the
+  partitions' outlines, not yet traced.
+- The top of A was built by hand from a worktree at flow 9643557 with the
+  ECO fix (7b00b99), because main's clock tree changed after its tree
+  stage; `make` on main rebuilds A from the tree stage.
 - The top of revision B needs room for the chains: its strip is 11% lower
   than A's, and its first global route overflowed 6,362 horizontal tracks,
-  mostly on M6 in the strip and over the partitions (`top-b-5`,
-  runs/pass_5.rst). Its global route cleared that only by long detours
-  (`top-b-4`). Routing, ECO and sign-off of B, the top's pin comparison,
-  the views of the top and Release 1.0 all wait for it.
-- The top's own registers spread too far for the 30 ps port skew on the
-  last measurement (`top-a-s6`); not measured on the new tree.
+  mostly on M6 in the strip and over the partitions (`top-b-5`). Its
+  global route cleared that only by long detours (`top-b-4`). Routing,
+  ECO and sign-off of B, the top's pin comparison, the views of the top
+  and Release 1.0 all wait for it.
+- The scan and reset checks have not yet run on the top's routed netlist.
 - `final.tcl` passes the physical-only cells to `write_verilog
   -remove_cells`, yet the routed netlists still list the tap and filler
   cells; the gate-level checks leave them out by name.
