@@ -62,6 +62,19 @@ if {$::env(ECO_REPAIR)} {
         repair_timing -setup -skip_last_gasp
     }
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+
+    # A cell resized in place keeps its lock, and the legalizer leaves a
+    # locked cell where it is. At the top 49 upsized cells then overlapped
+    # their neighbours, the router left 6 M1 markers on them and the fill
+    # check failed (run top-a-s8), so the top's resized cells are unlocked
+    # first. The partitions' ECOs had no overlap and stay as signed off.
+    if {$level eq "mld_top"} {
+        foreach inst $existing {
+            if {[dict get $names_before [$inst getName]] ne [[$inst getMaster] getName]} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+    }
     legalize
 }
 foreach inst $existing {
