@@ -340,8 +340,11 @@ extraction drops the router's patches from the database in memory: the
 extraction of ``final.tcl`` on that database found 797,625 wires against
 820,179 in the ECO's database. From commit 512bb3e the stage chooses its
 swaps in one session and applies them to the routed database, as read, in
-a second. That run, and a sign-off of its layout, had not ended when this
-record was written.
+a second. Run with 4 threads on the database of ``top-a-s9`` (run
+``top-a-s9 eco_vt2``, commit 512bb3e), it chose the same 174 swaps, applied
+them to the routed database, and ``final.tcl`` then extracted all 820,179
+wires and read setup -15.3 ps (TNS -38.3 ps) and hold +0.5 ps. A sign-off
+of that layout had not ended when this record was written.
 
 Sign-off of the rebuilt top
 ---------------------------

@@ -740,3 +740,13 @@ the stage was not reached.
      -
      -
      - pass: 0.37% + 1.69% = 2.06% of 3%, SRAMs 5.51 to 5.52 mW
+   * - ``top-a-s9 eco_vt2``
+     - 512bb3e, on the database of ``top-a-s9``
+     - ``mld_top`` A
+     - threshold-voltage ECO in two sessions, extraction, GDS
+     - -15.3 ps
+     - -38.3 ps
+     - +0.5 ps
+     -
+     -
+     - 174 swaps applied to the routed database; 820,179 wires extracted
