@@ -27,7 +27,8 @@ equivalence and the function checks in `signoff-top-a2`, and misses setup
 by 99.2 ps at SS, hold by 1.0 ps at FF, port skew, clock slew, 80 pins of
 data slew, one routing marker and one DRC rule. A threshold-voltage stage
 after the ECO takes setup to -15.3 ps and hold to +0.5 ps on the same
-wires; its corrected run and sign-off had not ended at this commit. The
+wires (`top-a-s9 eco_vt2`); the sign-off of that layout had not ended at
+this commit. The
 top of revision B is placed and has a clock tree, but its global route
 needed long detours and was stopped (`top-b-4`); its congestion is mapped
 (`top-b-5`). Records: runs/first_pass.rst, runs/pass_2.rst to
@@ -54,8 +55,8 @@ miss stands in `signoff/pending`.
 | pin comparison, `mld_port` A against B | pass | pass, 802 signal pins | `pins-port-1` |
 | pin comparison, `mld_top` A against B | pass | not run: no top of B | |
 | `mld_top` A, sign-off | SIGNOFF PASS | FAIL: 22 checks pass (LVS, IR, power, equivalence, bench, mutants among them); timing, routing, DRC, clocks and slew open | `signoff-top-a2` (layout of `top-a-s9`, flow 9643557 with b0d23af, RTL 3bcdc16) |
-| `mld_top` A, setup WNS func SS / TT / FF | 0 or better | -99.2 / +145.6 / +263.2 ps (86 endpoints at SS); -15.3 ps at SS after the threshold-voltage stage, on the same wires | `signoff-top-a2`; `top-a-s9 eco_vt` |
-| `mld_top` A, hold WNS func SS / TT / FF | 0 or better | +6.3 / +5.6 / -1.0 ps (2 endpoints at FF), shift the same; +0.5 ps after the threshold-voltage stage | `signoff-top-a2`; `top-a-s9 eco_vt` |
+| `mld_top` A, setup WNS func SS / TT / FF | 0 or better | -99.2 / +145.6 / +263.2 ps (86 endpoints at SS); -15.3 ps at SS after the threshold-voltage stage, on the same wires | `signoff-top-a2`; `top-a-s9 eco_vt2` |
+| `mld_top` A, hold WNS func SS / TT / FF | 0 or better | +6.3 / +5.6 / -1.0 ps (2 endpoints at FF), shift the same; +0.5 ps after the threshold-voltage stage | `signoff-top-a2`; `top-a-s9 eco_vt2` |
 | `mld_top` A, router markers, DRC | none, no rule beyond a stock block's | 1 M4 end-of-line marker; 493 M4.W.3 markers inside the partitions' outlines | `signoff-top-a2` |
 | `mld_top` A, LVS, power | clean, | no short or open; 316.3 mW (workload, TT) | `signoff-top-a2` |
 | `mld_top` A, port skew SS / TT / FF, clock slew | 50 ps, 60 ps | 84.6 / 56.3 / 49.9 ps; 225.1 ps on 200 clock pins (`apb_clk`) | `signoff-top-a2` |
