@@ -750,3 +750,13 @@ the stage was not reached.
      -
      -
      - 174 swaps applied to the routed database; 820,179 wires extracted
+   * - ``sims-final-2``
+     - 0e9dd4f, routed netlists of ``top-a-s9 eco_vt2`` and ``port-a-s7``
+     - both, A
+     - make scan-sim reset-sim REV=a
+     -
+     -
+     -
+     -
+     -
+     - 10 chains flushed and 13 control outputs known after reset, on the routed netlists of both levels

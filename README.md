@@ -82,7 +82,7 @@ miss stands in `signoff/pending`.
 | channels between partitions | 12 um or less | 10 um | floorplan |
 | mutants caught | 85% of 30, 70% of 20 | partition 29 of 30, 20 of 20; top 29 of 30, 19 of 20 | `signoff-port-a7`, `ci-9` |
 | RTL line and branch coverage | 90% | top 99.7% and 99.4% | `ci-9` |
-| scan chains flushed, control outputs known after reset | own scripts | 10 chains pass; 13 outputs known; on the routed partition netlists of A and B, 4 chains and 7 outputs each | `make scan-sim`, `make reset-sim` at 3bcdc16; `--rev a`, `--rev b` on `mld_port` (`sims-final-1`, 6cf6ab6) |
+| scan chains flushed, control outputs known after reset | own scripts | 10 chains pass; 13 outputs known; the same on the routed netlists of both levels of A; on the routed partition of B, 4 chains and 7 outputs | `make scan-sim`, `make reset-sim` at 3bcdc16; `REV=a` (`sims-final-2`, 0e9dd4f); `--rev b` on `mld_port` (`sims-final-1`) |
 
 ## Closed
 
@@ -125,7 +125,6 @@ static IR drop now sits within its 2% share, and the top's LVS, both in
   global route cleared that only by long detours (`top-b-4`). Routing,
   ECO and sign-off of B, the top's pin comparison, the views of the top
   and Release 1.0 all wait for it.
-- The scan and reset checks have not yet run on the top's routed netlist.
 - `final.tcl` passes the physical-only cells to `write_verilog
   -remove_cells`, yet the routed netlists still list the tap and filler
   cells; the gate-level checks leave them out by name.
