@@ -343,8 +343,7 @@ swaps in one session and applies them to the routed database, as read, in
 a second. Run with 4 threads on the database of ``top-a-s9`` (run
 ``top-a-s9 eco_vt2``, commit 512bb3e), it chose the same 174 swaps, applied
 them to the routed database, and ``final.tcl`` then extracted all 820,179
-wires and read setup -15.3 ps (TNS -38.3 ps) and hold +0.5 ps. A sign-off
-of that layout had not ended when this record was written.
+wires and read setup -15.3 ps (TNS -38.3 ps) and hold +0.5 ps.
 
 Sign-off of the rebuilt top
 ---------------------------
@@ -420,4 +419,48 @@ The die area, 136,040 um2 as signoff counts it, passes the locked goal of
   (243.90, 57.62) um). Whether they
   come from the partition's layout, whose own runs sample other windows, or
   from the top's shapes over it was not checked.
+
+Sign-off after the threshold-voltage stage
+------------------------------------------
+
+``signoff-top-a3`` (configuration of 1b0d402, ``-j 12``) judged the layout
+after the threshold-voltage stage. When this record was written its slack,
+electrical, LVS, DRC and function checks had reported, and its IR, clock
+and routing checks had not:
+
+::
+
+    FAIL  slack  setup/func/SS: -0.015269 ns (at least 0), u_port0/xb_channel[0] to u_xbar.g_column[3].u_stage/out_payload[1092]_reg/D; 4 of 17471 endpoints miss
+    OPEN  slack        29 of 30 items passed
+    OPEN  electrical   slew/func/SS: 35 pins over; worst _08992_/A 0.4918 ns (at most 0.32)
+    PASS  lvs          7 of 7 items passed
+
+Hold now passes at every corner in both modes, and setup misses only at SS
+on 4 endpoints. The own flat checks on this layout (run ``own-checks-a3``,
+``flat_runs.py`` with the top's sign-off netlist and SPEF and the
+partition's flow SPEF, 3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - hold WNS (TNS)
+   * - func SS
+     - +6.6 ps
+     - -16.9 ps (-0.87 ns)
+   * - func FF
+     - +272.7 ps
+     - -18.7 ps (-3.38 ns)
+   * - shift SS
+     - +591.1 ps
+     - +9.0 ps
+   * - shift FF
+     - +749.3 ps
+     - +2.1 ps
+
+``clock_levels.tcl`` at SS puts ``u_port1`` 32.0 ps and ``u_port2`` 28.5 ps
+ahead of the top registers' mean (502.4 ps), the other partitions between
+-9.0 and +14.9 ps, so the check fails on ``u_port1``. These are the old
+single clock branches of A. The flat hold misses were not yet traced.
 

@@ -760,3 +760,23 @@ the stage was not reached.
      -
      -
      - 10 chains flushed and 13 control outputs known after reset, on the routed netlists of both levels
+   * - ``signoff-top-a3``
+     - layout of ``top-a-s9 eco_vt2``; configuration of 1b0d402
+     - ``mld_top`` A
+     - signoff run (not ended when recorded)
+     - -15.3 ps (SS, 4 endpoints)
+     - -38.3 ps
+     - passes
+     -
+     -
+     - slew 35 / 26 / 46 pins over; LVS clean
+   * - ``own-checks-a3``
+     - 1b0d402
+     - both, A
+     - flat_runs.py on ``signoff-top-a3``'s netlist and SPEF
+     - func SS / FF +6.6 / +272.7 ps
+     - 0
+     - func SS / FF -16.9 / -18.7 ps; shift +9.0 / +2.1 ps
+     -
+     -
+     - clock_levels at SS: u_port1 -32.0 ps, u_port2 -28.5 ps off the top's mean (limit 30)

@@ -26,9 +26,9 @@ registers, RTL 3bcdc16; ECO run `top-a-s9`) passes LVS, IR drop, power,
 equivalence and the function checks in `signoff-top-a2`, and misses setup
 by 99.2 ps at SS, hold by 1.0 ps at FF, port skew, clock slew, 80 pins of
 data slew, one routing marker and one DRC rule. A threshold-voltage stage
-after the ECO takes setup to -15.3 ps and hold to +0.5 ps on the same
-wires (`top-a-s9 eco_vt2`); the sign-off of that layout had not ended at
-this commit. The
+after the ECO (`top-a-s9 eco_vt2`) brings that to setup -15.3 ps at SS on
+4 endpoints with hold met everywhere (`signoff-top-a3`, whose IR, clock
+and routing checks had not reported at this commit). The
 top of revision B is placed and has a clock tree, but its global route
 needed long detours and was stopped (`top-b-4`); its congestion is mapped
 (`top-b-5`). Records: runs/first_pass.rst, runs/pass_2.rst to
@@ -55,8 +55,8 @@ miss stands in `signoff/pending`.
 | pin comparison, `mld_port` A against B | pass | pass, 802 signal pins | `pins-port-1` |
 | pin comparison, `mld_top` A against B | pass | not run: no top of B | |
 | `mld_top` A, sign-off | SIGNOFF PASS | FAIL: 22 checks pass (LVS, IR, power, equivalence, bench, mutants among them); timing, routing, DRC, clocks and slew open | `signoff-top-a2` (layout of `top-a-s9`, flow 9643557 with b0d23af, RTL 3bcdc16) |
-| `mld_top` A, setup WNS func SS / TT / FF | 0 or better | -99.2 / +145.6 / +263.2 ps (86 endpoints at SS); -15.3 ps at SS after the threshold-voltage stage, on the same wires | `signoff-top-a2`; `top-a-s9 eco_vt2` |
-| `mld_top` A, hold WNS func SS / TT / FF | 0 or better | +6.3 / +5.6 / -1.0 ps (2 endpoints at FF), shift the same; +0.5 ps after the threshold-voltage stage | `signoff-top-a2`; `top-a-s9 eco_vt2` |
+| `mld_top` A, setup WNS func SS / TT / FF | 0 or better | -15.3 ps at SS on 4 endpoints (TNS -38.3 ps), TT and FF pass; -99.2 / +145.6 / +263.2 ps before the threshold-voltage stage | `signoff-top-a3` (layout of `top-a-s9 eco_vt2`, flow 512bb3e); `signoff-top-a2` |
+| `mld_top` A, hold WNS func SS / TT / FF | 0 or better | passes at every corner in both modes; +6.3 / +5.6 / -1.0 ps before the threshold-voltage stage | `signoff-top-a3`; `signoff-top-a2` |
 | `mld_top` A, router markers, DRC | none, no rule beyond a stock block's | 1 M4 end-of-line marker; 493 M4.W.3 markers inside the partitions' outlines | `signoff-top-a2` |
 | `mld_top` A, LVS, power | clean, | no short or open; 316.3 mW (workload, TT) | `signoff-top-a2` |
 | `mld_top` A, port skew SS / TT / FF, clock slew | 50 ps, 60 ps | 84.6 / 56.3 / 49.9 ps; 225.1 ps on 200 clock pins (`apb_clk`) | `signoff-top-a2` |
@@ -70,8 +70,8 @@ miss stands in `signoff/pending`.
 | `mld_top` A, ECO reroute | 0 markers | 0 router markers after 10 passes (`top-a-s9`); in `top-a-s8` 6 M1 markers on 49 overlapping resized cells | `top-a-s9` (flow 9643557 with b0d23af), `top-a-s8` |
 | `mld_top` B, placement and global route | no overflow | placed at density 0.65 (40,956 cells, 68.1%, SLVT 4.2%); 0 overflow only after 41 extra iterations, setup -1,329 ps before repair, stopped | `top-b-3`, `top-b-4` (flow 05727c1) |
 | `mld_top` A, static IR drop | 2% (share of 3%) | 1.35 / 1.69% (VDD / VSS); with the partition's 0.37%, 2.06% of 3% | `signoff-top-a2`, `ir-split-a1` |
-| flat timing across both levels, func SS / FF | 0 or better | setup -550.4 / -180.7 ps, hold -20.0 / -54.3 ps (first pass) | `own-checks-1` |
-| partition clock arrival off the top's mean | 30 ps (ours) | 73.9 ps first pass; on A's routed wires before the ECO -31.6 to +17.6 ps at SS and -18.1 to +27.2 ps at FF (own probe, not the check); B's tree -15.2 to -9.2 ps at SS and -1.6 to +4.2 ps at FF on the placement's estimate | `own-checks-1`, `top-a-s7d`, `top-b-4` |
+| flat timing across both levels, func SS / FF | 0 or better | setup +6.6 / +272.7 ps, hold -16.9 / -18.7 ps; shift passes | `own-checks-a3` (layout of `top-a-s9 eco_vt2`) |
+| partition clock arrival off the top's mean | 30 ps (ours) | at SS u_port1 -32.0 ps and u_port2 -28.5 ps, the others -9.0 to +14.9 ps (fails on u_port1); B's tree -15.2 to -9.2 ps at SS and -1.6 to +4.2 ps at FF on the placement's estimate | `own-checks-a3`, `top-b-4` |
 | top registers' clock arrival off their mean | 30 ps at the port registers | -22 to +43 ps at SS (5th to 95th percentile), latest +69 ps; not yet met | `top-a-s6` |
 | sustained throughput | 4,000 fabric transfers per 1,000 cycles | 4,000 | `signoff-port-a7`, `ci-9` |
 | header in to header SRAM write | 8 cycles or fewer | 8 (stages I0 to Q8) | by construction, doc/spec.rst |
@@ -112,8 +112,9 @@ static IR drop now sits within its 2% share, and the top's LVS, both in
   branches put their registers 31.6 ps early to 27.2 ps late about the
   top's mean on the routed wires and cost 1,930 hold buffers on host
   inputs; the repeated branches of dcd903a apply to B and to any rebuild of
-  A. The flat clock-level check and flat timing were not rerun on the new
-  top.
+  A. On the new top the flat clock-level check fails on `u_port1` (32.0 ps
+  early at SS) and flat timing misses hold by 16.9 / 18.7 ps at SS / FF in
+  func (`own-checks-a3`); the hold misses were not yet traced.
 - One routing marker (M4 beside VDD) and 493 M4.W.3 DRC markers inside the
   partitions' outlines, not yet traced.
 - The top of A was built by hand from a worktree at flow 9643557 with the
