@@ -117,9 +117,11 @@ static IR drop now sits within its 2% share, and the top's LVS, both in
   func (`own-checks-a3`); the hold misses were not yet traced.
 - One routing marker (M4 beside VDD) and 493 M4.W.3 DRC markers inside the
   partitions' outlines, not yet traced.
-- The top of A was built by hand from a worktree at flow 9643557 with the
-  ECO fix (7b00b99), because main's clock tree changed after its tree
-  stage; `make` on main rebuilds A from the tree stage.
+- The top of A was built by hand with the Makefile's commands: its ECO
+  from a worktree at flow 9643557 with the ECO fix (7b00b99), and its
+  threshold-voltage stage, extraction and GDS from main at 512bb3e,
+  because main's clock tree changed after A's tree stage. `make` on main
+  rebuilds A from the tree stage.
 - The top of revision B needs room for the chains: its strip is 11% lower
   than A's, and its first global route overflowed 6,362 horizontal tracks,
   mostly on M6 in the strip and over the partitions (`top-b-5`). Its
