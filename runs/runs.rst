@@ -780,3 +780,13 @@ the stage was not reached.
      -
      -
      - clock_levels at SS: u_port1 -32.0 ps, u_port2 -28.5 ps off the top's mean (limit 30)
+   * - ``ci-13``
+     - e97c4b4
+     - both
+     - CI on a clean clone
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass (function group 434 s beside the top's sign-off)
