@@ -5,7 +5,8 @@ set level $::env(LEVEL)
 set out $::env(RUN_DIR)
 set reports $out/reports
 file mkdir $reports
-read_db $out/eco_vt.odb
+# The last database of the ECO passes (FINAL_IN)
+read_db $out/[expr {[info exists ::env(FINAL_IN)] ? $::env(FINAL_IN) : "eco_vt"}].odb
 set block [ord::get_db_block]
 
 if {$level eq "mld_top"} {
@@ -13,6 +14,60 @@ if {$level eq "mld_top"} {
 } else {
     read_flow_liberty
 }
+
+# Power vias of an even multiple of the M4 width
+# The grid's generator joins each SRAM's M4 supply bar (96 nm high) to the
+# M5 straps with two rows of cuts, whose M4 enclosure is then 96 nm high,
+# four times the layer's minimum width. The kit's rule M4.W.3 forbids even
+# multiples: signoff-top-a2 found 493 markers, every one on such a via inside
+# a partition (477 of them in each partition's layout). Each such via is
+# replaced at its centre by the same rule's via with one row of cuts (M4
+# enclosure 32 nm high, 1.33 times the minimum), the via that the straps use
+# everywhere else; the new shapes lie inside the old ones on every layer.
+proc m4_enclosure_height {via} {
+    set params [$via getViaParams]
+    set rows [$params getNumCutRows]
+    return [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing]
+        + 2 * [$params getYBottomEnclosure]}]
+}
+set m4_width [[[ord::get_db_tech] findLayer M4] getWidth]
+set swaps [dict create]
+foreach via [$block getVias] {
+    set params [$via getViaParams]
+    if {[$via getViaGenerateRule] eq "NULL" || [[$params getBottomLayer] getName] ne "M4"} continue
+    set height [m4_enclosure_height $via]
+    if {$height % $m4_width != 0 || ($height / $m4_width) % 2 != 0} continue
+    set single NULL
+    foreach other [$block getVias] {
+        set other_params [$other getViaParams]
+        if {[$other getViaGenerateRule] eq "NULL" || [[$other getViaGenerateRule] getName] ne [[$via getViaGenerateRule] getName]} continue
+        if {[$other_params getNumCutRows] == 1 && [$other_params getNumCutCols] == [$params getNumCutCols]
+            && [$other_params getXCutSize] == [$params getXCutSize]} {
+            set single $other
+        }
+    }
+    if {$single eq "NULL"} {
+        error "Final: no one-row via of rule [[$via getViaGenerateRule] getName] to replace [$via getName]"
+    }
+    dict set swaps [$via getName] $single
+}
+set replaced 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} continue
+            set name [[$sbox getBlockVia] getName]
+            if {![dict exists $swaps $name]} continue
+            lassign [$sbox getViaXY] x y
+            set shape [$sbox getWireShapeType]
+            odb::dbSBox_destroy $sbox
+            odb::dbSBox_create $swire [dict get $swaps $name] $x $y $shape
+            incr replaced
+        }
+    }
+}
+puts "Final: $replaced power vias with an M4 enclosure of an even multiple of the minimum width replaced by one-row vias"
 
 # Outputs of the layout, written before extraction, which drops the
 # router's patches
