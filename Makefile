@@ -172,7 +172,7 @@ $(RUN_DIR)/eco.digest: $(RUN_DIR)/route.odb $(PARTITION_VIEWS) FORCE
 	$(call digest,$(RUN_DIR)/route.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR))
 
 $(RUN_DIR)/eco.odb: $(RUN_DIR)/eco.digest
-	$(OPENROAD_RUN) -log $(@D)/logs/eco.log flow/scripts/eco.tcl
+	ECO_IN=route ECO_OUT=eco $(OPENROAD_RUN) -log $(@D)/logs/eco.log flow/scripts/eco.tcl
 
 # Last misses by threshold voltage alone, on the rerouted wires
 .PHONY: eco_vt
@@ -182,17 +182,37 @@ $(RUN_DIR)/eco_vt.digest: $(RUN_DIR)/eco.odb $(PARTITION_VIEWS) FORCE
 	$(call digest,$(RUN_DIR)/eco.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco_vt.tcl flow/scripts/kit.tcl)
 
 $(RUN_DIR)/eco_vt.odb: $(RUN_DIR)/eco_vt.digest
-	$(OPENROAD_RUN) -log $(@D)/logs/eco_vt.log flow/scripts/eco_vt.tcl
-	ECO_VT_APPLY=1 $(OPENROAD_RUN) -log $(@D)/logs/eco_vt_apply.log flow/scripts/eco_vt.tcl
+	VT_IN=eco VT_OUT=eco_vt $(OPENROAD_RUN) -log $(@D)/logs/eco_vt.log flow/scripts/eco_vt.tcl
+	VT_IN=eco VT_OUT=eco_vt ECO_VT_APPLY=1 $(OPENROAD_RUN) -log $(@D)/logs/eco_vt_apply.log flow/scripts/eco_vt.tcl
+
+# Second ECO pass on the rerouted wires, with the top's clock leaves mended,
+# and its threshold-voltage stage. A block that needs nothing more keeps its
+# wires; the pass then only fills again.
+.PHONY: eco2 eco2_vt
+eco2: $(RUN_DIR)/eco2.odb
+eco2_vt: $(RUN_DIR)/eco2_vt.odb
+
+$(RUN_DIR)/eco2.digest: $(RUN_DIR)/eco_vt.odb $(PARTITION_VIEWS) FORCE
+	$(call digest,$(RUN_DIR)/eco_vt.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR))
+
+$(RUN_DIR)/eco2.odb: $(RUN_DIR)/eco2.digest
+	ECO_IN=eco_vt ECO_OUT=eco2 $(OPENROAD_RUN) -log $(@D)/logs/eco2.log flow/scripts/eco.tcl
+
+$(RUN_DIR)/eco2_vt.digest: $(RUN_DIR)/eco2.odb $(PARTITION_VIEWS) FORCE
+	$(call digest,$(RUN_DIR)/eco2.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco_vt.tcl flow/scripts/kit.tcl)
+
+$(RUN_DIR)/eco2_vt.odb: $(RUN_DIR)/eco2_vt.digest
+	VT_IN=eco2 VT_OUT=eco2_vt $(OPENROAD_RUN) -log $(@D)/logs/eco2_vt.log flow/scripts/eco_vt.tcl
+	VT_IN=eco2 VT_OUT=eco2_vt ECO_VT_APPLY=1 $(OPENROAD_RUN) -log $(@D)/logs/eco2_vt_apply.log flow/scripts/eco_vt.tcl
 
 # Extraction, final timing, netlist, DEF and SPEF
 final: $(RUN_DIR)/final.odb
 
-$(RUN_DIR)/final.digest: $(RUN_DIR)/eco_vt.odb $(PARTITION_VIEWS) FORCE
-	$(call digest,$(RUN_DIR)/eco_vt.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/final.tcl flow/scripts/kit.tcl)
+$(RUN_DIR)/final.digest: $(RUN_DIR)/eco2_vt.odb $(PARTITION_VIEWS) FORCE
+	$(call digest,$(RUN_DIR)/eco2_vt.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/final.tcl flow/scripts/kit.tcl)
 
 $(RUN_DIR)/final.odb: $(RUN_DIR)/final.digest
-	$(OPENROAD_RUN) -log $(@D)/logs/final.log flow/scripts/final.tcl
+	FINAL_IN=eco2_vt $(OPENROAD_RUN) -log $(@D)/logs/final.log flow/scripts/final.tcl
 
 $(RUN_DIR)/final.def $(RUN_DIR)/final.v $(RUN_DIR)/final.spef $(RUN_DIR)/final.sdc: $(RUN_DIR)/final.odb
 

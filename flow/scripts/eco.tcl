@@ -6,8 +6,15 @@ set level $::env(LEVEL)
 set out $::env(RUN_DIR)
 set reports $out/reports
 file mkdir $reports
-read_db $out/route.odb
+# The first pass starts from the route, the second from the first pass's
+# database after its threshold-voltage stage (ECO_IN and ECO_OUT name them).
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "eco"}]
+read_db $out/$eco_in.odb
 set block [ord::get_db_block]
+# Fill of an earlier pass comes out, so that new cells find room; it goes
+# in again at the end.
+remove_fillers
 if {$level eq "mld_top"} {
     read_flow_liberty $::env(PARTITION_VIEW_DIR)/mld_port
 } else {
@@ -18,9 +25,9 @@ set_dont_use $dont_use
 
 # Parasitics of the routed wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco_before.spef
+write_spef $out/${eco_out}_before.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $out/eco_before.spef
+    read_spef -corner $corner $out/${eco_out}_before.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -29,6 +36,202 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
+
+# Global route follows every change from here on, so that new and moved
+# cells' nets get guides for the detailed route.
+global_route -start_incremental
+
+# Clock leaves on the routed wires (top)
+# signoff-top-a2 found two faults of the top's tree that only the routed
+# wires show. The registers of the error outputs and the LD resets (232
+# port registers) came at 418 to 424 ps at SS against a mean of 502 ps for
+# all 1,537 port registers, which the clocks check holds to 50 ps; and
+# apb_clk reached its registers with 225 ps of slew at TT, because the
+# legalizer had put the tree's leaf buffers 75 um away from their registers.
+# Each fault is mended here, on the extracted parasitics: early port
+# register leaves get delay buffers in front of their driver, and a clock
+# buffer far from its loads moves to their centre.
+if {$level eq "mld_top"} {
+    set ::clock_tree_built 1
+
+    # Registers on port paths: from each output back, and from each input
+    # forward, through cells of one input (buffers and inverters) only
+    proc single_input {inst} {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs $iterm
+            }
+        }
+        return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+    }
+    proc output_of {inst} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                return [$iterm getNet]
+            }
+        }
+        return NULL
+    }
+    proc port_registers {block clock_ports} {
+        set registers [dict create]
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getName] in $clock_ports || [$bterm getSigType] ne "SIGNAL"} continue
+            set net [$bterm getNet]
+            if {$net eq "NULL"} continue
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                for {set depth 0} {$depth < 20} {incr depth} {
+                    set driver [$net getFirstOutput]
+                    if {$driver eq "NULL"} break
+                    set inst [$driver getInst]
+                    if {[[$inst getMaster] isSequential]} {
+                        dict set registers [$inst getName] $inst
+                        break
+                    }
+                    set input [single_input $inst]
+                    if {$input eq "NULL"} break
+                    set net [$input getNet]
+                }
+            } else {
+                set nets [list $net]
+                for {set depth 0} {$depth < 20 && [llength $nets]} {incr depth} {
+                    set next {}
+                    foreach net $nets {
+                        foreach iterm [$net getITerms] {
+                            if {![$iterm isInputSignal]} continue
+                            set inst [$iterm getInst]
+                            if {[[$inst getMaster] isSequential]} {
+                                if {[[$iterm getMTerm] getName] ni {CLK SE}} {
+                                    dict set registers [$inst getName] $inst
+                                }
+                            } elseif {[single_input $inst] ne "NULL" && [output_of $inst] ne "NULL"} {
+                                lappend next [output_of $inst]
+                            }
+                        }
+                    }
+                    set nets $next
+                }
+            }
+        }
+        return [dict values $registers]
+    }
+    proc clock_at {iterm corner} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $times core_clk $corner]} {
+            return ""
+        }
+        return [sta::time_sta_ui [dict get $times core_clk $corner]]
+    }
+    # Port registers of core_clk by leaf net, with their arrivals at a corner
+    proc port_leaves {registers corner} {
+        sta::worst_slack_cmd max
+        set leaves [dict create]
+        foreach inst $registers {
+            set clock [$inst findITerm CLK]
+            if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+            set arrival [clock_at $clock $corner]
+            if {$arrival eq ""} continue
+            dict lappend leaves [[$clock getNet] getName] $arrival
+        }
+        return $leaves
+    }
+    proc eco_clock_buffer {block master name feed x y} {
+        set inst [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block clknet_$name]
+        $net setSigType CLOCK
+        [$inst findITerm A] connect $feed
+        [$inst findITerm Y] connect $net
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        return $inst
+    }
+    proc mean_of {values} {
+        return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    }
+
+    set registers [port_registers $block {core_clk apb_clk}]
+    # The leaves that hold most port registers set the target; an early leaf
+    # is brought to within half a delay buffer of it at SS and at FF.
+    set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set targets [dict create]
+    foreach corner {slow fast} {
+        set leaves [port_leaves $registers $corner]
+        set all {}
+        dict for {net arrivals} $leaves {
+            lappend all {*}$arrivals
+        }
+        set mean [mean_of $all]
+        set on_time {}
+        dict for {net arrivals} $leaves {
+            if {[mean_of $arrivals] >= $mean - 25.0} {
+                lappend on_time {*}$arrivals
+            }
+        }
+        dict set targets $corner [mean_of $on_time]
+        puts [format "ECO clock: %d port registers of core_clk on %d leaves, mean %.1f ps at %s, %.1f ps without the early leaves, %.1f to %.1f ps" \
+            [llength $all] [dict size $leaves] $mean $corner [dict get $targets $corner] \
+            [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+    }
+    set padded 0
+    dict for {net_name arrivals} [port_leaves $registers slow] {
+        if {[mean_of $arrivals] >= [dict get $targets slow] - 15.0} continue
+        set driver [[[$block findNet $net_name] getFirstOutput] getInst]
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set box [$driver getBBox]
+        for {set stage 0} {$stage < 12} {incr stage} {
+            sta::worst_slack_cmd max
+            set leaf_slow [mean_of [dict get [port_leaves $registers slow] $net_name]]
+            set leaf_fast [mean_of [dict get [port_leaves $registers fast] $net_name]]
+            if {$leaf_slow >= [dict get $targets slow] - 7.0 || $leaf_fast >= [dict get $targets fast] - 4.0} break
+            set feed [[$driver findITerm $input] getNet]
+            [$driver findITerm $input] disconnect
+            set delay [eco_clock_buffer $block $delay_master eco_clkdelay_$padded $feed [$box xMin] [$box yMin]]
+            [$driver findITerm $input] connect [[$delay findITerm Y] getNet]
+            incr padded
+        }
+        puts [format "ECO clock: leaf %s (driver %s) from %.1f to %.1f ps at SS" $net_name [$driver getName] \
+            [mean_of $arrivals] [mean_of [dict get [port_leaves $registers slow] $net_name]]]
+    }
+    puts "ECO clock: $padded delay buffers in front of early port register leaves"
+
+    # Leaf buffers of the tree builder (clkbuf_*, the partition pins' own
+    # buffers aside) far from their loads. Buffers that drive buffers are
+    # left where the builder put them, as are the wire repeaters.
+    set moved 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match BUF* [$master getName]] || ![string match clkbuf_* [$inst getName]]
+            || [string match clkbuf_u_port* [$inst getName]]} continue
+        set net [output_of $inst]
+        if {$net eq "NULL"} continue
+        set xs {}
+        set ys {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+            }
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {!$leaf || ![llength $xs]} continue
+        set x [expr {round([mean_of $xs])}]
+        set y [expr {round([mean_of $ys])}]
+        set box [$inst getBBox]
+        set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+        if {$distance <= [$block micronsToDbu 20]} continue
+        puts [format "ECO clock: %s moves %.1f um to the centre of its %d loads" [$inst getName] \
+            [expr {$distance / 1000.0}] [llength $xs]]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    puts "ECO clock: $moved clock buffers moved"
+    legalize
+}
 
 # Repair with every existing cell locked
 set existing {}
@@ -46,17 +249,27 @@ foreach inst [$block getInsts] {
 # With ECO_REPAIR = 0 the stage only fills. A full reroute of the top takes
 # longer than a working session, so its first pass was taken to GDS so.
 set hold_margin [dict get $hold_margins eco]
-global_route -start_incremental
 if {$::env(ECO_REPAIR)} {
     # Slew and capacitance on the extracted wires first (signoff-port-b1
     # failed on five pins just over the slew limit after routing).
-    repair_design -slew_margin 10 -cap_margin 10
+    # At the top the first pass repaired slew with 10% margins and the full
+    # reroute that followed left 35 pins over the limit at SS (signoff-top-a3),
+    # so the top's second pass keeps 20%.
+    if {$level eq "mld_top" && $eco_in ne "route"} {
+        repair_design -slew_margin 20 -cap_margin 20
+    } else {
+        repair_design -slew_margin 10 -cap_margin 10
+    }
     # Every signal wire is routed again after the repair, so the wires that
     # signoff extracts differ from those the repair saw. The top's setup
-    # repair reached +0.1 ps on the first route (run top-a-s7d) and now aims
-    # 10 ps above zero to keep room for that change; the partitions, signed
-    # off without it, keep no margin.
-    if {$level eq "mld_top"} {
+    # repair reached +0.1 ps on the first route (run top-a-s7d) and aims
+    # 10 ps above zero in the first pass to keep room for that change. That
+    # pass's reroute took about 110 ps back (top-a-s9), on 1,448 new cells
+    # and 4,240 touched nets; the second pass changes far fewer, and aims
+    # 20 ps above zero. The partitions, signed off without it, keep no margin.
+    if {$level eq "mld_top" && $eco_in ne "route"} {
+        repair_timing -setup -skip_last_gasp -setup_margin 20
+    } elseif {$level eq "mld_top"} {
         repair_timing -setup -skip_last_gasp -setup_margin 10
     } else {
         repair_timing -setup -skip_last_gasp
@@ -119,10 +332,10 @@ if {[dict size $touched]} {
         }
     }
     set_routing_layers -signal $routing_layers -clock $clock_layers
-    detailed_route -output_drc $reports/eco_drc.rpt -output_maze $out/logs/eco_maze.log \
+    detailed_route -output_drc $reports/${eco_out}_drc.rpt -output_maze $out/logs/${eco_out}_maze.log \
         -droute_end_iter 64 -or_seed 1 -verbose 1
 }
-file delete $out/eco_before.spef
+file delete $out/${eco_out}_before.spef
 
 # Fill, with every supply pin connected
 # Decap cells have shapes that can come too close to routed wires, so only
@@ -135,7 +348,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-set channel [open $reports/eco_summary.txt w]
+set channel [open $reports/${eco_out}_summary.txt w]
 puts $channel $summary
 close $channel
-write_db $out/eco.odb
+write_db $out/$eco_out.odb

@@ -12,12 +12,15 @@ set level $::env(LEVEL)
 set out $::env(RUN_DIR)
 set reports $out/reports
 file mkdir $reports
-read_db $out/eco.odb
+# The stage follows each ECO pass: VT_IN and VT_OUT name its databases.
+set vt_in [expr {[info exists ::env(VT_IN)] ? $::env(VT_IN) : "eco"}]
+set vt_out [expr {[info exists ::env(VT_OUT)] ? $::env(VT_OUT) : "eco_vt"}]
+read_db $out/$vt_in.odb
 set block [ord::get_db_block]
 
 # Second session: the chosen swaps onto the routed database
 if {[info exists ::env(ECO_VT_APPLY)]} {
-    set channel [open $out/eco_vt_swaps.txt]
+    set channel [open $out/${vt_out}_swaps.txt]
     set swaps [split [string trim [read $channel]] "\n"]
     close $channel
     foreach line $swaps {
@@ -30,8 +33,8 @@ if {[info exists ::env(ECO_VT_APPLY)]} {
         $inst swapMaster [[ord::get_db] findMaster $new]
     }
     puts "ECO by threshold voltage: [llength $swaps] swaps applied"
-    write_db $out/eco_vt.odb
-    file delete $out/eco_vt_swaps.txt
+    write_db $out/$vt_out.odb
+    file delete $out/${vt_out}_swaps.txt
     exit
 }
 
@@ -45,9 +48,9 @@ set_dont_use $dont_use
 
 # Parasitics of the rerouted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco_vt_before.spef
+write_spef $out/${vt_out}_before.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $out/eco_vt_before.spef
+    read_spef -corner $corner $out/${vt_out}_before.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -119,7 +122,7 @@ foreach {endpoint_name cells} $candidates {
 global_route -end_incremental
 
 set swapped 0
-set channel [open $out/eco_vt_swaps.txt w]
+set channel [open $out/${vt_out}_swaps.txt w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters_before $name]} {
@@ -139,7 +142,7 @@ set summary [format "ECO by threshold voltage: %d cells swapped (%d for hold), s
     $swapped $hold_swaps [sta::time_sta_ui $setup_before] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
     [sta::time_sta_ui $hold_before] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $summary
-set channel [open $reports/eco_vt_summary.txt w]
+set channel [open $reports/${vt_out}_summary.txt w]
 puts $channel $summary
 close $channel
-file delete $out/eco_vt_before.spef
+file delete $out/${vt_out}_before.spef
