@@ -25,7 +25,13 @@ set height_pitch 2.16
 set core_margin 1.08
 set north_core_margin 0.27
 set macro_halo 1.0
-set routing_layers M2-M7
+# Revision B's strip is 5.9 um lower than A's (the partitions lose 13.5 um
+# of the block's 19.4), so each column offers about 120 fewer M4 and 90 fewer
+# M6 tracks to the four chains of 326 bits that cross it. B's first global
+# route overflowed 6,362 horizontal edges, M6 most (run top-b-5). Its signals
+# also take M8, the next horizontal layer, between the grid's M8 straps
+# (a pair of 0.8 um every 10 um).
+set routing_layers [dict get {a M2-M7 b M2-M8} $::env(REV)]
 set clock_layers M4-M7
 # Regions of the strip: a south band for the port registers, configuration
 # stages and the logic of no region (about 11,000 cells, 2,200 um2 at the
