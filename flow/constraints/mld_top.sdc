@@ -34,6 +34,21 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# A partition's view gives one clock-to-output delay for both early and
+# late timing. At FF the view of u_port6's xb_data[148] reads 181.5 ps from
+# the clock pin where flat timing reads 164.5 ps, so the top's hold checks
+# from the partitions read 17 ps better than flat (run own-checks-a3: flat
+# hold -18.7 ps at FF into column 6's delay registers, where the views gave
+# +1.3 ps). The flow's own sessions therefore take the partitions' delays
+# 10% shorter on early paths, so that hold repair covers that gap; sign-off
+# reads the views as written.
+if {$role eq "both"} {
+    set partitions [get_cells -quiet -filter "ref_name == mld_port" *]
+    if {[llength $partitions]} {
+        set_timing_derate -early -cell_delay 0.855 $partitions
+    }
+}
+
 # The SRAMs have a typical view only. The kit's flops are about 1.45 times
 # slower at SS and 0.72 times as fast at FF as at TT, so we derate the SRAMs'
 # delays by those ratios, and by 10% where the ratio would be smaller. Their
