@@ -26,8 +26,8 @@ verdict() {
 }
 
 mkdir -p "$out"
-step port-build make gds views LEVEL=mld_port REV="$rev" NUM_THREADS="$threads"
-step top-build make gds LEVEL=mld_top REV="$rev" NUM_THREADS="$threads"
+step port-build make hand-off LEVEL=mld_port REV="$rev" NUM_THREADS="$threads"
+step top-build make hand-off LEVEL=mld_top REV="$rev" NUM_THREADS="$threads"
 step port-signoff verdict mld_port
 step top-signoff verdict mld_top
 

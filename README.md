@@ -162,10 +162,28 @@ GNU make, with the ASAP7 platform of OpenROAD-flow-scripts under
     make place LEVEL=mld_port REV=a          # synthesis, scan, floorplan, grid, placement
     make place LEVEL=mld_top REV=b           # builds the partition's views of the same revision first
     make gds LEVEL=mld_port REV=a            # on to clock tree, routes, ECO, extraction and GDS
-    make views LEVEL=mld_port REV=a          # partition LEF and Liberty at SS, TT and FF, from the routed block
+    make views LEVEL=mld_port REV=a          # LEF and Liberty at SS, TT and FF, from the routed block
+    make hand-off LEVEL=mld_top REV=a        # views, SDC per mode, SPEF per corner and GDS of one level
     make scan-sim reset-sim                  # scan shift and four-state reset on the scan netlists
     make scan-sim reset-sim REV=a            # the same on the routed netlists of revision a
     make signoff REV=a                       # both levels, signoff run at each, then the own checks
 
 `build/` may be a link to a cache folder. Each stage is redone when the content
 of its inputs changes, and `NUM_THREADS` (default 4) pins the thread count.
+
+## Hand-off
+
+`make hand-off LEVEL=L REV=R` (and `make signoff REV=R`, for both levels)
+leaves the hand-off files of level `L` and revision `R` here; nothing built
+is committed:
+
+| file | where |
+|---|---|
+| GDS | `build/L-R/final.gds` |
+| LEF abstract | `build/L-R/views/L.lef` |
+| Liberty at SS, TT and FF, each written in a session of its own without a driver on the clock | `build/L-R/views/L_slow.lib`, `L_typical.lib`, `L_fast.lib` |
+| insertion delay of the registers per corner | `build/L-R/views/L_slow.latency` and so on |
+| final netlist | `build/L-R/final.v` |
+| SPEF per corner (one extraction: ASAP7 has one set of RC rules) | `build/L-R/views/L_SS.spef`, `L_TT.spef`, `L_FF.spef` |
+| SDC per mode | `build/L-R/views/L_func.sdc`, `L_shift.sdc` |
+| DEF | `build/L-R/final.def` |
