@@ -108,10 +108,23 @@ if {$level eq "mld_top"} {
 # its iteration-295 snapshot (overflow 0.194), while that of B stopped on an
 # invalid step length (GPL-0305, run top-b-1). At 0.65 B takes the same way
 # back as A (iteration 293, overflow 0.192, run top-b-2).
+# On the partition views of this pass the placer of B stopped on GPL-0305
+# again at 0.65 (run top-b-6). Its first timing-driven step, at iteration
+# 160 and an overflow of 0.635, ran repair_design on the half-spread cells:
+# 2,442 buffers on 702 long wires, 899 um2 (+59.8%) of the cells outside
+# the regions, which the placer kept. Their overflow then stayed between
+# 0.59 and 0.88 until the step length failed at iteration 3,090. B keeps
+# the timing-driven net weights but not that resizing (its area is
+# reverted), since repair_design runs after placement anyway. With that the
+# cells came down to an overflow of 0.193 by iteration 298, the stall that
+# A's placer reverts to, and the step length failed after it (run top-b-7),
+# so B's placement also ends at an overflow of 0.20.
+set place_options {}
 if {$level eq "mld_top" && $::env(REV) eq "b"} {
     set place_density 0.65
+    set place_options {-keep_resize_below_overflow 0 -overflow 0.20}
 }
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 {*}$place_options
 foreach inst $east_registers {
     $inst setPlacementStatus PLACED
 }
