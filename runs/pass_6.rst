@@ -100,8 +100,12 @@ first pass and its threshold-voltage stage, extracts it, and at the top:
 - routes every signal wire again along the global route, as the first
   pass does.
 
-Run ``top-a-s10`` (the database of ``top-a-s9 eco_vt2``, flow of
-commit cabcea6, 10 threads)::
+Run ``top-a-s10`` (the database of ``top-a-s9 eco_vt2``, flow of commit
+cabcea6, 10 threads) was killed by the kernel's out-of-memory handler in
+its route's second pass, at 26.5 GB, while both partitions were routing
+beside it. Run ``top-a-s10b`` repeated it with the SDC of commit dc6e953,
+so its hold repair also covers the flat-timing gap of the partitions'
+views (below)::
 
     ECO clock: 1534 port registers of core_clk on 58 leaves, mean 502.0 ps at slow, 516.6 ps without the early leaves, 417.9 to 561.8 ps
     ECO clock: leaf clknet_leaf_18_core_clk_regs (driver clkbuf_leaf_18_core_clk_regs) from 418.0 to 521.0 ps at SS
@@ -110,9 +114,10 @@ commit cabcea6, 10 threads)::
     ECO clock: 9 clock buffers moved
     [INFO RSZ-0034] Found 315 slew violations.
     [INFO RSZ-0038] Inserted 239 buffers in 284 nets.
-    final |  0 |  59 |  0 |  0 | 10 | +0.0% |  20.092 | ... | u_xbar.g_column\[4\].u_stage\/out_payload\[5\]_reg/D
-    [INFO RSZ-0032] Inserted 135 hold buffers.
-    ECO: 374 cells added, 95 resized, 957 nets touched
+    final |  0 |  54 |  0 |  0 |  8 | +0.0% |  20.059 | ... | u_xbar.g_column\[3\].u_stage\/out_payload\[1095\]_reg/D
+    [INFO RSZ-0046] Found 633 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 825 hold buffers.
+    ECO: 1064 cells added, 90 resized, 2183 nets touched
 
 The flow's extraction gives the same port-register mean as signoff (502.0
 against 502.4 ps) and the same earliest register (417.9 ps), so the leaves
@@ -156,8 +161,10 @@ the view holds the late one; the top applies its early derate to that.
 Sign-off reads the views as written, so the top can pass there and fail
 flat. The flow's sessions of the top now take the partitions' early delays
 at 0.855 instead of 0.95 (commit dc6e953), which covers the 17 ps on this
-path, so that the tree and ECO stages repair hold against it. ``top-a-s10``
-ran its repair before that commit, so the top of A keeps the miss.
+path, so that the tree and ECO stages repair hold against it. The second
+ECO pass of A (``top-a-s10b``) repaired 633 hold endpoints with 825 buffers
+under it, where the killed ``top-a-s10``, before that commit, had found
+114.
 
 Partitions signed off again
 ---------------------------
