@@ -6,11 +6,11 @@ The chip places ``mld_top`` as one hard block. It holds a row of eight
 above a strip of top logic (crossbar, arbiter, APB slave and LD control)
 along the south edge. Both revisions are built from one synthesized,
 scan-inserted netlist, and revision B is shorter with the same width and pin
-plan. The partition signs off in both revisions (``signoff-port-a7``
-for A, ``signoff-port-b3`` for B). The top of A has reached global route
-(``top-a-s6``) but has not been detailed-routed or signed off, and the top
-of B has not been built, so every figure of the top that needs a routed
-database is open.
+plan. The partition signs off in both revisions (``signoff-port-a8`` for A,
+``signoff-port-b4`` for B, and their release runs). The top of A is routed
+and has been through two ECO passes but is not signed off; the top of B is
+placed and globally routed. Figures of the top below name their run; those
+that need a signed-off top are open.
 
 Outline
 -------
@@ -22,11 +22,16 @@ top die                       670 x 203.04 um           670 x 183.6 um
 partition                     72 x 147.42 um            72 x 133.92 um
 strip under the row           51.62 um                  45.68 um
 partition utilization         51.0%                     56.5%
+signal routing layers (top)   M2 to M7                  M2 to M8
 ============================  ========================  ========================
 
-The top of A and its strip are the outline of ``top-a-s6``. The top of B is
-the planned outline (Humboldt-MLD specification, Row and strip). Partition
-figures come from ``signoff-port-a7`` and ``signoff-port-b3``. The
+The outlines are those of ``top-a-s9`` (die area 136,040 um2 in
+``signoff-top-a2``) and of the floorplan of ``top-b-8``. Partition figures
+come from ``signoff-port-a8`` and ``signoff-port-b4``. The top of B also
+routes signals on M8, between the grid's M8 strap pairs, because its strip
+is 5.9 um lower than A's (runs/pass_6.rst); the chip's own wiring over the
+block must therefore stay off M8 in B, as it stays off M2 to M9 over the
+block in both revisions. The
 partitions sit 4 um under the north edge, 10 um apart, with 12 um margins
 east and west (partition *i* starts at about x = 12 + 82\ *i* um). Top die
 heights are whole steps of 2.16 um.
@@ -59,9 +64,10 @@ Between A and B, north, east and west pins keep their coordinates from the
 north-west corner, and south pins keep their x positions. For the top this
 holds by construction, because the width is the same, the partitions hang
 4 um under the north edge in both revisions and the side pins are placed from
-the north edge. The comparison was run for the partitions (``pins-port-1``)
-and passes on all 802 signal pins. The comparison of the top waits for a top
-of B.
+the north edge. The comparison passes for the partitions on all 802 signal
+pins (``pins-port-1``) and for the top on all 4,319 signal pins, between the
+final database of ``top-a-s9`` and the floorplan of B, where B's pins are
+placed and fixed (``pins-top-1``); B has no final database yet.
 
 Inside the top, each partition has 335 host pins on its north edge and 467
 pins on its south edge, all on M5, with the same x and north offset in both
@@ -93,16 +99,16 @@ two drops add and the top carries all eight partitions' current.
 ==========  ======  ================================  ===============================
 level       budget  revision A                        revision B
 ==========  ======  ================================  ===============================
-partition   1%      0.37% (``signoff-port-a7``)       0.37% (``signoff-port-b3``)
-top         2%      open, estimate 1.36% VDD and      open
-                    1.70% VSS (``ir-8``)
-block       3%      open                              open
+partition   1%      0.42% (``signoff-port-a8``)       0.42% (``signoff-port-b4``)
+top         2%      1.35% VDD, 1.69% VSS              open
+                    (``signoff-top-a2``)
+block       3%      2.06% (``ir-split-a1``, with      open
+                    the partition's earlier 0.37%)
 ==========  ======  ================================  ===============================
 
-The estimate for the top is signoff's figure on the first-pass top with the
-new grid and the partition straps widened in an edited abstract (Static IR
-drop at the top, revision A, Partition straps). Those runs put the block at
-about 315 mW, also an estimate. The power of the rebuilt top is open.
+The block draws 316.3 mW on the workload at TT (``signoff-top-a2``). The
+partition's drop rose from 0.37% to 0.42% when its SRAM supply vias went
+from two rows of cuts to one (M4.W.3, runs/pass_6.rst).
 
 Clocks
 ------
@@ -124,17 +130,20 @@ partition's insertion delay at SS, so that the partition registers run with
 those of the top. The insertion delays are read from the partition views.
 
 ======  =====================  =====================
-corner  A (``port-a-s7``)      B (``port-b-s7``)
+corner  A (``port-a-s8``)      B (``port-b-s4``)
 ======  =====================  =====================
-SS      170.5 ps               165.0 ps
-TT      132.1 ps               127.9 ps
-FF      110.2 ps               106.9 ps
+SS      169.6 ps               165.0 ps
+TT      131.3 ps               127.9 ps
+FF      109.5 ps               106.9 ps
 ======  =====================  =====================
 
-The insertion delay of the top itself, from the ``core_clk`` pin to its
-registers, has not been measured on a routed top and is open. The clock tree
-of ``top-a-s6`` put the mean of its registers at 466 ps at SS on estimated
-wires, a figure that will change with detailed route. Port budgets count
+The insertion delay of the top itself, from the ``core_clk`` pin to the
+mean of its port registers, is 502.4 / 384.4 / 318.4 ps at SS / TT / FF on
+the routed top of A (``signoff-top-a2``); the second ECO pass delayed the
+early port-register leaves, which moved the mean of the top's registers to
+509.9 ps at SS (``own-checks-a4``). B's top is not routed; its tree put the
+mean at 459.6 ps at SS and 286.9 ps at FF on the placement's estimate
+(``top-b-8``). Port budgets count
 from the mean clock arrival at the port registers, so the chip must clock
 its side of each interface that much after the pin.
 
@@ -240,10 +249,14 @@ and ``signoff-port-b3`` each SRAM draws 5.51 to 5.52 mW, 27.6 mW of the
 38.2 mW (A) or 38.3 mW (B) of a partition. That is above the 4 mW of the IR
 limit, and the IR figures are no looser than the limit.
 
-Still open are the insertion delay, timing, IR drop, power, views and
-sign-off of the top in either revision, the top of B and its pin comparison,
-and flat timing across both levels, which was last run on the first pass
-(``own-checks-1``).
+Still open are the timing, clocks, slew and DRC of the top of A
+(``signoff-top-a4``, signoff/pending), every figure of a routed top of B,
+its pin comparison on final databases, and flat timing across both levels,
+which misses hold on A (``own-checks-a4``). The partition views carry one
+clock-to-output delay for early and late timing, 17 ps above the flat path
+at FF on the path worked through in runs/pass_6.rst; a chip that times the
+block by its views alone reads hold at the partition outputs that much too
+well.
 
 Revision B against A
 --------------------
@@ -251,14 +264,14 @@ Revision B against A
 =================================  ===================  ===================
 figure                             A                    B
 =================================  ===================  ===================
-partition sign-off                 ``signoff-port-a7``  ``signoff-port-b3``
+partition sign-off                 ``signoff-port-a8``  ``signoff-port-b4``
 verdict                            PASS, 28 checks      PASS, 28 checks
-setup WNS, func SS / TT / FF       +32.0 / +206.1 /     +39.3 / +195.3 /
-                                   +248.4 ps            +235.7 ps
-hold WNS, func SS / TT / FF        +29.3 / +18.1 /      +26.5 / +17.1 /
-                                   +7.7 ps              +7.9 ps
-port register skew (limit 50 ps)   20.1 ps              25.9 ps
-clock slew (limit 60 ps)           48.7 ps              48.6 ps
+setup WNS, func SS / TT / FF       +31.2 / +211.5 /     +42.7 / +195.1 /
+                                   +252.0 ps            +235.6 ps
+hold WNS, func SS / TT / FF        +28.6 / +18.1 /      +26.0 / +17.3 /
+                                   +8.8 ps              +8.0 ps
+port register skew (limit 50 ps)   20.2 ps              26.1 ps
+clock slew (limit 60 ps)           48.7 ps              48.5 ps
 partition power, workload          38.2 mW              38.3 mW
 =================================  ===================  ===================
 
@@ -266,6 +279,8 @@ B gives up the south part of the block for a patrol-scrub buffer in the
 fabric below. Its top is planned at 90.4% of the height of A (the nearest
 2.16 um step at or under 91%), and the partitions and the strip shrink by
 about that share. Widths, pin positions, M9 straps, chains and netlist stay
-the same. In the shorter strip about 800 crossbar wires are planned to move
-onto M6 over the south ends of the partitions. The partition of B has a
-5.5 ps shorter insertion delay at SS, which the top takes from its view.
+the same. In the shorter strip the crossbar chains did not fit on M2 to M7
+(6,362 overflowing edges in ``top-b-5``), so B's top also routes signals on
+M8 between the grid's strap pairs (``top-b-8``, no overflow). The partition
+of B has a 4.6 ps shorter insertion delay at SS, which the top takes from
+its view.

@@ -250,3 +250,53 @@ The congestion map (``make congestion LEVEL=mld_top REV=b``,
 runs/mld_top-b_congestion.png) shows each column's stage region warm and
 no band holding most of the strip: 4, 9, 7, 14, 18, 14, 11, 9, 12 and 4% of
 the strip's 37,954 cells per tenth of the row, west to east.
+
+Top A after the second pass
+---------------------------
+
+The reroute of ``top-a-s10b`` (10 threads) went from 29,129 markers after
+its first pass to 9,924, 8,991, 45, 11, 11 and 0. On the rerouted wires the
+flow read setup -51.3 ps and hold -41.4 ps, where the repair had left
++20.1 ps and +3.0 ps; the threshold-voltage stage then swapped 86 cells
+(66 for hold) and left setup at -29.0 ps on 4 endpoints and hold at
+-39.7 ps::
+
+    ECO by threshold voltage: 86 cells swapped (66 for hold), setup -51.3 to -29.0 ps, hold -41.4 to -39.7 ps
+
+``signoff run signoff/mld_top.toml -D rev=a -j 10 --record`` on this
+layout (run ``signoff-top-a4``, configuration of f44c432, the partition of
+``signoff-port-a8``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-top-a3`` (first pass)
+     - ``signoff-top-a4`` (second pass)
+   * - setup WNS func SS
+     - -15.3 ps, 4 endpoints
+     - -29.0 ps, 3 endpoints (TNS -41.5 ps)
+   * - hold WNS func SS / TT / FF
+     - met
+     - -39.7 / -37.4 / -40.8 ps (6 / 25 / 85 endpoints)
+   * - pins over the slew limit SS / TT / FF
+     - 35 / 26 / 46
+     - 16 / 13 / 21
+   * - DRC beyond a stock block's rules
+     - 493 of M4.W.3 (``signoff-top-a2``)
+     - 2 of M4.S.1 at (311.82, 11.09) um, in the strip; none of M4.W.3
+   * - LVS
+     - clean
+     - clean
+
+The worst hold paths end at registers whose clock leaves the pass delayed:
+``u_xbar.g_column[5].u_stage/g_output[2].g_register.kill_q_reg`` is clocked
+at 594.3 ps at SS against 421.4 ps at the register that feeds it, and the
+scan path into ``u_cfg.u_east_stage/answer_data[23]_reg`` at 599.4 ps
+against 423.6 ps (flat run ``own-checks-a4``, same figures). The pass chose
+its delay buffers and repaired hold with the new buffers' nets unextracted
+(``EST-0027``: no estimated parasitics, wire-load models), and placed
+every delay buffer at its leaf driver; the legalizer spread them and the
+route gave the chains real wires, so the delayed leaves came later than the
+repair saw, by about 40 ps. The next pass must estimate the new nets from
+placement, or insert delay only where the legalizer keeps the chain together.

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, newest last. Records: ``sizing.rst``,
-``throughput.rst``, ``placement.rst``, ``cts.rst``, ``route.rst``, ``own_checks.rst``, ``first_pass.rst``, ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_5.rst``, ``top_ir.rst``. Timing is at SS with OCV before clock trees, and worst of SS and FF from
+``throughput.rst``, ``placement.rst``, ``cts.rst``, ``route.rst``, ``own_checks.rst``, ``first_pass.rst``, ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_5.rst``, ``pass_6.rst``, ``top_ir.rst``. Timing is at SS with OCV before clock trees, and worst of SS and FF from
 the tree on. Area is the core utilization (cells, taps and SRAMs over the
 core) unless the row says otherwise. Overflow and DRC count are blank where
 the stage was not reached.
@@ -790,3 +790,93 @@ the stage was not reached.
      -
      -
      - 6 of 6 steps pass (function group 434 s beside the top's sign-off)
+   * - ``port-a-s8``, ``port-b-s4``
+     - 8b77f6e to cd3848a
+     - ``mld_port`` A, B
+     - make final views gds: threshold-voltage stage, second ECO pass, final with the via replacement
+     - +31.2 / +42.7 ps (flow, SS)
+     - 0
+     - +8.8 / +8.0 ps
+     -
+     -
+     - threshold-voltage stage 0 swaps; second pass 1 hold buffer each and a full reroute; 477 vias replaced in each
+   * - ``signoff-port-a8``
+     - layout of ``port-a-s8``; configuration of cd3848a
+     - ``mld_port`` A
+     - signoff run --record
+     - +31.2 ps
+     - 0
+     - +8.8 ps (FF)
+     -
+     - 0
+     - PASS, 28 checks; IR 0.42%; 38.2 mW; 51.0%
+   * - ``signoff-port-b4``
+     - layout of ``port-b-s4``; configuration of cd3848a
+     - ``mld_port`` B
+     - signoff run --record
+     - +42.7 ps
+     - 0
+     - +8.0 ps (FF)
+     -
+     - 0
+     - PASS, 28 checks; IR 0.42%; 38.3 mW; 56.5%
+   * - ``release-port-a``
+     - layout of ``port-a-s8``
+     - ``mld_port`` A
+     - signoff run --release
+     -
+     -
+     -
+     -
+     -
+     - SIGNOFF PASS, 29 checks
+   * - ``pins-top-1``
+     - cd3848a
+     - ``mld_top`` A against B
+     - compare_pins.tcl on ``top-a-s9``'s final database and the floorplan of B (``top-b-3``)
+     -
+     -
+     -
+     -
+     -
+     - pass, 4,319 signal pins (101 west, 1,306 south, 232 east, 2,680 north)
+   * - ``top-a-s10``
+     - cabcea6 (SDC of 97e705f)
+     - ``mld_top`` A
+     - second ECO pass on ``top-a-s9 eco_vt2``; killed in its route by the out-of-memory handler
+     -
+     -
+     -
+     -
+     -
+     - 374 cells added, 95 resized, 135 hold buffers before the kill
+   * - ``top-a-s10b``
+     - cabcea6 with the SDC of dc6e953
+     - ``mld_top`` A
+     - second ECO pass, route, threshold-voltage stage, final, GDS
+     - -29.0 ps (flow, SS)
+     - -41.5 ps
+     - -39.7 ps (flow, with the derate of dc6e953)
+     -
+     - 0 router markers
+     - 110 clock delay buffers, 9 leaf buffers moved, 1,064 cells added; repair +20.1 ps, -51.3 ps after the reroute; 86 swaps
+   * - ``top-b-6``, ``top-b-7``
+     - b11d202, dc6e953
+     - ``mld_top`` B
+     - placement, GPL-0305 both times
+     -
+     -
+     -
+     -
+     -
+     - first with timing-driven resizing kept (+59.8%), then at the 0.193 stall
+   * - ``top-b-8``
+     - 2a146aa
+     - ``mld_top`` B
+     - placement, tree, global route
+     - -76.6 ps (route estimate)
+     - -1.68 ns
+     - -34.8 ps
+     - 0 (3 extra iterations)
+     -
+     - 1,496,634 um; 1,663 hold buffers at the tree; strip cells 4 to 18% per tenth of the row

@@ -1,32 +1,32 @@
 name,figure,value
 mld_port-a,bench_cycles,19256
 mld_port-a,bench_fabric_per_kcycle,4000
-mld_port-a,cell_area_um2,3888.81
+mld_port-a,cell_area_um2,3888.88
 mld_port-a,core_area_um2,10375.8
 mld_port-a,die_area_um2,10614.2
 mld_port-a,excepted_endpoints,0
 mld_port-a,exceptions,1
-mld_port-a,hold_slack_ns,0.007653
+mld_port-a,hold_slack_ns,0.008753
 mld_port-a,period_ns,1
-mld_port-a,power_mw,38.1702
-mld_port-a,setup_slack_ns,0.03196
+mld_port-a,power_mw,38.1717
+mld_port-a,setup_slack_ns,0.031235
 mld_port-a,synth_cells,22891
 mld_port-a,timed_endpoints,20710
-mld_port-a,wire_length_um,179087
+mld_port-a,wire_length_um,179051
 mld_port-b,bench_cycles,19256
 mld_port-b,bench_fabric_per_kcycle,4000
-mld_port-b,cell_area_um2,3921.8
+mld_port-b,cell_area_um2,3921.87
 mld_port-b,core_area_um2,9418.62
 mld_port-b,die_area_um2,9642.24
 mld_port-b,excepted_endpoints,0
 mld_port-b,exceptions,1
-mld_port-b,hold_slack_ns,0.00787
+mld_port-b,hold_slack_ns,0.007989
 mld_port-b,period_ns,1
-mld_port-b,power_mw,38.3099
-mld_port-b,setup_slack_ns,0.039348
+mld_port-b,power_mw,38.3094
+mld_port-b,setup_slack_ns,0.042741
 mld_port-b,synth_cells,22891
 mld_port-b,timed_endpoints,20710
-mld_port-b,wire_length_um,183115
+mld_port-b,wire_length_um,183196
 mld_top-a,bench_cycles,19256
 mld_top-a,bench_fabric_per_kcycle,4000
 mld_top-a,cell_area_um2,6151.9

@@ -19,59 +19,59 @@ the white areas are the five SRAMs. Run `route-1`, signed off in
 
 The README is at the commit that last changed it; each row names its run
 and the commit that the run built. Both revisions of `mld_port` sign off
-(`SIGNOFF PASS`, runs `signoff-port-a7` and `signoff-port-b3`, rebuilt from
-an empty build folder on flow c65981d). The top of revision A is not signed
-off. Its rebuilt layout (chain crossbar with self-clearing chain
-registers, RTL 3bcdc16; ECO run `top-a-s9`) passes LVS, IR drop, power,
-equivalence and the function checks in `signoff-top-a2`, and misses setup
-by 99.2 ps at SS, hold by 1.0 ps at FF, port skew, clock slew, 80 pins of
-data slew, one routing marker and one DRC rule. A threshold-voltage stage
-after the ECO (`top-a-s9 eco_vt2`) brings that to setup -15.3 ps at SS on
-4 endpoints with hold met everywhere (`signoff-top-a3`, whose IR, clock
-and routing checks had not reported at this commit). The
-top of revision B is placed and has a clock tree, but its global route
-needed long detours and was stopped (`top-b-4`); its congestion is mapped
-(`top-b-5`). Records: runs/first_pass.rst, runs/pass_2.rst to
-runs/pass_5.rst, runs/top_ir.rst, runs/own_checks.rst and [the run
-table](runs/runs.rst). Integration notes are in doc/integration.rst. Every
-miss stands in `signoff/pending`.
+(`SIGNOFF PASS` in `signoff-port-a8` and `signoff-port-b4`, and in their
+release runs `release-port-a` and `release-port-b`), on the layouts of the
+current flow (cd3848a: second ECO pass, and the SRAM supply vias that
+broke M4.W.3 replaced). The top of revision A is not signed off. Its best
+timing is still that of the first ECO pass with its threshold-voltage stage
+(`signoff-top-a3`: setup -15.3 ps at SS on 4 endpoints, hold met). A second
+ECO pass on the routed top (`top-a-s10b`, `signoff-top-a4`) cleared the
+M4.W.3 markers, halved the slew misses and moved the early port-register
+leaves, but its reroute left setup at -29.0 ps and, because its clock
+delay buffers were chosen without their wires, hold at -40.8 ps. The top
+of revision B now places and globally routes without overflow once M8
+carries signals (`top-b-8`); its detailed route was running when this was
+written. Records: runs/first_pass.rst, runs/pass_2.rst to runs/pass_6.rst,
+runs/top_ir.rst, runs/own_checks.rst and [the run table](runs/runs.rst).
+Integration notes are in doc/integration.rst. Every miss stands in
+`signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `mld_port` A, sign-off | SIGNOFF PASS | PASS, 28 checks, 6 not applicable | `signoff-port-a7` (layout of flow c65981d, RTL d0d11e1) |
-| `mld_port` A, setup WNS func SS / TT / FF | 0 or better | +32.0 / +206.1 / +248.4 ps | `signoff-port-a7` |
-| `mld_port` A, hold WNS func SS / TT / FF | 0 or better (6 ps kept at FF for flat timing) | +29.3 / +18.1 / +7.7 ps (shift the same) | `signoff-port-a7` |
-| `mld_port` A, DRC and router markers | none | 0 and 0 | `signoff-port-a7` |
-| `mld_port` A, static IR drop | 1% (share of 3%) | 0.37% | `signoff-port-a7` |
+| `mld_port` A, sign-off | SIGNOFF PASS | PASS, 28 checks, 6 not applicable; release run PASS, 29 checks | `signoff-port-a8` (layout of `port-a-s8`, flow cd3848a, RTL d0d11e1), `release-port-a` |
+| `mld_port` A, setup WNS func SS / TT / FF | 0 or better | +31.2 / +211.5 / +252.0 ps | `signoff-port-a8` |
+| `mld_port` A, hold WNS func SS / TT / FF | 0 or better (6 ps kept at FF for flat timing) | +28.6 / +18.1 / +8.8 ps (shift the same) | `signoff-port-a8` |
+| `mld_port` A, DRC and router markers | none | 0 and 0 | `signoff-port-a8` |
+| `mld_port` A, static IR drop | 1% (share of 3%) | 0.42% (0.37% before the one-row SRAM vias) | `signoff-port-a8` |
 | `mld_port` A and B, SRAM power counted for IR | at least 4 mW each | 5.51 to 5.52 mW (Liberty, workload) | `signoff-port-5`, `ir_split.py` |
-| `mld_port` A, power (workload, TT) | | 38.2 mW, SRAMs 27.6 mW | `signoff-port-a7` |
-| `mld_port` A, clock slew, port skew | 60 ps, 50 ps | 48.7 ps, 20.1 ps | `signoff-port-a7` |
-| `mld_port` A, die area | at most 10,700 um2 | 10,614 um2 (72 x 147.42 um) | `signoff-port-a7` |
-| `mld_port` B, sign-off | SIGNOFF PASS | PASS, 28 checks, 6 not applicable | `signoff-port-b3` (layout of flow c65981d) |
-| `mld_port` B, setup / hold WNS func SS / TT / FF | 0 or better | setup +39.3 / +195.3 / +235.7 ps, hold +26.5 / +17.1 / +7.9 ps | `signoff-port-b3` |
-| `mld_port` B, DRC, router markers, IR drop, power | none, none, 1%, | 0, 0, 0.37%, 38.3 mW | `signoff-port-b3` |
-| `mld_port` B, die area | at most 9,740 um2 | 9,642 um2 (72 x 133.92 um) | `signoff-port-b3` |
-| partition utilization, revision B | 56% within a point | 56.5% (signoff's count); A 51.0% | `signoff-port-b3`, `signoff-port-a7` |
+| `mld_port` A, power (workload, TT) | | 38.2 mW, SRAMs 27.6 mW | `signoff-port-a8` |
+| `mld_port` A, clock slew, port skew | 60 ps, 50 ps | 48.7 ps, 20.2 ps | `signoff-port-a8` |
+| `mld_port` A, die area | at most 10,700 um2 | 10,614 um2 (72 x 147.42 um) | `signoff-port-a8` |
+| `mld_port` B, sign-off | SIGNOFF PASS | PASS, 28 checks, 6 not applicable; release run PASS, 29 checks | `signoff-port-b4` (layout of `port-b-s4`, flow cd3848a), `release-port-b` |
+| `mld_port` B, setup / hold WNS func SS / TT / FF | 0 or better | setup +42.7 / +195.1 / +235.6 ps, hold +26.0 / +17.3 / +8.0 ps | `signoff-port-b4` |
+| `mld_port` B, DRC, router markers, IR drop, power | none, none, 1%, | 0, 0, 0.42%, 38.3 mW | `signoff-port-b4` |
+| `mld_port` B, die area | at most 9,740 um2 | 9,642 um2 (72 x 133.92 um) | `signoff-port-b4` |
+| partition utilization, revision B | 56% within a point | 56.5% (signoff's count); A 51.0% | `signoff-port-b4`, `signoff-port-a8` |
 | pin comparison, `mld_port` A against B | pass | pass, 802 signal pins | `pins-port-1` |
-| pin comparison, `mld_top` A against B | pass | not run: no top of B | |
-| `mld_top` A, sign-off | SIGNOFF PASS | FAIL: 22 checks pass (LVS, IR, power, equivalence, bench, mutants among them); timing, routing, DRC, clocks and slew open | `signoff-top-a2` (layout of `top-a-s9`, flow 9643557 with b0d23af, RTL 3bcdc16) |
-| `mld_top` A, setup WNS func SS / TT / FF | 0 or better | -15.3 ps at SS on 4 endpoints (TNS -38.3 ps), TT and FF pass; -99.2 / +145.6 / +263.2 ps before the threshold-voltage stage | `signoff-top-a3` (layout of `top-a-s9 eco_vt2`, flow 512bb3e); `signoff-top-a2` |
-| `mld_top` A, hold WNS func SS / TT / FF | 0 or better | passes at every corner in both modes; +6.3 / +5.6 / -1.0 ps before the threshold-voltage stage | `signoff-top-a3`; `signoff-top-a2` |
-| `mld_top` A, router markers, DRC | none, no rule beyond a stock block's | 1 M4 end-of-line marker; 493 M4.W.3 markers inside the partitions' outlines | `signoff-top-a2` |
+| pin comparison, `mld_top` A against B | pass | pass, 4,319 signal pins, against B's floorplan (B has no final database yet) | `pins-top-1` |
+| `mld_top` A, sign-off | SIGNOFF PASS | not passed: timing, slew, DRC and clocks open after the second ECO pass (LVS, power, equivalence, bench, mutants, grid, macros pass) | `signoff-top-a4` (layout of `top-a-s10b`, flow cabcea6 with the SDC of dc6e953, RTL 3bcdc16); `signoff-top-a2` |
+| `mld_top` A, setup WNS func SS / TT / FF | 0 or better | best -15.3 ps at SS on 4 endpoints (TNS -38.3 ps), TT and FF pass; -29.0 ps at SS on 3 endpoints after the second pass; -99.2 ps before the first threshold-voltage stage | `signoff-top-a3` (layout of `top-a-s9 eco_vt2`, flow 512bb3e); `signoff-top-a4`; `signoff-top-a2` |
+| `mld_top` A, hold WNS func SS / TT / FF | 0 or better | passes at every corner in both modes after the first pass; -39.7 / -37.4 / -40.8 ps (6 / 25 / 85 endpoints) after the second | `signoff-top-a3`; `signoff-top-a4` |
+| `mld_top` A, router markers, DRC | none, no rule beyond a stock block's | M4.W.3 gone (the partition's SRAM supply vias, 493 markers in `signoff-top-a2`); 2 M4.S.1 markers at one router patch in the strip | `signoff-top-a4` |
 | `mld_top` A, LVS, power | clean, | no short or open; 316.3 mW (workload, TT) | `signoff-top-a2` |
 | `mld_top` A, port skew SS / TT / FF, clock slew | 50 ps, 60 ps | 84.6 / 56.3 / 49.9 ps; 225.1 ps on 200 clock pins (`apb_clk`) | `signoff-top-a2` |
-| `mld_top` A, pins over the slew limit SS / TT / FF | none | 34 / 26 / 46 | `signoff-top-a2` |
+| `mld_top` A, pins over the slew limit SS / TT / FF | none | 16 / 13 / 21 (35 / 26 / 46 after the first pass) | `signoff-top-a4`; `signoff-top-a3` |
 | `mld_top` A, die area | at most 136,100 um2 | 136,040 um2 (670 x 203.04 um) | `signoff-top-a2` |
 | `mld_top` A, global route of the chain crossbar | no overflow, strip spread along the row | 0 overflow with 45% of M2 and 15% of M3 held back; 4 to 17% of the strip's cells per tenth of the row ([map](runs/mld_top-a_congestion.png)) | `top-a-s7d` (flow c28ae62, RTL 3bcdc16) |
 | `mld_top` A, setup / hold WNS at global route | 0 or better | setup +0.015 ps after repair on the route's parasitics; -75.8 ps (TNS -1.51 ns) and hold -61.9 ps after the full reroute that follows | `top-a-s7d` |
 | `mld_top` A, hold buffers | what the worked host-input path explains | 5,892 (1,671 at the tree, 4,221 at global route), 1,930 of them on host-input paths; explained by the partitions' clock branches (host inputs keep 4 to 6 ps of hold slack at FF with a partition on the top's mean) | `top-a-s7d`, runs/pass_5.rst |
-| `mld_top` B, hold buffers at the tree | | 644, 29 of them on host-input paths, with repeated partition branches | `top-b-4` (flow 05727c1) |
+| `mld_top` B, hold buffers at the tree | | 1,663 with the flow's derate of the partitions' early delays (dc6e953); 644, 29 of them on host-input paths, without it | `top-b-8`; `top-b-4` (flow 05727c1) |
 | `mld_top` A, detailed route | 0 markers | 0 router markers after 12 passes (32,891 after the first; 80,757 in `top-trial`) | `top-a-s7d` (flow c28ae62) |
 | `mld_top` A, ECO reroute | 0 markers | 0 router markers after 10 passes (`top-a-s9`); in `top-a-s8` 6 M1 markers on 49 overlapping resized cells | `top-a-s9` (flow 9643557 with b0d23af), `top-a-s8` |
-| `mld_top` B, placement and global route | no overflow | placed at density 0.65 (40,956 cells, 68.1%, SLVT 4.2%); 0 overflow only after 41 extra iterations, setup -1,329 ps before repair, stopped | `top-b-3`, `top-b-4` (flow 05727c1) |
+| `mld_top` B, placement and global route | no overflow, strip spread along the row | 0 overflow after 3 extra iterations with M8 open to signals, 1,496,634 um, setup -79.4 ps before repair and -76.6 ps after it; 4 to 18% of the strip's cells per tenth of the row ([map](runs/mld_top-b_congestion.png)); 41 extra iterations and -1,329 ps without M8 | `top-b-8` (flow 2a146aa); `top-b-4` |
 | `mld_top` A, static IR drop | 2% (share of 3%) | 1.35 / 1.69% (VDD / VSS); with the partition's 0.37%, 2.06% of 3% | `signoff-top-a2`, `ir-split-a1` |
-| flat timing across both levels, func SS / FF | 0 or better | setup +6.6 / +272.7 ps, hold -16.9 / -18.7 ps; shift passes | `own-checks-a3` (layout of `top-a-s9 eco_vt2`) |
-| partition clock arrival off the top's mean | 30 ps (ours) | at SS u_port1 -32.0 ps and u_port2 -28.5 ps, the others -9.0 to +14.9 ps (fails on u_port1); B's tree -15.2 to -9.2 ps at SS and -1.6 to +4.2 ps at FF on the placement's estimate | `own-checks-a3`, `top-b-4` |
+| flat timing across both levels, func SS / FF | 0 or better | after the first pass setup +6.6 / +272.7 ps, hold -16.9 / -18.7 ps, shift passes; after the second setup -5.3 / +250.3 ps, hold -39.7 / -44.2 ps, shift hold -39.7 / -45.2 ps | `own-checks-a3` (layout of `top-a-s9 eco_vt2`); `own-checks-a4` (layout of `top-a-s10b`, flow netlists and SPEF) |
+| partition clock arrival off the top's mean | 30 ps (ours) | A at SS: u_port1 -37.7 ps, u_port2 -36.6 ps, the others -18.5 to +2.4 ps (fails; -32.0 and -28.5 ps before the second pass moved the top's mean later); B's tree -13.6 to -7.6 ps at SS and -3.3 to +2.4 ps at FF from its targets on the placement's estimate | `own-checks-a4`, `own-checks-a3`, `top-b-8` |
 | top registers' clock arrival off their mean | 30 ps at the port registers | -22 to +43 ps at SS (5th to 95th percentile), latest +69 ps; not yet met | `top-a-s6` |
 | sustained throughput | 4,000 fabric transfers per 1,000 cycles | 4,000 | `signoff-port-a7`, `ci-9` |
 | header in to header SRAM write | 8 cycles or fewer | 8 (stages I0 to Q8) | by construction, doc/spec.rst |
@@ -92,48 +92,67 @@ and its decode cases; the full-size RTL of both levels with `NUM_LDS` set
 from the cell count, the partition frozen at d0d11e1 and the top at 3bcdc16
 (doc/spec.rst, RTL freeze); the testbench with its twelve runs, coverage and
 mutants; constraints by level and mode; the flow from synthesis to GDS and
-views; both revisions of the partition at their final outlines, signed off,
-with their pins compared; the scan-shift and reset simulations, on the
-scan netlists and on the routed partition netlists; the top's grid, whose
-static IR drop now sits within its 2% share, and the top's LVS, both in
-`signoff-top-a2`; and CI.
+views and the hand-off files (`make hand-off`); both revisions of the
+partition at their final outlines, signed off and release-checked, with
+their pins compared; the top's pins compared between A and B's floorplan;
+the scan-shift and reset simulations, on the scan netlists and on the
+routed netlists of both levels of A; the top's grid, whose static IR drop
+sits within its 2% share (`signoff-top-a2`); the top's LVS
+(`signoff-top-a4`); the M4.W.3 markers, traced to the partition's SRAM
+supply vias and removed; the global route of B without overflow; and CI.
 
 ## Open
 
-- The top of revision A is not closed (`signoff-top-a2`, runs/pass_5.rst).
-  The ECO repairs setup to +10.1 ps and hold to +3.0 ps on the routed
-  wires, but the full reroute that follows costs about 110 ps of setup and
-  brings back 80 pins of slew. The threshold-voltage stage (512bb3e)
-  takes setup to -15.3 ps and hold to +0.5 ps without a route; the rest
-  needs larger cells and a route of only the touched nets, which failed at
-  the top in `top-a-s7d`'s first ECO and was not worked through.
-- Clocks of A: the LD reset port registers come early (port skew 84.6 ps at
-  SS), and `apb_clk` has 225 ps of slew at TT. The partitions' old clock
-  branches put their registers 31.6 ps early to 27.2 ps late about the
-  top's mean on the routed wires and cost 1,930 hold buffers on host
-  inputs; the repeated branches of dcd903a apply to B and to any rebuild of
-  A. On the new top the flat clock-level check fails on `u_port1` (32.0 ps
-  early at SS) and flat timing misses hold by 16.9 / 18.7 ps at SS / FF in
-  func (`own-checks-a3`); the hold misses were not yet traced.
-- One routing marker (M4 beside VDD) and 493 M4.W.3 DRC markers inside the
-  partitions' outlines, not yet traced.
-- The top of A was built by hand with the Makefile's commands: its ECO
-  from a worktree at flow 9643557 with the ECO fix (7b00b99), and its
-  threshold-voltage stage, extraction and GDS from main at 512bb3e,
-  because main's clock tree changed after A's tree stage. `make` on main
-  rebuilds A from the tree stage.
-- The top of revision B needs room for the chains: its strip is 11% lower
-  than A's, and its first global route overflowed 6,362 horizontal tracks,
-  mostly on M6 in the strip and over the partitions (`top-b-5`). Its
-  global route cleared that only by long detours (`top-b-4`). Routing,
-  ECO and sign-off of B, the top's pin comparison, the views of the top
-  and Release 1.0 all wait for it.
+- The top of revision A is not closed. Three ECO attempts on the routed
+  top stand: the first pass (repair, then a full reroute that took about
+  110 ps back: setup -99.2 ps, `signoff-top-a2`), its threshold-voltage
+  stage (setup -15.3 ps on 4 endpoints, hold met, `signoff-top-a3`), and a
+  second pass with the clock leaves mended (`signoff-top-a4`: setup
+  -29.0 ps, hold -40.8 ps, slew 16 / 13 / 21 pins). Every full reroute
+  moves the crossbar chains' wires by tens of picoseconds, and the second
+  pass chose its clock delay buffers with their nets unextracted, so the
+  delayed leaves came about 40 ps later than it saw (runs/pass_6.rst).
+  The best figure is that of `signoff-top-a3`; the current build holds
+  the layout of `top-a-s10b`.
+- Clocks of A: the port-register and `apb_clk` figures of the second pass
+  are in the table; the flat clock-level check fails on `u_port1` and
+  `u_port2` (the old single clock branches of A's tree, which was not
+  rebuilt) and flat timing misses hold by 39.7 / 44.2 ps at SS / FF.
+- DRC of A: 2 M4.S.1 markers at one router patch in the strip
+  (`signoff-top-a4`); the router reported 0 markers.
+- The top of A was built by hand with the Makefile's commands: its first
+  ECO from a worktree at flow 9643557 with the ECO fix (7b00b99), the rest
+  from main (512bb3e, then cabcea6 with the SDC of dc6e953 for the second
+  pass), because main's clock tree changed after A's tree stage. `make` on
+  main rebuilds A from the tree stage.
+- The top of revision B is placed and globally routed without overflow
+  (`top-b-8`); its detailed route, ECO, sign-off and the own checks on it
+  are open, and with them the pin comparison against B's final database,
+  the views of the top of B, and Release 1.0 (below).
+- The partition views give one clock-to-output delay for early and late
+  timing, 17 ps above the flat path at FF on the worked path; the flow's
+  sessions of the top derate the partitions' early delays to 0.855 to
+  repair against that (dc6e953), while sign-off reads the views as written
+  (runs/pass_6.rst).
 - `final.tcl` passes the physical-only cells to `write_verilog
   -remove_cells`, yet the routed netlists still list the tap and filler
   cells; the gate-level checks leave them out by name.
+- Two makes of the two revisions started together both saw the shared scan
+  netlist's digest change and redid scan insertion once; the netlist came
+  out byte-identical, but the digest of a shared netlist is not locked.
 - Two mutants survive in the top's run: the partition's `slot_beat0` and
   `~xb_kill` in column 2's transfer term, both redundant logic
   (doc/spec.rst, RTL freeze).
+
+## Release 1.0
+
+Not made. A release run is `make signoff` for both revisions from a clean
+clone; it needs a signed-off top of both revisions, and the top of B is not
+yet routed. `signoff run --release` passes at `mld_port` in both revisions
+(`release-port-a`, `release-port-b`, layouts of `port-a-s8` and
+`port-b-s4`). At `mld_top` the ordinary run of A already has open items
+(`signoff-top-a4`), on which a release run fails by definition; it was
+not run.
 
 ## Layout of the repository
 
