@@ -300,3 +300,18 @@ every delay buffer at its leaf driver; the legalizer spread them and the
 route gave the chains real wires, so the delayed leaves came later than the
 repair saw, by about 40 ps. The next pass must estimate the new nets from
 placement, or insert delay only where the legalizer keeps the chain together.
+
+The clocks check of ``signoff-top-a4``::
+
+    fail port_skew/func/SS/core_clk: 0.055839 ns (at most 0.05), u_xbar.g_output[3].credit_q_reg/CLK at 0.5657, mean 0.5099; 156 of 1537 port registers over
+    fail slew/func/TT: 159.12 ps (at most 60), u_arbiter.kind_q[90]_reg/CLK; 154 of 7203 pins over
+
+The port skew fell from 84.6 to 55.8 ps at SS (520 to 156 registers over)
+and the early error and LD-reset registers no longer set it; the late end
+is now the credit register of fabric port 3. The worst clock slew is no
+longer on ``apb_clk``: ``kind_q[90]_reg`` hangs on the tree builder's leaf
+``clknet_leaf_31_core_clk_regs``, whose 30 registers sit in two channels
+between partitions, at x = 386 to 419 um and at x = 496 to 499 um, with the
+buffer at (427.7, 50.2) um. The pass moves only leaf buffers far from the
+centre of their loads; a leaf whose loads are split between two channels
+has its centre between them, and needs splitting instead. Not done.

@@ -880,3 +880,43 @@ the stage was not reached.
      - 0 (3 extra iterations)
      -
      - 1,496,634 um; 1,663 hold buffers at the tree; strip cells 4 to 18% per tenth of the row
+   * - ``release-port-b``
+     - layout of ``port-b-s4``
+     - ``mld_port`` B
+     - signoff run --release
+     -
+     -
+     -
+     -
+     -
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff-top-a4``
+     - layout of ``top-a-s10b``; configuration of f44c432
+     - ``mld_top`` A
+     - signoff run --record
+     - -29.0 ps (SS, 3 endpoints)
+     - -41.5 ps
+     - -39.7 / -37.4 / -40.8 ps (SS / TT / FF)
+     -
+     - 2 M4.S.1
+     - slew 16 / 13 / 21 pins over; LVS, IR, power, grid, macros pass; M4.W.3 gone
+   * - ``own-checks-a4``
+     - f44c432
+     - both, A
+     - flat_runs.py on the flow netlists and SPEF of ``top-a-s10b`` and ``port-a-s8``
+     - func SS / FF -5.3 / +250.3 ps
+     - -5.3 ps
+     - func SS / FF -39.7 / -44.2 ps; shift -39.7 / -45.2 ps
+     -
+     -
+     - clock_levels at SS: u_port1 -37.7 ps, u_port2 -36.6 ps off the top's mean (limit 30)
+   * - ``sims-final-3``
+     - f44c432, routed netlists of ``top-a-s10b`` and ``port-a-s8``
+     - both, A
+     - make scan-sim reset-sim REV=a
+     -
+     -
+     -
+     -
+     -
+     - 10 chains flushed and 13 control outputs known after reset

@@ -59,7 +59,7 @@ Integration notes are in doc/integration.rst. Every miss stands in
 | `mld_top` A, hold WNS func SS / TT / FF | 0 or better | passes at every corner in both modes after the first pass; -39.7 / -37.4 / -40.8 ps (6 / 25 / 85 endpoints) after the second | `signoff-top-a3`; `signoff-top-a4` |
 | `mld_top` A, router markers, DRC | none, no rule beyond a stock block's | M4.W.3 gone (the partition's SRAM supply vias, 493 markers in `signoff-top-a2`); 2 M4.S.1 markers at one router patch in the strip | `signoff-top-a4` |
 | `mld_top` A, LVS, power | clean, | no short or open; 316.3 mW (workload, TT) | `signoff-top-a2` |
-| `mld_top` A, port skew SS / TT / FF, clock slew | 50 ps, 60 ps | 84.6 / 56.3 / 49.9 ps; 225.1 ps on 200 clock pins (`apb_clk`) | `signoff-top-a2` |
+| `mld_top` A, port skew SS / TT / FF, clock slew | 50 ps, 60 ps | 55.8 / 53.2 / 52.4 ps (156, 2, 2 registers over); 159.1 ps on 154 clock pins at TT; before the second pass 84.6 / 56.3 / 49.9 ps and 225.1 ps on 200 pins (`apb_clk`) | `signoff-top-a4`; `signoff-top-a2` |
 | `mld_top` A, pins over the slew limit SS / TT / FF | none | 16 / 13 / 21 (35 / 26 / 46 after the first pass) | `signoff-top-a4`; `signoff-top-a3` |
 | `mld_top` A, die area | at most 136,100 um2 | 136,040 um2 (670 x 203.04 um) | `signoff-top-a2` |
 | `mld_top` A, global route of the chain crossbar | no overflow, strip spread along the row | 0 overflow with 45% of M2 and 15% of M3 held back; 4 to 17% of the strip's cells per tenth of the row ([map](runs/mld_top-a_congestion.png)) | `top-a-s7d` (flow c28ae62, RTL 3bcdc16) |
