@@ -315,3 +315,17 @@ between partitions, at x = 386 to 419 um and at x = 496 to 499 um, with the
 buffer at (427.7, 50.2) um. The pass moves only leaf buffers far from the
 centre of their loads; a leaf whose loads are split between two channels
 has its centre between them, and needs splitting instead. Not done.
+
+.. figure:: mld_top-a_route_s10b.png
+
+   The top of revision A after its second ECO pass (run ``top-a-s10b``),
+   M2 to M7, drawn from its GDS by scripts/gds_png.py with the arguments of
+   ``make picture``. The strip's chains run on M4 and M6 along the whole row.
+
+Sign-off of ``signoff-top-a4`` ends ``SIGNOFF OPEN``: 24 checks pass, and
+routing (the one patch above), DRC, slack, clocks and electrical stay open.
+The static IR drop is 1.35 / 1.69% (VDD / VSS), 2.10% of 3% with the
+partition's 0.42% (``ir_split.py``, run ``ir-split-a2``), and the block
+draws 317.0 mW. Scan shift (10 chains) and four-state reset (13 outputs)
+pass on the routed netlists of ``top-a-s10b`` and ``port-a-s8``
+(``make scan-sim reset-sim REV=a``, run ``sims-final-3``).

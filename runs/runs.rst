@@ -898,8 +898,8 @@ the stage was not reached.
      - -41.5 ps
      - -39.7 / -37.4 / -40.8 ps (SS / TT / FF)
      -
-     - 2 M4.S.1
-     - slew 16 / 13 / 21 pins over; LVS, IR, power, grid, macros pass; M4.W.3 gone
+     - 2 M4.S.1; 1 routing marker
+     - SIGNOFF OPEN, 24 checks pass; slew 16 / 13 / 21 pins over; port skew 55.8 ps, clock slew 159.1 ps; IR 1.35 / 1.69%; 317.0 mW; M4.W.3 gone
    * - ``own-checks-a4``
      - f44c432
      - both, A
@@ -920,3 +920,13 @@ the stage was not reached.
      -
      -
      - 10 chains flushed and 13 control outputs known after reset
+   * - ``ir-split-a2``
+     - 20a7cd7
+     - both, A
+     - ir_split.py on ``signoff-port-a8`` and ``signoff-top-a4``
+     -
+     -
+     -
+     -
+     -
+     - pass: 0.42% + 1.69% = 2.10% of 3%, SRAMs 5.51 to 5.52 mW

@@ -15,6 +15,11 @@ slave. The partition is hardened once and placed eight times.
 the white areas are the five SRAMs. Run `route-1`, signed off in
 `signoff-port-3`.*
 
+![mld_top revision A after its second ECO pass](runs/mld_top-a_route_s10b.png)
+
+*`mld_top` revision A after its second ECO pass, M2 to M7 (run `top-a-s10b`,
+sign-off `signoff-top-a4`, not signed off).*
+
 ## Status
 
 The README is at the commit that last changed it; each row names its run
@@ -54,14 +59,14 @@ Integration notes are in doc/integration.rst. Every miss stands in
 | partition utilization, revision B | 56% within a point | 56.5% (signoff's count); A 51.0% | `signoff-port-b4`, `signoff-port-a8` |
 | pin comparison, `mld_port` A against B | pass | pass, 802 signal pins | `pins-port-1` |
 | pin comparison, `mld_top` A against B | pass | pass, 4,319 signal pins, against B's floorplan (B has no final database yet) | `pins-top-1` |
-| `mld_top` A, sign-off | SIGNOFF PASS | not passed: timing, slew, DRC and clocks open after the second ECO pass (LVS, power, equivalence, bench, mutants, grid, macros pass) | `signoff-top-a4` (layout of `top-a-s10b`, flow cabcea6 with the SDC of dc6e953, RTL 3bcdc16); `signoff-top-a2` |
+| `mld_top` A, sign-off | SIGNOFF PASS | SIGNOFF OPEN after the second ECO pass: 24 checks pass (LVS, IR, power, equivalence, bench, mutants, grid, macros among them); routing, DRC, slack, clocks and electrical open | `signoff-top-a4` (layout of `top-a-s10b`, flow cabcea6 with the SDC of dc6e953, RTL 3bcdc16); `signoff-top-a2` |
 | `mld_top` A, setup WNS func SS / TT / FF | 0 or better | best -15.3 ps at SS on 4 endpoints (TNS -38.3 ps), TT and FF pass; -29.0 ps at SS on 3 endpoints after the second pass; -99.2 ps before the first threshold-voltage stage | `signoff-top-a3` (layout of `top-a-s9 eco_vt2`, flow 512bb3e); `signoff-top-a4`; `signoff-top-a2` |
 | `mld_top` A, hold WNS func SS / TT / FF | 0 or better | passes at every corner in both modes after the first pass; -39.7 / -37.4 / -40.8 ps (6 / 25 / 85 endpoints) after the second | `signoff-top-a3`; `signoff-top-a4` |
-| `mld_top` A, router markers, DRC | none, no rule beyond a stock block's | M4.W.3 gone (the partition's SRAM supply vias, 493 markers in `signoff-top-a2`); 2 M4.S.1 markers at one router patch in the strip | `signoff-top-a4` |
-| `mld_top` A, LVS, power | clean, | no short or open; 316.3 mW (workload, TT) | `signoff-top-a2` |
+| `mld_top` A, router markers, DRC | none, no rule beyond a stock block's | M4.W.3 gone (the partition's SRAM supply vias, 493 markers in `signoff-top-a2`); 2 M4.S.1 markers and 1 router marker (beside VDD) at one router patch in the strip | `signoff-top-a4` |
+| `mld_top` A, LVS, power | clean, | no short or open; 317.0 mW (workload, TT) | `signoff-top-a4` |
 | `mld_top` A, port skew SS / TT / FF, clock slew | 50 ps, 60 ps | 55.8 / 53.2 / 52.4 ps (156, 2, 2 registers over); 159.1 ps on 154 clock pins at TT; before the second pass 84.6 / 56.3 / 49.9 ps and 225.1 ps on 200 pins (`apb_clk`) | `signoff-top-a4`; `signoff-top-a2` |
 | `mld_top` A, pins over the slew limit SS / TT / FF | none | 16 / 13 / 21 (35 / 26 / 46 after the first pass) | `signoff-top-a4`; `signoff-top-a3` |
-| `mld_top` A, die area | at most 136,100 um2 | 136,040 um2 (670 x 203.04 um) | `signoff-top-a2` |
+| `mld_top` A, die area | at most 136,100 um2 | 136,037 um2 (670 x 203.04 um) | `signoff-top-a4` |
 | `mld_top` A, global route of the chain crossbar | no overflow, strip spread along the row | 0 overflow with 45% of M2 and 15% of M3 held back; 4 to 17% of the strip's cells per tenth of the row ([map](runs/mld_top-a_congestion.png)) | `top-a-s7d` (flow c28ae62, RTL 3bcdc16) |
 | `mld_top` A, setup / hold WNS at global route | 0 or better | setup +0.015 ps after repair on the route's parasitics; -75.8 ps (TNS -1.51 ns) and hold -61.9 ps after the full reroute that follows | `top-a-s7d` |
 | `mld_top` A, hold buffers | what the worked host-input path explains | 5,892 (1,671 at the tree, 4,221 at global route), 1,930 of them on host-input paths; explained by the partitions' clock branches (host inputs keep 4 to 6 ps of hold slack at FF with a partition on the top's mean) | `top-a-s7d`, runs/pass_5.rst |
@@ -69,7 +74,7 @@ Integration notes are in doc/integration.rst. Every miss stands in
 | `mld_top` A, detailed route | 0 markers | 0 router markers after 12 passes (32,891 after the first; 80,757 in `top-trial`) | `top-a-s7d` (flow c28ae62) |
 | `mld_top` A, ECO reroute | 0 markers | 0 router markers after 10 passes (`top-a-s9`); in `top-a-s8` 6 M1 markers on 49 overlapping resized cells | `top-a-s9` (flow 9643557 with b0d23af), `top-a-s8` |
 | `mld_top` B, placement and global route | no overflow, strip spread along the row | 0 overflow after 3 extra iterations with M8 open to signals, 1,496,634 um, setup -79.4 ps before repair and -76.6 ps after it; 4 to 18% of the strip's cells per tenth of the row ([map](runs/mld_top-b_congestion.png)); 41 extra iterations and -1,329 ps without M8 | `top-b-8` (flow 2a146aa); `top-b-4` |
-| `mld_top` A, static IR drop | 2% (share of 3%) | 1.35 / 1.69% (VDD / VSS); with the partition's 0.37%, 2.06% of 3% | `signoff-top-a2`, `ir-split-a1` |
+| `mld_top` A, static IR drop | 2% (share of 3%) | 1.35 / 1.69% (VDD / VSS); with the partition's 0.42%, 2.10% of 3% | `signoff-top-a4`, `ir-split-a2` |
 | flat timing across both levels, func SS / FF | 0 or better | after the first pass setup +6.6 / +272.7 ps, hold -16.9 / -18.7 ps, shift passes; after the second setup -5.3 / +250.3 ps, hold -39.7 / -44.2 ps, shift hold -39.7 / -45.2 ps | `own-checks-a3` (layout of `top-a-s9 eco_vt2`); `own-checks-a4` (layout of `top-a-s10b`, flow netlists and SPEF) |
 | partition clock arrival off the top's mean | 30 ps (ours) | A at SS: u_port1 -37.7 ps, u_port2 -36.6 ps, the others -18.5 to +2.4 ps (fails; -32.0 and -28.5 ps before the second pass moved the top's mean later); B's tree -13.6 to -7.6 ps at SS and -3.3 to +2.4 ps at FF from its targets on the placement's estimate | `own-checks-a4`, `own-checks-a3`, `top-b-8` |
 | top registers' clock arrival off their mean | 30 ps at the port registers | -22 to +43 ps at SS (5th to 95th percentile), latest +69 ps; not yet met | `top-a-s6` |
