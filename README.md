@@ -123,8 +123,13 @@ supply vias and removed; the global route of B without overflow; and CI.
   are in the table; the flat clock-level check fails on `u_port1` and
   `u_port2` (the old single clock branches of A's tree, which was not
   rebuilt) and flat timing misses hold by 39.7 / 44.2 ps at SS / FF.
-- DRC of A: 2 M4.S.1 markers at one router patch in the strip
-  (`signoff-top-a4`); the router reported 0 markers.
+- Routing and DRC of A: one router patch in the strip at (311.82, 11.09) um
+  makes 1 routing marker beside VDD and 2 M4.S.1 markers
+  (`signoff-top-a4`), where the router reported 0 markers.
+- Hand-off views of the top (LEF, Liberty, SDC and SPEF beside them) were
+  not written: `views.tcl` reads no partition view at the top, and `make
+  hand-off LEVEL=mld_top REV=a` would rebuild A from its tree stage. The
+  top's GDS, DEF, netlist and SPEF of A are in `build/mld_top-a/`.
 - The top of A was built by hand with the Makefile's commands: its first
   ECO from a worktree at flow 9643557 with the ECO fix (7b00b99), the rest
   from main (512bb3e, then cabcea6 with the SDC of dc6e953 for the second
