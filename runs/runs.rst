@@ -930,3 +930,13 @@ the stage was not reached.
      -
      -
      - pass: 0.42% + 1.69% = 2.10% of 3%, SRAMs 5.51 to 5.52 mW
+   * - ``ci-15``
+     - 8b4fe3e
+     - both
+     - CI on a clean clone, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass
