@@ -329,3 +329,13 @@ partition's 0.42% (``ir_split.py``, run ``ir-split-a2``), and the block
 draws 317.0 mW. Scan shift (10 chains) and four-state reset (13 outputs)
 pass on the routed netlists of ``top-a-s10b`` and ``port-a-s8``
 (``make scan-sim reset-sim REV=a``, run ``sims-final-3``).
+
+Top B: first detailed route
+---------------------------
+
+``make route LEVEL=mld_top REV=b NUM_THREADS=6`` on the database of
+``top-b-8`` left 44,574 markers after its first pass and 19,466 after its
+second (A's first route: 32,891 after its first pass, 0 after twelve). It
+was stopped in its third pass at the end of this session's work, so B has
+no routed database, and its ECO, sign-off and own checks are still to run.
+

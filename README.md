@@ -35,8 +35,10 @@ M4.W.3 markers, halved the slew misses and moved the early port-register
 leaves, but its reroute left setup at -29.0 ps and, because its clock
 delay buffers were chosen without their wires, hold at -40.8 ps. The top
 of revision B now places and globally routes without overflow once M8
-carries signals (`top-b-8`); its detailed route was running when this was
-written. Records: runs/first_pass.rst, runs/pass_2.rst to runs/pass_6.rst,
+carries signals (`top-b-8`); its first detailed route (6 threads) went
+from 44,574 markers after the first pass to 19,466 after the second, and was
+stopped in its third pass at the end of this session's work, so B has no
+routed database. Records: runs/first_pass.rst, runs/pass_2.rst to runs/pass_6.rst,
 runs/top_ir.rst, runs/own_checks.rst and [the run table](runs/runs.rst).
 Integration notes are in doc/integration.rst. Every miss stands in
 `signoff/pending`.
