@@ -940,3 +940,13 @@ the stage was not reached.
      -
      -
      - 6 of 6 steps pass
+   * - ``top-b-8 route``
+     - 2a146aa
+     - ``mld_top`` B
+     - detailed route, stopped in its third pass
+     -
+     -
+     -
+     -
+     - 44,574, then 19,466 markers
+     - 6 threads
