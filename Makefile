@@ -97,11 +97,11 @@ $(NETLIST_DIR)/scan.v: $(NETLIST_DIR)/scan.digest
 
 # Partition views for the top
 # The partition is built with the stage defaults, whatever the top's run sets.
-PARTITION_DEFAULTS := ROUTE_ITERATIONS=64 ECO_REPAIR=1
+PARTITION_DEFAULTS := ROUTE_ITERATIONS=64 ECO_REPAIR=1 ECO_PASSES=2
 ifeq ($(LEVEL),mld_top)
 PARTITION_VIEWS := $(PARTITION_VIEW_DIR)/mld_port.lef $(PARTITION_VIEW_DIR)/mld_port_slow.lib $(PARTITION_VIEW_DIR)/mld_port_fast.lib
 
-$(PARTITION_VIEWS): FORCE
+$(PARTITION_VIEWS) $(PARTITION_VIEW_DIR)/mld_port_typical.lib: FORCE
 	$(MAKE) --no-print-directory views LEVEL=mld_port REV=$(REV) $(PARTITION_DEFAULTS)
 endif
 
@@ -206,13 +206,23 @@ $(RUN_DIR)/eco2_vt.odb: $(RUN_DIR)/eco2_vt.digest
 	VT_IN=eco2 VT_OUT=eco2_vt ECO_VT_APPLY=1 $(OPENROAD_RUN) -log $(@D)/logs/eco2_vt_apply.log flow/scripts/eco_vt.tcl
 
 # Extraction, final timing, netlist, DEF and SPEF
+# ECO_PASSES = 1 takes the first pass and its threshold-voltage stage to the
+# final stage, without the second pass and its full reroute (the top's
+# second pass in revision A lost hold on its delay buffers, signoff-top-a4
+# against signoff-top-a3).
+ECO_PASSES ?= 2
+ifeq ($(filter $(ECO_PASSES),1 2),)
+$(error ECO_PASSES must be 1 or 2)
+endif
+FINAL_IN := $(if $(filter 1,$(ECO_PASSES)),eco_vt,eco2_vt)
+export ECO_PASSES
 final: $(RUN_DIR)/final.odb
 
-$(RUN_DIR)/final.digest: $(RUN_DIR)/eco2_vt.odb $(PARTITION_VIEWS) FORCE
-	$(call digest,$(RUN_DIR)/eco2_vt.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/final.tcl flow/scripts/kit.tcl)
+$(RUN_DIR)/final.digest: $(RUN_DIR)/$(FINAL_IN).odb $(PARTITION_VIEWS) FORCE
+	$(call digest,$(RUN_DIR)/$(FINAL_IN).odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/final.tcl flow/scripts/kit.tcl,$(if $(filter 1,$(ECO_PASSES)),ECO_PASSES=1))
 
 $(RUN_DIR)/final.odb: $(RUN_DIR)/final.digest
-	FINAL_IN=eco2_vt $(OPENROAD_RUN) -log $(@D)/logs/final.log flow/scripts/final.tcl
+	FINAL_IN=$(FINAL_IN) $(OPENROAD_RUN) -log $(@D)/logs/final.log flow/scripts/final.tcl
 
 $(RUN_DIR)/final.def $(RUN_DIR)/final.v $(RUN_DIR)/final.spef $(RUN_DIR)/final.sdc: $(RUN_DIR)/final.odb
 
@@ -259,8 +269,11 @@ endif
 # partition with its extracted parasitics.
 views: $(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL)_slow.lib
 
-$(VIEW_DIR)/views.digest: $(RUN_DIR)/final.odb FORCE
-	$(call digest,$(RUN_DIR)/final.odb $(RUN_DIR)/final.spef $(SDC) $(SETTINGS) flow/scripts/views.tcl flow/scripts/kit.tcl)
+# The top's views read its partitions' views of the same corner.
+TOP_VIEW_INPUTS := $(if $(filter mld_top,$(LEVEL)),$(PARTITION_VIEWS) $(PARTITION_VIEW_DIR)/mld_port_typical.lib)
+
+$(VIEW_DIR)/views.digest: $(RUN_DIR)/final.odb $(TOP_VIEW_INPUTS) FORCE
+	$(call digest,$(RUN_DIR)/final.odb $(RUN_DIR)/final.spef $(TOP_VIEW_INPUTS) $(SDC) $(SETTINGS) flow/scripts/views.tcl flow/scripts/kit.tcl)
 
 $(VIEW_DIR)/$(LEVEL)_slow.lib: $(VIEW_DIR)/views.digest
 	VIEW_CORNER=SS $(OPENROAD_RUN) -log $(RUN_DIR)/logs/views_slow.log flow/scripts/views.tcl

@@ -26,8 +26,10 @@ verdict() {
 }
 
 mkdir -p "$out"
-step port-build make hand-off LEVEL=mld_port REV="$rev" NUM_THREADS="$threads"
-step top-build make hand-off LEVEL=mld_top REV="$rev" NUM_THREADS="$threads"
+# TOP_ECO_PASSES = 1 ends the top's ECO after its first pass (Makefile,
+# ECO_PASSES); the partition always takes both.
+step port-build make hand-off LEVEL=mld_port REV="$rev" NUM_THREADS="$threads" ECO_PASSES=2
+step top-build make hand-off LEVEL=mld_top REV="$rev" NUM_THREADS="$threads" ECO_PASSES="${TOP_ECO_PASSES:-2}"
 step port-signoff verdict mld_port
 step top-signoff verdict mld_top
 

@@ -11,7 +11,12 @@ read_db $out/final.odb
 set corner $::env(VIEW_CORNER)
 set role [dict get {SS slow TT typical FF fast} $corner]
 set ::env(SIGNOFF_ROLE) $role
-read_kit_liberty $corner
+# The top's partitions are read at the same corner from their own views.
+if {$::env(LEVEL) eq "mld_top"} {
+    read_kit_liberty $corner $::env(PARTITION_VIEW_DIR)/mld_port_$role.lib
+} else {
+    read_kit_liberty $corner
+}
 read_spef $out/final.spef
 
 # The clock port gets no driving cell here, since the model would count
