@@ -141,7 +141,9 @@ The insertion delay of the top itself, from the ``core_clk`` pin to the
 mean of its port registers, is 502.4 / 384.4 / 318.4 ps at SS / TT / FF on
 the routed top of A (``signoff-top-a2``); the second ECO pass delayed the
 early port-register leaves, which moved the mean of the top's registers to
-509.9 ps at SS (``own-checks-a4``). B's top is not routed; its tree put the
+509.9 ps at SS (``own-checks-a4``). The top's own views of that layout
+(``topviews-a-1``, one corner a session) give 509.9 / 390.2 / 323.3 ps as
+the mean register arrival at SS / TT / FF. B's top is not routed; its tree put the
 mean at 459.6 ps at SS and 286.9 ps at FF on the placement's estimate
 (``top-b-8``). Port budgets count
 from the mean clock arrival at the port registers, so the chip must clock

@@ -950,3 +950,13 @@ the stage was not reached.
      -
      - 44,574, then 19,466 markers
      - 6 threads
+   * - ``topviews-a-1``
+     - badfd37, layout of ``top-a-s10b``
+     - ``mld_top`` A
+     - views.tcl at SS, TT and FF (a session each, 2 threads), hand_off.tcl per mode
+     -
+     -
+     -
+     -
+     -
+     - LEF, Liberty and SDC written; mean register arrival 509.9 / 390.2 / 323.3 ps at SS / TT / FF

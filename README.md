@@ -128,10 +128,13 @@ supply vias and removed; the global route of B without overflow; and CI.
 - Routing and DRC of A: one router patch in the strip at (311.82, 11.09) um
   makes 1 routing marker beside VDD and 2 M4.S.1 markers
   (`signoff-top-a4`), where the router reported 0 markers.
-- Hand-off views of the top (LEF, Liberty, SDC and SPEF beside them) were
-  not written: `views.tcl` reads no partition view at the top, and `make
-  hand-off LEVEL=mld_top REV=a` would rebuild A from its tree stage. The
-  top's GDS, DEF, netlist and SPEF of A are in `build/mld_top-a/`.
+- Hand-off views of the top of A: `views.tcl` now reads the partitions'
+  view of the same corner at the top (badfd37), and the top's LEF, Liberty
+  at SS, TT and FF, SDC per mode and SPEF per corner of the layout of
+  `top-a-s10b` were written with the Makefile's commands into
+  `build/mld_top-a/views/` (run `topviews-a-1`), because `make hand-off
+  LEVEL=mld_top REV=a` would rebuild A from its tree stage. They belong to
+  a layout that is not signed off.
 - The top of A was built by hand with the Makefile's commands: its first
   ECO from a worktree at flow 9643557 with the ECO fix (7b00b99), the rest
   from main (512bb3e, then cabcea6 with the SDC of dc6e953 for the second
