@@ -51,7 +51,8 @@ global_route -start_incremental
 # Each fault is mended here, on the extracted parasitics: early port
 # register leaves get delay buffers in front of their driver, and a clock
 # buffer far from its loads moves to their centre.
-if {$level eq "mld_top"} {
+# They are timing repairs, so ECO_REPAIR = 0 (fill only) skips them too.
+if {$level eq "mld_top" && $::env(ECO_REPAIR)} {
     set ::clock_tree_built 1
 
     # Registers on port paths: from each output back, and from each input
