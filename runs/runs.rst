@@ -960,3 +960,13 @@ the stage was not reached.
      -
      -
      - LEF, Liberty and SDC written; mean register arrival 509.9 / 390.2 / 323.3 ps at SS / TT / FF
+   * - ``ci-16``
+     - bc9c932
+     - both
+     - CI on a clean clone, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass
