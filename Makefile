@@ -169,7 +169,7 @@ ECO_REPAIR ?= 1
 export ECO_REPAIR
 
 $(RUN_DIR)/eco.digest: $(RUN_DIR)/route.odb $(PARTITION_VIEWS) FORCE
-	$(call digest,$(RUN_DIR)/route.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR))
+	$(call digest,$(RUN_DIR)/route.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR))
 
 $(RUN_DIR)/eco.odb: $(RUN_DIR)/eco.digest
 	ECO_IN=route ECO_OUT=eco $(OPENROAD_RUN) -log $(@D)/logs/eco.log flow/scripts/eco.tcl
@@ -193,7 +193,7 @@ eco2: $(RUN_DIR)/eco2.odb
 eco2_vt: $(RUN_DIR)/eco2_vt.odb
 
 $(RUN_DIR)/eco2.digest: $(RUN_DIR)/eco_vt.odb $(PARTITION_VIEWS) FORCE
-	$(call digest,$(RUN_DIR)/eco_vt.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR))
+	$(call digest,$(RUN_DIR)/eco_vt.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR))
 
 $(RUN_DIR)/eco2.odb: $(RUN_DIR)/eco2.digest
 	ECO_IN=eco_vt ECO_OUT=eco2 $(OPENROAD_RUN) -log $(@D)/logs/eco2.log flow/scripts/eco.tcl

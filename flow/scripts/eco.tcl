@@ -23,9 +23,15 @@ if {$level eq "mld_top"} {
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
-# Parasitics of the routed wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/${eco_out}_before.spef
+# Parasitics of the routed wires, extracted in a session of its own
+# In this session extract_parasitics dropped the router's patches from every
+# wire, and a stage that changed nothing wrote the wires back without them:
+# signoff-top-b1 (fill only) counted 11,392 corner-spacing and 48 other
+# routing markers and 256 M8 area markers where the route had 0.
+set ::env(EXTRACT_IN) $out/$eco_in.odb
+set ::env(EXTRACT_OUT) $out/${eco_out}_before.spef
+exec [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_THREADS) -exit \
+    $::env(FLOW_DIR)/scripts/extract.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
     read_spef -corner $corner $out/${eco_out}_before.spef
 }
