@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, newest last. Records: ``sizing.rst``,
-``throughput.rst``, ``placement.rst``, ``cts.rst``, ``route.rst``, ``own_checks.rst``, ``first_pass.rst``, ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_5.rst``, ``pass_6.rst``, ``top_ir.rst``. Timing is at SS with OCV before clock trees, and worst of SS and FF from
+``throughput.rst``, ``placement.rst``, ``cts.rst``, ``route.rst``, ``own_checks.rst``, ``first_pass.rst``, ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_5.rst``, ``pass_6.rst``, ``pass_7.rst``, ``top_ir.rst``. Timing is at SS with OCV before clock trees, and worst of SS and FF from
 the tree on. Area is the core utilization (cells, taps and SRAMs over the
 core) unless the row says otherwise. Overflow and DRC count are blank where
 the stage was not reached.
@@ -970,3 +970,53 @@ the stage was not reached.
      -
      -
      - 6 of 6 steps pass
+   * - ``port-b-s9``
+     - b421490
+     - ``mld_port`` B
+     - make hand-off, 4 threads (ECO stages again after the change of eco.tcl)
+     - +42.7 ps
+     -
+     -
+     -
+     - 0
+     - final database, GDS, LEF and Liberty byte-identical to ``port-b-s4``
+   * - ``top-b-9``
+     - badfd37 (route inputs of 2a146aa)
+     - ``mld_top`` B
+     - detailed route, 10 threads, 3 h 18 min, 23.8 GB
+     - -247.0 ps
+     - -48.97 ns
+     - -20.5 ps
+     -
+     - 0 router markers after 27 passes
+     - 1,431,968 um of wire
+   * - ``top-b-9 fill``
+     - b421490
+     - ``mld_top`` B
+     - make hand-off ECO_PASSES=1 ECO_REPAIR=0, 14 threads: fill only, threshold-voltage stage (1,495 swaps), final, views, GDS
+     - -59.8 ps
+     - -0.365 ns
+     - -20.5 ps
+     -
+     -
+     - the ECO stage's extraction dropped the route's 103,893 patches
+   * - ``signoff-top-b1``
+     - b421490, layout of ``top-b-9 fill``
+     - ``mld_top`` B
+     - signoff run --record, -j 12
+     - -59.8 ps
+     - -0.365 ns
+     - -12.4 ps
+     -
+     - 11,440 routing, 4,748 DRC markers beyond a stock block's
+     - SIGNOFF FAIL, 23 checks pass; IR 1.70%, 317.7 mW, 123,012 um2
+   * - ``own-checks-b1``
+     - b421490, layouts of ``signoff-top-b1`` and ``port-b-s4``
+     - both, B
+     - flat_runs.py, layout_figures.tcl, ir_split.py (``ir-split-b1``), make scan-sim reset-sim REV=b (``sims-final-b1``), compare_pins.tcl (``pins-top-2``)
+     - flat -36.5 ps
+     - -117.7 ps
+     - flat -23.5 ps
+     -
+     -
+     - clock levels pass (-9.4 to +6.9 ps); 10 chains, 13 outputs, SLVT 8.7%, IR 2.11% of 3%, pins of both levels pass

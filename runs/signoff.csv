@@ -42,3 +42,18 @@ mld_top-a,setup_slack_ns,-0.029044
 mld_top-a,synth_cells,30795
 mld_top-a,timed_endpoints,38052
 mld_top-a,wire_length_um,1.51115e+06
+mld_top-b,bench_cycles,19256
+mld_top-b,bench_fabric_per_kcycle,4000
+mld_top-b,cell_area_um2,6483.96
+mld_top-b,core_area_um2,121710
+mld_top-b,die_area_um2,123012
+mld_top-b,excepted_endpoints,385
+mld_top-b,exceptions,8
+mld_top-b,hold_slack_ns,-0.012399
+mld_top-b,max_delays_ns,11
+mld_top-b,period_ns,1
+mld_top-b,power_mw,317.684
+mld_top-b,setup_slack_ns,-0.059806
+mld_top-b,synth_cells,30795
+mld_top-b,timed_endpoints,38052
+mld_top-b,wire_length_um,1.43197e+06

@@ -27,21 +27,21 @@ and the commit that the run built. Both revisions of `mld_port` sign off
 (`SIGNOFF PASS` in `signoff-port-a8` and `signoff-port-b4`, and in their
 release runs `release-port-a` and `release-port-b`), on the layouts of the
 current flow (cd3848a: second ECO pass, and the SRAM supply vias that
-broke M4.W.3 replaced). The top of revision A is not signed off. Its best
-timing is still that of the first ECO pass with its threshold-voltage stage
-(`signoff-top-a3`: setup -15.3 ps at SS on 4 endpoints, hold met). A second
-ECO pass on the routed top (`top-a-s10b`, `signoff-top-a4`) cleared the
-M4.W.3 markers, halved the slew misses and moved the early port-register
-leaves, but its reroute left setup at -29.0 ps and, because its clock
-delay buffers were chosen without their wires, hold at -40.8 ps. The top
-of revision B now places and globally routes without overflow once M8
-carries signals (`top-b-8`); its first detailed route (6 threads) went
-from 44,574 markers after the first pass to 19,466 after the second, and was
-stopped in its third pass at the end of this session's work, so B has no
-routed database. Records: runs/first_pass.rst, runs/pass_2.rst to runs/pass_6.rst,
-runs/top_ir.rst, runs/own_checks.rst and [the run table](runs/runs.rst).
-Integration notes are in doc/integration.rst. Every miss stands in
-`signoff/pending`.
+broke M4.W.3 replaced; B's partition came out byte-identical under the
+ECO scripts of this pass, `port-b-s9`). The top of A is not signed off. Its
+best timing is still that of the first ECO pass with its threshold-voltage
+stage (`signoff-top-a3`: setup -15.3 ps at SS on 4 endpoints, hold met); a
+second ECO pass (`top-a-s10b`, `signoff-top-a4`) cleared the M4.W.3
+markers and halved the slew misses, but left setup at -29.0 ps and hold at
+-40.8 ps. The top of B is routed to 0 router markers (`top-b-9`) and went
+to GDS without the ECO pass that repairs and routes again (fill only, then
+its threshold-voltage stage); its sign-off `signoff-top-b1` fails on
+setup (-59.8 ps), hold (-12.4 ps), slew, clocks, and on routing, DRC and
+LVS markers that the ECO stage's own extraction made by dropping the
+route's patches (fixed in 70e4996, runs/pass_7.rst). Records:
+runs/first_pass.rst, runs/pass_2.rst to runs/pass_7.rst, runs/top_ir.rst,
+runs/own_checks.rst and [the run table](runs/runs.rst). Integration notes
+are in doc/integration.rst. Every miss stands in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -60,7 +60,7 @@ Integration notes are in doc/integration.rst. Every miss stands in
 | `mld_port` B, die area | at most 9,740 um2 | 9,642 um2 (72 x 133.92 um) | `signoff-port-b4` |
 | partition utilization, revision B | 56% within a point | 56.5% (signoff's count); A 51.0% | `signoff-port-b4`, `signoff-port-a8` |
 | pin comparison, `mld_port` A against B | pass | pass, 802 signal pins | `pins-port-1` |
-| pin comparison, `mld_top` A against B | pass | pass, 4,319 signal pins, against B's floorplan (B has no final database yet) | `pins-top-1` |
+| pin comparison, `mld_top` A against B | pass | pass, 4,319 signal pins (101 west, 1,306 south, 232 east, 2,680 north), final databases of `top-a-s10b` and `top-b-9` | `pins-top-2` |
 | `mld_top` A, sign-off | SIGNOFF PASS | SIGNOFF OPEN after the second ECO pass: 24 checks pass (LVS, IR, power, equivalence, bench, mutants, grid, macros among them); routing, DRC, slack, clocks and electrical open | `signoff-top-a4` (layout of `top-a-s10b`, flow cabcea6 with the SDC of dc6e953, RTL 3bcdc16); `signoff-top-a2` |
 | `mld_top` A, setup WNS func SS / TT / FF | 0 or better | best -15.3 ps at SS on 4 endpoints (TNS -38.3 ps), TT and FF pass; -29.0 ps at SS on 3 endpoints after the second pass; -99.2 ps before the first threshold-voltage stage | `signoff-top-a3` (layout of `top-a-s9 eco_vt2`, flow 512bb3e); `signoff-top-a4`; `signoff-top-a2` |
 | `mld_top` A, hold WNS func SS / TT / FF | 0 or better | passes at every corner in both modes after the first pass; -39.7 / -37.4 / -40.8 ps (6 / 25 / 85 endpoints) after the second | `signoff-top-a3`; `signoff-top-a4` |
@@ -69,6 +69,15 @@ Integration notes are in doc/integration.rst. Every miss stands in
 | `mld_top` A, port skew SS / TT / FF, clock slew | 50 ps, 60 ps | 55.8 / 53.2 / 52.4 ps (156, 2, 2 registers over); 159.1 ps on 154 clock pins at TT; before the second pass 84.6 / 56.3 / 49.9 ps and 225.1 ps on 200 pins (`apb_clk`) | `signoff-top-a4`; `signoff-top-a2` |
 | `mld_top` A, pins over the slew limit SS / TT / FF | none | 16 / 13 / 21 (35 / 26 / 46 after the first pass) | `signoff-top-a4`; `signoff-top-a3` |
 | `mld_top` A, die area | at most 136,100 um2 | 136,037 um2 (670 x 203.04 um) | `signoff-top-a4` |
+| `mld_top` B, sign-off | SIGNOFF PASS | SIGNOFF FAIL without the repairing ECO pass: 23 checks pass (equivalence with the one synthesized netlist, bench, mutants, gate-level simulation, crossings, grid, IR, power among them); routing, DRC, LVS, slack, clocks and electrical fail | `signoff-top-b1` (layout of `top-b-9` after `ECO_PASSES=1 ECO_REPAIR=0`, flow b421490) |
+| `mld_top` B, setup / hold WNS func SS / TT / FF | 0 or better | setup -59.8 ps at SS (21 endpoints, TNS -0.365 ns); hold -10.3 / -6.8 / -12.4 ps (1 / 1 / 8 endpoints); -247.0 ps setup on the routed wires before the threshold-voltage stage | `signoff-top-b1`, `top-b-9` |
+| `mld_top` B, detailed route | 0 markers | 0 router markers after 27 passes (49,993 after the first) | `top-b-9` (flow badfd37, 10 threads) |
+| `mld_top` B, routing, DRC and LVS in sign-off | none | 11,392 corner-spacing and 48 other routing markers, 256 M8.A.1 and 4,482 M2/M3.S.6 DRC markers, 9 M2 ends missing from the GDS: the route's 103,893 patches dropped by the ECO stage's extraction (fixed in 70e4996) | `signoff-top-b1` |
+| `mld_top` B, pins over the slew limit, port skew, clock slew | none, 50 ps, 60 ps | 3,040 pins at SS (worst 483.6 ps); 59.3 ps at SS (3 of 1,537 registers over); 97.1 ps at TT on 156 pins | `signoff-top-b1` |
+| `mld_top` B, static IR drop, power | 2% (share of 3%), | 1.70%, with the partition's 0.42% 2.11% of 3%; 317.7 mW | `signoff-top-b1`, `ir-split-b1` |
+| `mld_top` B, die area | at most 123,850 um2 and 91% of A's height | 123,012 um2 (670 x 183.6 um, 90.4% of A's height) | `signoff-top-b1` |
+| flat timing, B, func SS / FF | 0 or better | setup -36.5 / +269.7 ps, hold -10.3 / -23.5 ps; shift hold -10.3 / -5.0 ps | `own-checks-b1` (layout of `signoff-top-b1`) |
+| partition clock arrival off the top's mean, B | 30 ps (ours) | -9.4 to +5.8 ps at SS, -6.2 to +6.9 ps at FF (pass) | `own-checks-b1` |
 | `mld_top` A, global route of the chain crossbar | no overflow, strip spread along the row | 0 overflow with 45% of M2 and 15% of M3 held back; 4 to 17% of the strip's cells per tenth of the row ([map](runs/mld_top-a_congestion.png)) | `top-a-s7d` (flow c28ae62, RTL 3bcdc16) |
 | `mld_top` A, setup / hold WNS at global route | 0 or better | setup +0.015 ps after repair on the route's parasitics; -75.8 ps (TNS -1.51 ns) and hold -61.9 ps after the full reroute that follows | `top-a-s7d` |
 | `mld_top` A, hold buffers | what the worked host-input path explains | 5,892 (1,671 at the tree, 4,221 at global route), 1,930 of them on host-input paths; explained by the partitions' clock branches (host inputs keep 4 to 6 ps of hold slack at FF with a partition on the top's mean) | `top-a-s7d`, runs/pass_5.rst |
@@ -85,11 +94,11 @@ Integration notes are in doc/integration.rst. Every miss stands in
 | cells per partition | about 22,000 | 22,891 synthesized (signoff's count), 26,731 routed with taps | `signoff-port-a7` |
 | top-level cells of its own | about 18,000 | 30,804 synthesized with the chain crossbar (21,118 in the eight stages) | synthesis at 3bcdc16 |
 | SRAMs | 40 | 40 (5 per partition) | |
-| SLVT share | 28% of cells or less | partition 10.1%, top 4.2% placed | `layout_figures.tcl` on `port-a-s6`; placement report of `top-a-s7d` |
+| SLVT share | 28% of cells or less | partition 10.1%, top 4.2% placed; top of B 8.7% routed | `layout_figures.tcl` on `port-a-s6`; placement report of `top-a-s7d`; `layout_figures.tcl` on `top-b-9` (`own-checks-b1`) |
 | channels between partitions | 12 um or less | 10 um | floorplan |
 | mutants caught | 85% of 30, 70% of 20 | partition 29 of 30, 20 of 20; top 29 of 30, 19 of 20 | `signoff-port-a7`, `ci-9` |
 | RTL line and branch coverage | 90% | top 99.7% and 99.4% | `ci-9` |
-| scan chains flushed, control outputs known after reset | own scripts | 10 chains pass; 13 outputs known; the same on the routed netlists of both levels of A; on the routed partition of B, 4 chains and 7 outputs | `make scan-sim`, `make reset-sim` at 3bcdc16; `REV=a` (`sims-final-2`, 0e9dd4f); `--rev b` on `mld_port` (`sims-final-1`) |
+| scan chains flushed, control outputs known after reset | own scripts | 10 chains pass; 13 outputs known; the same on the routed netlists of both levels of A and of B | `make scan-sim`, `make reset-sim` at 3bcdc16; `REV=a` (`sims-final-3`); `REV=b` (`sims-final-b1`, layouts of `top-b-9` and `port-b-s4`) |
 
 ## Closed
 
@@ -101,7 +110,11 @@ from the cell count, the partition frozen at d0d11e1 and the top at 3bcdc16
 mutants; constraints by level and mode; the flow from synthesis to GDS and
 views and the hand-off files (`make hand-off`); both revisions of the
 partition at their final outlines, signed off and release-checked, with
-their pins compared; the top's pins compared between A and B's floorplan;
+their pins compared; the top's pins compared on the final databases of
+both revisions (`pins-top-2`); the detailed route of the top of B to 0
+router markers (`top-b-9`) and its static IR drop within its share
+(`signoff-top-b1`); the own checks of B that passed there (clock levels,
+scan shift, reset, SLVT, channels, IR split, pins);
 the scan-shift and reset simulations, on the scan netlists and on the
 routed netlists of both levels of A; the top's grid, whose static IR drop
 sits within its 2% share (`signoff-top-a2`); the top's LVS
@@ -140,10 +153,21 @@ supply vias and removed; the global route of B without overflow; and CI.
   from main (512bb3e, then cabcea6 with the SDC of dc6e953 for the second
   pass), because main's clock tree changed after A's tree stage. `make` on
   main rebuilds A from the tree stage.
-- The top of revision B is placed and globally routed without overflow
-  (`top-b-8`); its detailed route, ECO, sign-off and the own checks on it
-  are open, and with them the pin comparison against B's final database,
-  the views of the top of B, and Release 1.0 (below).
+- The top of revision B is routed (`top-b-9`) but not closed. Its route
+  read setup -247.0 ps at SS against -76.6 ps at global route; the ECO pass
+  that repairs and routes again was not run on it (about two hours at A),
+  so it went to GDS after a fill-only ECO and its threshold-voltage stage
+  (`signoff-top-b1`: setup -59.8 ps, hold -12.4 ps, 3,040 slew pins,
+  port skew 59.3 ps, clock slew 97.1 ps, and flat timing -36.5 ps setup and
+  -23.5 ps hold). Its routing, DRC and LVS markers came from the ECO
+  stage's extraction, which dropped the route's patches; eco.tcl extracts
+  in a session of its own from 70e4996, and gds.py guards the wire ends
+  (05e3913). The views of the top of B and Release 1.0 (below) are open
+  with it.
+- The ECO stage changed (b421490, 70e4996), so `make` runs the partitions'
+  ECO stages again; B's came out byte-identical (`port-b-s9`). Partition A's
+  stored stages also predate the placement options of 2a146aa (top only)
+  and were not built again in this pass.
 - The partition views give one clock-to-output delay for early and late
   timing, 17 ps above the flat path at FF on the worked path; the flow's
   sessions of the top derate the partitions' early delays to 0.855 to
