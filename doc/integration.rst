@@ -9,8 +9,9 @@ scan-inserted netlist, and revision B is shorter with the same width and pin
 plan. The partition signs off in both revisions (``signoff-port-a8`` for A,
 ``signoff-port-b4`` for B, and their release runs). The top of A is routed
 and has been through two ECO passes but is not signed off; the top of B is
-placed and globally routed. Figures of the top below name their run; those
-that need a signed-off top are open.
+routed and streamed to GDS without its repairing ECO pass, and is not
+signed off either (``signoff-top-b1``). Figures of the top below name their
+run; those that need a signed-off top are open.
 
 Outline
 -------
@@ -143,10 +144,9 @@ the routed top of A (``signoff-top-a2``); the second ECO pass delayed the
 early port-register leaves, which moved the mean of the top's registers to
 509.9 ps at SS (``own-checks-a4``). The top's own views of that layout
 (``topviews-a-1``, one corner a session) give 509.9 / 390.2 / 323.3 ps as
-the mean register arrival at SS / TT / FF. B's top is not routed; its tree put the
-mean at 459.6 ps at SS and 286.9 ps at FF on the placement's estimate
-(``top-b-8``). Port budgets count
-from the mean clock arrival at the port registers, so the chip must clock
+the mean register arrival at SS / TT / FF. On the routed top of B the port
+registers' mean is 486.0 ps at SS (``signoff-top-b1``), against 459.6 ps
+on the placement's estimate (``top-b-8``). Port budgets count from the mean clock arrival at the port registers, so the chip must clock
 its side of each interface that much after the pin.
 
 Resets
@@ -252,10 +252,12 @@ and ``signoff-port-b3`` each SRAM draws 5.51 to 5.52 mW, 27.6 mW of the
 limit, and the IR figures are no looser than the limit.
 
 Still open are the timing, clocks, slew and DRC of the top of A
-(``signoff-top-a4``, signoff/pending), every figure of a routed top of B,
-its pin comparison on final databases, and flat timing across both levels,
-which misses hold on A (``own-checks-a4``). The partition views carry one
-clock-to-output delay for early and late timing, 17 ps above the flat path
+(``signoff-top-a4``, signoff/pending), the same and routing of the top of B
+(``signoff-top-b1``: setup -59.8 ps, hold -12.4 ps, without its repairing
+ECO pass), and flat timing across both levels, which misses hold on A
+(``own-checks-a4``) and on B (``own-checks-b1``). The pins of both levels
+match between A and B on the final databases (``pins-top-2``). The
+partition views carry one clock-to-output delay for early and late timing, 17 ps above the flat path
 at FF on the path worked through in runs/pass_6.rst; a chip that times the
 block by its views alone reads hold at the partition outputs that much too
 well.
