@@ -30,9 +30,11 @@ The outlines are those of ``top-a-s9`` (die area 136,040 um2 in
 ``signoff-top-a2``) and of the floorplan of ``top-b-8``. Partition figures
 come from ``signoff-port-a8`` and ``signoff-port-b4``. The top of B also
 routes signals on M8, between the grid's M8 strap pairs, because its strip
-is 5.9 um lower than A's (runs/pass_6.rst); the chip's own wiring over the
-block must therefore stay off M8 in B, as it stays off M2 to M9 over the
-block in both revisions. The
+is 5.9 um lower than A's (runs/pass_6.rst). The requirements give the top
+M1 to M7 and keep M8 and M9 for power, so this layout of B breaks them
+(``signoff-top-b2``, routing/top_layer, 3,302 nets) and is not for
+hand-off; the chip's own wiring stays off M2 to M9 over the block in both
+revisions. The
 partitions sit 4 um under the north edge, 10 um apart, with 12 um margins
 east and west (partition *i* starts at about x = 12 + 82\ *i* um). Top die
 heights are whole steps of 2.16 um.
@@ -284,7 +286,8 @@ fabric below. Its top is planned at 90.4% of the height of A (the nearest
 2.16 um step at or under 91%), and the partitions and the strip shrink by
 about that share. Widths, pin positions, M9 straps, chains and netlist stay
 the same. In the shorter strip the crossbar chains did not fit on M2 to M7
-(6,362 overflowing edges in ``top-b-5``), so B's top also routes signals on
-M8 between the grid's strap pairs (``top-b-8``, no overflow). The partition
+(6,362 overflowing edges in ``top-b-5``), so B's top was routed with
+signals on M8 between the grid's strap pairs (``top-b-8``, no overflow),
+which the requirements do not allow; a route of B on M2 to M7 is open. The partition
 of B has a 4.6 ps shorter insertion delay at SS, which the top takes from
 its view.

@@ -231,3 +231,33 @@ on the route), the stage changed no cell, and the written database holds
 the route's 103,893 patches; the threshold-voltage stage made the same
 1,495 swaps (setup -247.0 to -59.8 ps). Its sign-off is run
 ``signoff-top-b2``.
+
+``signoff run signoff/mld_top.toml -D rev=b -j 12 --record`` on it (run
+``signoff-top-b2``) ends ``SIGNOFF FAIL`` with 24 checks passing: LVS is
+clean, and routing reports no marker of any rule. Slack, electrical and
+clocks read as in ``signoff-top-b1`` (the parasitics are the same), and two
+failures remain that the lost patches had hidden::
+
+    fail top_layer: 3302 nets above M7: _00265_ on M8 at 354.000 59.156 um, _02074_ on M8 at 591.952 45.716 um, ... and 3297 more
+    fail rule/M8.S.4: 32 of 'Min. spacing between two M8' edges, when one of the edges is >= 60 nm and < 80 nm : 60nm' at (384.56, 36.44) in mld_top, ...
+    fail rule/M8.S.5: 1306 of 'Min. spacing between two M8' edges, when one of the edges is >= 80 nm and < 120 nm : 80nm' at (379.98, 31.48) in mld_top, ...
+    fail rule/M8.S.2: 1 of 'Min. spacing between two M8' edges, when one of the edges is < 80 nm and the other is >= 80 nm : 43nm' at (499.92, 42.32) in mld_top
+
+The requirements give the top M1 to M7 and keep M8 and M9 for power. The
+sixth pass opened M8 to B's signals (b11d202) to end the global-route
+overflow of B's shorter strip (6,362 edges on M2 to M7 in ``top-b-5``),
+and the limits hold the top to M7, so this layout of B cannot sign off,
+and the router's M8 spacing beside the grid's M8 straps fails the deck as
+well. B's top needs a route on M2 to M7, which means changing what made
+the strip overflow (its height, the chains' layers, or the placement
+density) from the floorplan on. That was not started in this pass; the
+ECO pass with repair on the M8 route was not run either, since it could
+not lead to a sign-off.
+
+The views of this layout (run ``topviews-b-1``, one corner a session) give
+486.0 / 373.5 / 310.9 ps as the top's mean register arrival at SS / TT /
+FF; they belong to a layout that breaks the layer rule. The own checks on
+it repeat those of ``own-checks-b1`` (run ``own-checks-b2``: pins of both
+levels, scan, reset, SLVT and IR split pass; flat timing in func at SS
+-36.5 ps setup and -10.3 ps hold, as before; its other corners and the
+clock-level check had not ended when this record was written).

@@ -1020,3 +1020,33 @@ the stage was not reached.
      -
      -
      - clock levels pass (-9.4 to +6.9 ps); 10 chains, 13 outputs, SLVT 8.7%, IR 2.11% of 3%, pins of both levels pass
+   * - ``ci-17``
+     - a573f67
+     - both
+     - CI on a clean clone, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass
+   * - ``signoff-top-b2``
+     - 70e4996, layout of ``top-b-9 fill`` with the patches kept (by hand)
+     - ``mld_top`` B
+     - signoff run --record, -j 12
+     - -59.8 ps
+     - -0.365 ns
+     - -12.4 ps
+     -
+     - 0 routing markers; 1,339 M8 spacing (DRC)
+     - SIGNOFF FAIL, 24 checks pass, LVS clean; 3,302 signal nets on M8, above the top's M7
+   * - ``topviews-b-1``, ``own-checks-b2``
+     - 70e4996, layout of ``signoff-top-b2``
+     - ``mld_top`` B, both
+     - views.tcl per corner, hand_off.tcl per mode; the own checks of ``own-checks-b1`` again
+     -
+     -
+     -
+     -
+     -
+     - mean register arrival 486.0 / 373.5 / 310.9 ps at SS / TT / FF; checks as in ``own-checks-b1``

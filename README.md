@@ -35,10 +35,14 @@ second ECO pass (`top-a-s10b`, `signoff-top-a4`) cleared the M4.W.3
 markers and halved the slew misses, but left setup at -29.0 ps and hold at
 -40.8 ps. The top of B is routed to 0 router markers (`top-b-9`) and went
 to GDS without the ECO pass that repairs and routes again (fill only, then
-its threshold-voltage stage); its sign-off `signoff-top-b1` fails on
+its threshold-voltage stage); its sign-off `signoff-top-b1` failed on
 setup (-59.8 ps), hold (-12.4 ps), slew, clocks, and on routing, DRC and
 LVS markers that the ECO stage's own extraction made by dropping the
-route's patches (fixed in 70e4996, runs/pass_7.rst). Records:
+route's patches. With that fixed (70e4996), `signoff-top-b2` passes LVS
+and 24 checks, and shows what remains: B routes 3,302 signal nets on M8,
+which the requirements keep for power (the top routes on M1 to M7), and
+the M8 spacing markers come from those wires. B's top therefore needs a
+new route on M2 to M7 (runs/pass_7.rst). Records:
 runs/first_pass.rst, runs/pass_2.rst to runs/pass_7.rst, runs/top_ir.rst,
 runs/own_checks.rst and [the run table](runs/runs.rst). Integration notes
 are in doc/integration.rst. Every miss stands in `signoff/pending`.
@@ -69,10 +73,10 @@ are in doc/integration.rst. Every miss stands in `signoff/pending`.
 | `mld_top` A, port skew SS / TT / FF, clock slew | 50 ps, 60 ps | 55.8 / 53.2 / 52.4 ps (156, 2, 2 registers over); 159.1 ps on 154 clock pins at TT; before the second pass 84.6 / 56.3 / 49.9 ps and 225.1 ps on 200 pins (`apb_clk`) | `signoff-top-a4`; `signoff-top-a2` |
 | `mld_top` A, pins over the slew limit SS / TT / FF | none | 16 / 13 / 21 (35 / 26 / 46 after the first pass) | `signoff-top-a4`; `signoff-top-a3` |
 | `mld_top` A, die area | at most 136,100 um2 | 136,037 um2 (670 x 203.04 um) | `signoff-top-a4` |
-| `mld_top` B, sign-off | SIGNOFF PASS | SIGNOFF FAIL without the repairing ECO pass: 23 checks pass (equivalence with the one synthesized netlist, bench, mutants, gate-level simulation, crossings, grid, IR, power among them); routing, DRC, LVS, slack, clocks and electrical fail | `signoff-top-b1` (layout of `top-b-9` after `ECO_PASSES=1 ECO_REPAIR=0`, flow b421490) |
+| `mld_top` B, sign-off | SIGNOFF PASS | SIGNOFF FAIL without the repairing ECO pass: 24 checks pass (equivalence with the one synthesized netlist, LVS, bench, mutants, gate-level simulation, crossings, grid, IR, power among them); routing (signal nets on M8), DRC (M8 spacing), slack, clocks and electrical fail; in `signoff-top-b1` 23 passed and LVS failed too | `signoff-top-b2` (layout of `top-b-9` after `ECO_PASSES=1 ECO_REPAIR=0` with the patches kept, flow 70e4996, by hand); `signoff-top-b1` (flow b421490) |
 | `mld_top` B, setup / hold WNS func SS / TT / FF | 0 or better | setup -59.8 ps at SS (21 endpoints, TNS -0.365 ns); hold -10.3 / -6.8 / -12.4 ps (1 / 1 / 8 endpoints); -247.0 ps setup on the routed wires before the threshold-voltage stage | `signoff-top-b1`, `top-b-9` |
 | `mld_top` B, detailed route | 0 markers | 0 router markers after 27 passes (49,993 after the first) | `top-b-9` (flow badfd37, 10 threads) |
-| `mld_top` B, routing, DRC and LVS in sign-off | none | 11,392 corner-spacing and 48 other routing markers, 256 M8.A.1 and 4,482 M2/M3.S.6 DRC markers, 9 M2 ends missing from the GDS: the route's 103,893 patches dropped by the ECO stage's extraction (fixed in 70e4996) | `signoff-top-b1` |
+| `mld_top` B, routing, DRC and LVS in sign-off | top on M1 to M7, no marker, clean | LVS clean; no routing marker, but 3,302 signal nets on M8; DRC 1,339 M8 spacing markers (M8.S.2, S.4, S.5) between those wires; before the fix, 11,440 routing markers, 4,748 DRC markers and 9 M2 ends missing from the GDS, from the patches that the ECO stage's extraction dropped | `signoff-top-b2`; `signoff-top-b1` |
 | `mld_top` B, pins over the slew limit, port skew, clock slew | none, 50 ps, 60 ps | 3,040 pins at SS (worst 483.6 ps); 59.3 ps at SS (3 of 1,537 registers over); 97.1 ps at TT on 156 pins | `signoff-top-b1` |
 | `mld_top` B, static IR drop, power | 2% (share of 3%), | 1.70%, with the partition's 0.42% 2.11% of 3%; 317.7 mW | `signoff-top-b1`, `ir-split-b1` |
 | `mld_top` B, die area | at most 123,850 um2 and 91% of A's height | 123,012 um2 (670 x 183.6 um, 90.4% of A's height) | `signoff-top-b1` |
@@ -84,7 +88,7 @@ are in doc/integration.rst. Every miss stands in `signoff/pending`.
 | `mld_top` B, hold buffers at the tree | | 1,663 with the flow's derate of the partitions' early delays (dc6e953); 644, 29 of them on host-input paths, without it | `top-b-8`; `top-b-4` (flow 05727c1) |
 | `mld_top` A, detailed route | 0 markers | 0 router markers after 12 passes (32,891 after the first; 80,757 in `top-trial`) | `top-a-s7d` (flow c28ae62) |
 | `mld_top` A, ECO reroute | 0 markers | 0 router markers after 10 passes (`top-a-s9`); in `top-a-s8` 6 M1 markers on 49 overlapping resized cells | `top-a-s9` (flow 9643557 with b0d23af), `top-a-s8` |
-| `mld_top` B, placement and global route | no overflow, strip spread along the row | 0 overflow after 3 extra iterations with M8 open to signals, 1,496,634 um, setup -79.4 ps before repair and -76.6 ps after it; 4 to 18% of the strip's cells per tenth of the row ([map](runs/mld_top-b_congestion.png)); 41 extra iterations and -1,329 ps without M8 | `top-b-8` (flow 2a146aa); `top-b-4` |
+| `mld_top` B, placement and global route | no overflow on M1 to M7, strip spread along the row | not met: 0 overflow only with M8 open to signals, which the requirements keep for power, 1,496,634 um, setup -79.4 ps before repair and -76.6 ps after it; 4 to 18% of the strip's cells per tenth of the row ([map](runs/mld_top-b_congestion.png)); 41 extra iterations and -1,329 ps without M8 | `top-b-8` (flow 2a146aa); `top-b-4` |
 | `mld_top` A, static IR drop | 2% (share of 3%) | 1.35 / 1.69% (VDD / VSS); with the partition's 0.42%, 2.10% of 3% | `signoff-top-a4`, `ir-split-a2` |
 | flat timing across both levels, func SS / FF | 0 or better | after the first pass setup +6.6 / +272.7 ps, hold -16.9 / -18.7 ps, shift passes; after the second setup -5.3 / +250.3 ps, hold -39.7 / -44.2 ps, shift hold -39.7 / -45.2 ps | `own-checks-a3` (layout of `top-a-s9 eco_vt2`); `own-checks-a4` (layout of `top-a-s10b`, flow netlists and SPEF) |
 | partition clock arrival off the top's mean | 30 ps (ours) | A at SS: u_port1 -37.7 ps, u_port2 -36.6 ps, the others -18.5 to +2.4 ps (fails; -32.0 and -28.5 ps before the second pass moved the top's mean later); B's tree -13.6 to -7.6 ps at SS and -3.3 to +2.4 ps at FF from its targets on the placement's estimate | `own-checks-a4`, `own-checks-a3`, `top-b-8` |
@@ -111,15 +115,14 @@ mutants; constraints by level and mode; the flow from synthesis to GDS and
 views and the hand-off files (`make hand-off`); both revisions of the
 partition at their final outlines, signed off and release-checked, with
 their pins compared; the top's pins compared on the final databases of
-both revisions (`pins-top-2`); the detailed route of the top of B to 0
-router markers (`top-b-9`) and its static IR drop within its share
-(`signoff-top-b1`); the own checks of B that passed there (clock levels,
+both revisions (`pins-top-2`); the top of B's LVS and its static IR drop
+within its share (`signoff-top-b2`, `signoff-top-b1`); the own checks of B that passed there (clock levels,
 scan shift, reset, SLVT, channels, IR split, pins);
 the scan-shift and reset simulations, on the scan netlists and on the
 routed netlists of both levels of A; the top's grid, whose static IR drop
 sits within its 2% share (`signoff-top-a2`); the top's LVS
 (`signoff-top-a4`); the M4.W.3 markers, traced to the partition's SRAM
-supply vias and removed; the global route of B without overflow; and CI.
+supply vias and removed; and CI.
 
 ## Open
 
@@ -153,6 +156,12 @@ supply vias and removed; the global route of B without overflow; and CI.
   from main (512bb3e, then cabcea6 with the SDC of dc6e953 for the second
   pass), because main's clock tree changed after A's tree stage. `make` on
   main rebuilds A from the tree stage.
+- The top of revision B routes signals on M2 to M8 (b11d202, a choice of
+  the sixth pass), while the requirements give the top M1 to M7 and keep
+  M8 and M9 for power: `signoff-top-b2` fails `routing/top_layer` on 3,302
+  nets and DRC on 1,339 M8 spacing markers. B's strip overflowed on M2 to
+  M7 (6,362 edges in `top-b-5`), so its floorplan or chains must change
+  before a route that meets the requirements; not started.
 - The top of revision B is routed (`top-b-9`) but not closed. Its route
   read setup -247.0 ps at SS against -76.6 ps at global route; the ECO pass
   that repairs and routes again was not run on it (about two hours at A),
