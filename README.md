@@ -195,12 +195,12 @@ supply vias and removed; and CI.
 ## Release 1.0
 
 Not made. A release run is `make signoff` for both revisions from a clean
-clone; it needs a signed-off top of both revisions, and the top of B is not
-yet routed. `signoff run --release` passes at `mld_port` in both revisions
-(`release-port-a`, `release-port-b`, layouts of `port-a-s8` and
-`port-b-s4`). At `mld_top` the ordinary run of A already has open items
-(`signoff-top-a4`), on which a release run fails by definition; it was
-not run.
+clone; it needs a signed-off top of both revisions, and neither top is
+signed off (`signoff-top-a4`; `signoff-top-b2`, whose signal routing on M8
+breaks the requirements). `signoff run --release` passes at `mld_port` in
+both revisions (`release-port-a`, `release-port-b`, layouts of `port-a-s8`
+and `port-b-s4`). At `mld_top` the ordinary runs of both revisions already
+fail, on which a release run fails by definition; it was not run.
 
 ## Layout of the repository
 
