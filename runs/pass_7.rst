@@ -258,6 +258,6 @@ The views of this layout (run ``topviews-b-1``, one corner a session) give
 486.0 / 373.5 / 310.9 ps as the top's mean register arrival at SS / TT /
 FF; they belong to a layout that breaks the layer rule. The own checks on
 it repeat those of ``own-checks-b1`` (run ``own-checks-b2``: pins of both
-levels, scan, reset, SLVT and IR split pass; flat timing in func at SS
--36.5 ps setup and -10.3 ps hold, as before; its other corners and the
-clock-level check had not ended when this record was written).
+levels, scan, reset, SLVT and IR split pass; the clock-level check passes
+at SS and FF; flat timing gives the same figures as ``own-checks-b1`` in
+both modes and at both corners).
