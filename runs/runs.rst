@@ -1050,3 +1050,13 @@ the stage was not reached.
      -
      -
      - mean register arrival 486.0 / 373.5 / 310.9 ps at SS / TT / FF; checks as in ``own-checks-b1``
+   * - ``ci-18``
+     - d0234df
+     - both
+     - CI on a clean clone, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass
