@@ -118,11 +118,17 @@ if {$level eq "mld_top"} {
 # reverted), since repair_design runs after placement anyway. With that the
 # cells came down to an overflow of 0.193 by iteration 298, the stall that
 # A's placer reverts to, and the step length failed after it (run top-b-7),
-# so B's placement also ends at an overflow of 0.20.
+# so B's placement also ended at an overflow of 0.20 (run top-b-8, 0.1997
+# at iteration 348). That margin is too thin: with the floorplan's top
+# routing layer at M7 instead of M8 the half-wire length differed in its
+# seventh digit from iteration 170 on, the overflow turned back up at
+# 0.2039 after iteration 360 and the step length failed (GPL-0305, run
+# top-b-11), so B stops at an overflow of 0.22, where both runs were still
+# falling, and leaves the rest to the legalizer.
 set place_options {}
 if {$level eq "mld_top" && $::env(REV) eq "b"} {
     set place_density 0.65
-    set place_options {-keep_resize_below_overflow 0 -overflow 0.20}
+    set place_options {-keep_resize_below_overflow 0 -overflow 0.22}
 }
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 {*}$place_options
 foreach inst $east_registers {

@@ -25,13 +25,12 @@ set height_pitch 2.16
 set core_margin 1.08
 set north_core_margin 0.27
 set macro_halo 1.0
-# Revision B's strip is 5.9 um lower than A's (the partitions lose 13.5 um
-# of the block's 19.4), so each column offers about 120 fewer M4 and 90 fewer
-# M6 tracks to the four chains of 326 bits that cross it. B's first global
-# route overflowed 6,362 horizontal edges, M6 most (run top-b-5). Its signals
-# also take M8, the next horizontal layer, between the grid's M8 straps
-# (a pair of 0.8 um every 10 um).
-set routing_layers [dict get {a M2-M7 b M2-M8} $::env(REV)]
+# Signals of the top route on M2 to M7 in both revisions; M8 and M9 carry
+# the power grid only (requirements, physical design). Revision B's strip is
+# 5.9 um lower than A's (the partitions lose 13.5 um of the block's 19.4), so
+# each column offers about 120 fewer M4 and 90 fewer M6 tracks to the four
+# chains of 326 bits that cross it (see the global route adjustments below).
+set routing_layers M2-M7
 set clock_layers M4-M7
 # Regions of the strip: a south band for the port registers, configuration
 # stages and the logic of no region (about 11,000 cells, 2,200 um2 at the
@@ -107,4 +106,9 @@ set grt_reroute_after_timing_repair 1
 # columns 2 to 5 after ten extra iterations (run top-a-s7b), where four
 # chains of 326 bits cross the strip, so only the pin-access layers keep
 # tracks back.
-set grt_layer_adjustments {M2 0.45 M3 0.15}
+# B's strip has 11% fewer horizontal tracks than A's. With 45% of M2 held
+# back, B's global route on M2 to M7 cleared its overflow only after long
+# detours (41 extra iterations and 1 h 42 min in run top-b-4, more than 80
+# minutes again on the tree of top-b-8); with 30% it needs 18 iterations and
+# about 20 minutes (run top-b-10), so B offers 15% more of M2.
+set grt_layer_adjustments [dict get {a {M2 0.45 M3 0.15} b {M2 0.30 M3 0.15}} $::env(REV)]
