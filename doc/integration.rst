@@ -23,18 +23,19 @@ top die                       670 x 203.04 um           670 x 183.6 um
 partition                     72 x 147.42 um            72 x 133.92 um
 strip under the row           51.62 um                  45.68 um
 partition utilization         51.0%                     56.5%
-signal routing layers (top)   M2 to M7                  M2 to M8
+signal routing layers (top)   M2 to M7                  M2 to M7 (flow); M2 to M8 in ``top-b-9``
 ============================  ========================  ========================
 
 The outlines are those of ``top-a-s9`` (die area 136,040 um2 in
 ``signoff-top-a2``) and of the floorplan of ``top-b-8``. Partition figures
-come from ``signoff-port-a8`` and ``signoff-port-b4``. The top of B also
-routes signals on M8, between the grid's M8 strap pairs, because its strip
-is 5.9 um lower than A's (runs/pass_6.rst). The requirements give the top
-M1 to M7 and keep M8 and M9 for power, so this layout of B breaks them
-(``signoff-top-b2``, routing/top_layer, 3,302 nets) and is not for
-hand-off; the chip's own wiring stays off M2 to M9 over the block in both
-revisions. The
+come from ``signoff-port-a8`` and ``signoff-port-b4``. The only routed
+top of B (``top-b-9``, ``signoff-top-b2``) routes signals on M8 as well,
+between the grid's M8 strap pairs. The requirements give the top M1 to M7
+and keep M8 and M9 for power, so that layout breaks them (routing/top_layer,
+3,302 nets) and is not for hand-off. From the eighth pass (runs/pass_8.rst)
+the flow routes B's signals on M2 to M7 again; no route of B on those
+layers exists yet. The chip's own wiring stays off M2 to M9 over the block
+in both revisions. The
 partitions sit 4 um under the north edge, 10 um apart, with 12 um margins
 east and west (partition *i* starts at about x = 12 + 82\ *i* um). Top die
 heights are whole steps of 2.16 um.
@@ -288,6 +289,9 @@ about that share. Widths, pin positions, M9 straps, chains and netlist stay
 the same. In the shorter strip the crossbar chains did not fit on M2 to M7
 (6,362 overflowing edges in ``top-b-5``), so B's top was routed with
 signals on M8 between the grid's strap pairs (``top-b-8``, no overflow),
-which the requirements do not allow; a route of B on M2 to M7 is open. The partition
+which the requirements do not allow. With 30% of M2 held back instead of
+45%, B's global route on M2 to M7 ends without overflow (``top-b-10``), but
+its timing after repair reads -276.1 ps at SS, so a route of B on M2 to M7
+is open (runs/pass_8.rst). The partition
 of B has a 4.6 ps shorter insertion delay at SS, which the top takes from
 its view.

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, newest last. Records: ``sizing.rst``,
-``throughput.rst``, ``placement.rst``, ``cts.rst``, ``route.rst``, ``own_checks.rst``, ``first_pass.rst``, ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_5.rst``, ``pass_6.rst``, ``pass_7.rst``, ``top_ir.rst``. Timing is at SS with OCV before clock trees, and worst of SS and FF from
+``throughput.rst``, ``placement.rst``, ``cts.rst``, ``route.rst``, ``own_checks.rst``, ``first_pass.rst``, ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_5.rst``, ``pass_6.rst``, ``pass_7.rst``, ``pass_8.rst``, ``top_ir.rst``. Timing is at SS with OCV before clock trees, and worst of SS and FF from
 the tree on. Area is the core utilization (cells, taps and SRAMs over the
 core) unless the row says otherwise. Overflow and DRC count are blank where
 the stage was not reached.
@@ -1060,3 +1060,53 @@ the stage was not reached.
      -
      -
      - 6 of 6 steps pass
+   * - ``top-b-10`` probes
+     - 3ffb1ce with B's signals on M2 to M7, tree of ``top-b-8``
+     - ``mld_top`` B
+     - global route without timing (``global_route -congestion_iterations``), 4 threads each
+     -
+     -
+     -
+     - with no extra iteration 10,001 gcells over (report limit); 60 allowed: 45% of M2 held back clean after more than 80 min, 30% after 18 iterations (15 min), 20% in under 25 min
+     -
+     - M6 over the partitions counted at 4 of 9 tracks per gcell (resources 2,172,946; 3,320,802 without the partitions)
+   * - ``top-b-10``
+     - 882059b, tree of ``top-b-8`` (by hand, Makefile environment)
+     - ``mld_top`` B
+     - global route stage on M2 to M7, 30% of M2 held back, 4 threads
+     - -276.1 ps (-240.2 ps before repair)
+     - -37.9 ns
+     - -69.3 ps
+     - 0 after 17 extra iterations
+     -
+     - 1,661,103 um; 5,250 repair buffers, 4,020 hold buffers; 477 slew pins after the full route; no detailed route (timing not nearly met)
+   * - ``top-b-10`` repair probe
+     - 882059b, ``grt.odb`` of ``top-b-10``
+     - ``mld_top`` B
+     - routed again, second repair_design and setup repair, routed in full again (probe script, 4 threads)
+     - -286.2 ps (-196.5 ps when routed again)
+     - -10.4 ns
+     - -94.6 ps
+     - 0
+     -
+     - 546 buffers, 244 resized; 320 slew pins; EST-0026 on 119 nets
+   * - ``top-b-11``
+     - 3ffb1ce with the settings of 882059b (clean clone, make)
+     - ``mld_port`` B, ``mld_top`` B
+     - partition views again (byte-identical), top placement
+     -
+     -
+     -
+     -
+     -
+     - GPL-0305: overflow 0.2039 at iteration 360, then rising; ``top-b-8`` had stopped at 0.1997
+   * - ``top-b-12``
+     - 882059b (clean clone, make, 4 threads)
+     - ``mld_top`` B
+     - placement (overflow 0.22), tree, global route
+     - -230.1 ps before repair
+     - -59.2 ns
+     - -135.6 ps
+     - 0 after 12 extra iterations
+     -
+     - 38,298 cells, 68.3%, SLVT 5.6%; 2,143 hold buffers at the tree; 1,638,752 um; repair not ended at this record

@@ -41,8 +41,11 @@ LVS markers that the ECO stage's own extraction made by dropping the
 route's patches. With that fixed (70e4996), `signoff-top-b2` passes LVS
 and 24 checks, and shows what remains: B routes 3,302 signal nets on M8,
 which the requirements keep for power (the top routes on M1 to M7), and
-the M8 spacing markers come from those wires. B's top therefore needs a
-new route on M2 to M7 (runs/pass_7.rst). Records:
+the M8 spacing markers come from those wires. From 882059b the flow routes
+B on M2 to M7 again, with 30% of M2 held back in B instead of 45%: B's
+global route then ends without overflow (`top-b-10`), but reads setup
+-276.1 ps at SS after repair and the full route that follows, so no
+detailed route of B on M2 to M7 was started (runs/pass_8.rst). Records:
 runs/first_pass.rst, runs/pass_2.rst to runs/pass_7.rst, runs/top_ir.rst,
 runs/own_checks.rst and [the run table](runs/runs.rst). Integration notes
 are in doc/integration.rst. Every miss stands in `signoff/pending`.
@@ -88,7 +91,7 @@ are in doc/integration.rst. Every miss stands in `signoff/pending`.
 | `mld_top` B, hold buffers at the tree | | 1,663 with the flow's derate of the partitions' early delays (dc6e953); 644, 29 of them on host-input paths, without it | `top-b-8`; `top-b-4` (flow 05727c1) |
 | `mld_top` A, detailed route | 0 markers | 0 router markers after 12 passes (32,891 after the first; 80,757 in `top-trial`) | `top-a-s7d` (flow c28ae62) |
 | `mld_top` A, ECO reroute | 0 markers | 0 router markers after 10 passes (`top-a-s9`); in `top-a-s8` 6 M1 markers on 49 overlapping resized cells | `top-a-s9` (flow 9643557 with b0d23af), `top-a-s8` |
-| `mld_top` B, placement and global route | no overflow on M1 to M7, strip spread along the row | not met: 0 overflow only with M8 open to signals, which the requirements keep for power, 1,496,634 um, setup -79.4 ps before repair and -76.6 ps after it; 4 to 18% of the strip's cells per tenth of the row ([map](runs/mld_top-b_congestion.png)); 41 extra iterations and -1,329 ps without M8 | `top-b-8` (flow 2a146aa); `top-b-4` |
+| `mld_top` B, placement and global route | no overflow on M1 to M7, strip spread along the row | not met on M2 to M7: 0 overflow after 17 extra iterations with 30% of M2 held back, 1,661,103 um; setup -240.2 ps before repair, -276.1 ps (TNS -37.9 ns), hold -69.3 ps and 477 slew pins after repair and the full route; a second repair on that route, -286.2 ps (probe); with 45% held back 41 extra iterations and -1,329 ps (`top-b-4`); with M8 open to signals -76.6 ps after repair (`top-b-8`, breaks the requirements); 4 to 18% of the strip's cells per tenth of the row ([map](runs/mld_top-b_congestion.png)) | `top-b-10` (flow 882059b, tree of `top-b-8`, by hand); `top-b-12` (make, flow 882059b): no overflow after 12 extra iterations (13 min 33 s), 1,638,752 um, setup -230.1 ps, TNS -59.2 ns, hold -135.6 ps before repair; its repair and second route had not ended when this record was written |
 | `mld_top` A, static IR drop | 2% (share of 3%) | 1.35 / 1.69% (VDD / VSS); with the partition's 0.42%, 2.10% of 3% | `signoff-top-a4`, `ir-split-a2` |
 | flat timing across both levels, func SS / FF | 0 or better | after the first pass setup +6.6 / +272.7 ps, hold -16.9 / -18.7 ps, shift passes; after the second setup -5.3 / +250.3 ps, hold -39.7 / -44.2 ps, shift hold -39.7 / -45.2 ps | `own-checks-a3` (layout of `top-a-s9 eco_vt2`); `own-checks-a4` (layout of `top-a-s10b`, flow netlists and SPEF) |
 | partition clock arrival off the top's mean | 30 ps (ours) | A at SS: u_port1 -37.7 ps, u_port2 -36.6 ps, the others -18.5 to +2.4 ps (fails; -32.0 and -28.5 ps before the second pass moved the top's mean later); B's tree -13.6 to -7.6 ps at SS and -3.3 to +2.4 ps at FF from its targets on the placement's estimate | `own-checks-a4`, `own-checks-a3`, `top-b-8` |
@@ -156,13 +159,19 @@ supply vias and removed; and CI.
   from main (512bb3e, then cabcea6 with the SDC of dc6e953 for the second
   pass), because main's clock tree changed after A's tree stage. `make` on
   main rebuilds A from the tree stage.
-- The top of revision B routes signals on M2 to M8 (b11d202, a choice of
-  the sixth pass), while the requirements give the top M1 to M7 and keep
-  M8 and M9 for power: `signoff-top-b2` fails `routing/top_layer` on 3,302
-  nets and DRC on 1,339 M8 spacing markers. B's strip overflowed on M2 to
-  M7 (6,362 edges in `top-b-5`), so its floorplan or chains must change
-  before a route that meets the requirements; not started.
-- The top of revision B is routed (`top-b-9`) but not closed. Its route
+- The top of revision B has no route on M2 to M7, which the requirements
+  ask for (its only route, `top-b-9`, has 3,302 signal nets on M8, and
+  `signoff-top-b2` fails `routing/top_layer` and DRC on 1,339 M8 spacing
+  markers). Three attempts at global route stand (runs/pass_8.rst): 45% of
+  M2 held back (`top-b-4`, -1,329 ps before repair), 30% held back
+  (`top-b-10`, -276.1 ps after repair and the full route; `top-b-12` from
+  `make`), and a second repair on that route (-286.2 ps). The cause is the
+  strip's height: every full route after repair detours other chain links
+  over the partitions' south ends, where the global router counts 4 of 9
+  M6 tracks. A floorplan change is the next step. B's placement also
+  stopped under its target overflow by 0.0003 only and diverged when
+  rerun (`top-b-11`); it stops at 0.22 from 882059b.
+- The layout of B with signals on M8 (`top-b-9`) is not closed either. Its route
   read setup -247.0 ps at SS against -76.6 ps at global route; the ECO pass
   that repairs and routes again was not run on it (about two hours at A),
   so it went to GDS after a fill-only ECO and its threshold-voltage stage
