@@ -1110,3 +1110,13 @@ the stage was not reached.
      - 0 after 12 extra iterations
      -
      - 38,298 cells, 68.3%, SLVT 5.6%; 2,143 hold buffers at the tree; 1,638,752 um; repair not ended at this record
+   * - ``ci-19``
+     - 149319c
+     - both
+     - CI on a clean clone, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass

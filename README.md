@@ -33,7 +33,7 @@ best timing is still that of the first ECO pass with its threshold-voltage
 stage (`signoff-top-a3`: setup -15.3 ps at SS on 4 endpoints, hold met); a
 second ECO pass (`top-a-s10b`, `signoff-top-a4`) cleared the M4.W.3
 markers and halved the slew misses, but left setup at -29.0 ps and hold at
--40.8 ps. The top of B is routed to 0 router markers (`top-b-9`) and went
+-40.8 ps. The top of B was routed once, with signals on M8, to 0 router markers (`top-b-9`), and went
 to GDS without the ECO pass that repairs and routes again (fill only, then
 its threshold-voltage stage); its sign-off `signoff-top-b1` failed on
 setup (-59.8 ps), hold (-12.4 ps), slew, clocks, and on routing, DRC and
@@ -46,7 +46,7 @@ B on M2 to M7 again, with 30% of M2 held back in B instead of 45%: B's
 global route then ends without overflow (`top-b-10`), but reads setup
 -276.1 ps at SS after repair and the full route that follows, so no
 detailed route of B on M2 to M7 was started (runs/pass_8.rst). Records:
-runs/first_pass.rst, runs/pass_2.rst to runs/pass_7.rst, runs/top_ir.rst,
+runs/first_pass.rst, runs/pass_2.rst to runs/pass_8.rst, runs/top_ir.rst,
 runs/own_checks.rst and [the run table](runs/runs.rst). Integration notes
 are in doc/integration.rst. Every miss stands in `signoff/pending`.
 
