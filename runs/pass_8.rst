@@ -102,6 +102,17 @@ the slew limit, worst 728.4 ps at ``u_ld_ctrl.err_tag_mid[70]_reg/D``.
 That is not timing nearly met, so no detailed route followed; one that the
 chain started on its own was stopped at once.
 
+The demand of this route over the tracks of each gcell (``make
+congestion``'s script, ``scripts/congestion_png.py``, on ``grt.odb``;
+`map <mld_top-b10_congestion.png>`_) is highest in the stage regions of
+columns 2 to 5 under the partitions' south edges, where the guides ask for
+up to 169% of a gcell's tracks as the map counts them (all tracks, no
+obstruction), while the south band under them stays lighter; the strip's
+cells spread 3, 7, 7, 15, 17, 12, 11, 10, 13 and 6% per tenth of the row,
+west to east.
+
+.. _map <mld_top-b10_congestion.png>: mld_top-b10_congestion.png
+
 A probe then tried a second repair on the rerouted global route of
 ``top-b-10`` (probe script outside the flow, 4 threads): it routed
 ``grt.odb`` again (critical nets 10%), froze the parasitics in a SPEF as
@@ -172,7 +183,9 @@ What stays open
   partitions' south ends, where the global router counts 4 of 9 M6 tracks,
   and each full route after repair detours other links. A change of the
   floorplan (the strip's logic that is not the crossbar moved out of it, or
-  the chains' links laid over the partitions on M6 by rule) is the next
+  the chains' links laid over the partitions on M6 by rule, or stage
+  regions that reach down into the south band where no port register or
+  configuration stage sits, since the band's tracks stay lighter) is the next
   step, judged at global route; the flow's rule keeps the detailed route
   until timing is nearly met there.
 - B's only routed layout is still ``top-b-9`` (signals on M8), whose
