@@ -167,8 +167,19 @@ global route:
 
 so ``make`` reaches the same state as the hand run of ``top-b-10`` (no
 overflow, about -230 to -240 ps before repair) from committed files. Its
-repair and the full route after it had not ended when this record was
-written.
+repair and the full route after it::
+
+    repair_design:  2,924 slew violations, 5,589 buffers in 2,876 nets, 607 resized
+    repair_timing -setup (frozen SPEF): -170.8 ps to +0.5 ps, 382 resized, 8 buffers, 1 clone
+    repair_timing -hold:  2,895 endpoints, -136.1 ps to -62.1 ps, 581 hold buffers
+        [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    after the full global route again:  setup WNS -180.7 ps, TNS -11.4 ns, hold WNS -26.7 ps
+    382 pins over the slew limit, worst 912.2 ps at u_cfg.u_east_stage/_174_/A2
+
+The full route after repair again took back what repair had won, less
+than in ``top-b-10`` (-180.7 against -276.1 ps); the two runs differ in
+placement and tree, and one full route differs from the next by tens of
+picoseconds, so the difference says little about either.
 
 What stays open
 ---------------
@@ -177,7 +188,8 @@ What stays open
   stand: 45% of M2 held back (``top-b-4``: no overflow after 41 extra
   iterations, setup -1,329 ps before repair), 30% held back (``top-b-10``:
   -276.1 ps after repair and the full route), and a second repair on that
-  route (probe: -286.2 ps). ``top-b-12`` repeats the second from ``make``.
+  route (probe: -286.2 ps). ``top-b-12`` repeats the second from ``make``
+  (-180.7 ps, TNS -11.4 ns, hold -26.7 ps, the best figure).
   The cause is the strip's height: four chains of 326 bits cross every
   column on 11% fewer tracks than in A, the links then detour over the
   partitions' south ends, where the global router counts 4 of 9 M6 tracks,

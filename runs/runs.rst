@@ -1104,12 +1104,12 @@ the stage was not reached.
      - 882059b (clean clone, make, 4 threads)
      - ``mld_top`` B
      - placement (overflow 0.22), tree, global route
-     - -230.1 ps before repair
-     - -59.2 ns
-     - -135.6 ps
+     - -180.7 ps (-230.1 ps before repair)
+     - -11.4 ns
+     - -26.7 ps
      - 0 after 12 extra iterations
      -
-     - 38,298 cells, 68.3%, SLVT 5.6%; 2,143 hold buffers at the tree; 1,638,752 um; repair not ended at this record
+     - 38,298 cells, 68.3%, SLVT 5.6%; 2,143 hold buffers at the tree, 581 at global route (RSZ-0064, hold left at -62.1 ps on the frozen SPEF); 5,589 repair buffers; 1,638,752 um; 382 slew pins
    * - ``ci-19``
      - 149319c
      - both
