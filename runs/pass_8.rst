@@ -136,9 +136,13 @@ The placement of B, again
 -------------------------
 
 To check that ``make`` gives the same database as the hand run, a clean
-clone with the settings above ran ``make views LEVEL=mld_port REV=b`` and
-then the top's stages, 4 threads each (runs ``top-b-11`` and
-``top-b-12``). The partition's ECO stages ran again (eco.tcl changed in
+clone of 3ffb1ce with the settings above ran ``make views LEVEL=mld_port
+REV=b`` and then the top's stages, 4 threads each (runs ``top-b-11`` and
+``top-b-12``). The clone took ``flow/settings/mld_top.tcl`` before the
+last edit of its comment on M2's hold-back, so its settings differ from
+those of 882059b in that comment only, and ``top-b-12``'s place.tcl is
+882059b's; the Tcl values are the same. Since the digests count the
+comment, ``make`` on main runs B's top again from synthesis. The partition's ECO stages ran again (eco.tcl changed in
 70e4996) and its views came out byte-identical to main's; the top's scan
 netlist too. The top's placement did not: it followed ``top-b-8`` to
 iteration 160, its half-wire length differed in the seventh digit from

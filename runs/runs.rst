@@ -1091,7 +1091,7 @@ the stage was not reached.
      -
      - 546 buffers, 244 resized; 320 slew pins; EST-0026 on 119 nets
    * - ``top-b-11``
-     - 3ffb1ce with the settings of 882059b (clean clone, make)
+     - 3ffb1ce with the settings of 882059b but one comment (clean clone, make)
      - ``mld_port`` B, ``mld_top`` B
      - partition views again (byte-identical), top placement
      -
@@ -1101,7 +1101,7 @@ the stage was not reached.
      -
      - GPL-0305: overflow 0.2039 at iteration 360, then rising; ``top-b-8`` had stopped at 0.1997
    * - ``top-b-12``
-     - 882059b (clean clone, make, 4 threads)
+     - 882059b but one comment of the settings (clean clone, make, 4 threads)
      - ``mld_top`` B
      - placement (overflow 0.22), tree, global route
      - -180.7 ps (-230.1 ps before repair)
