@@ -78,8 +78,9 @@ Global route of B on M2 to M7 (``top-b-10``)
 --------------------------------------------
 
 The flow's global-route stage (``grt.tcl``, critical nets 10%, 4 threads)
-on the same tree database, with the settings above, run by hand with the
-Makefile's environment into its own folder:
+on the same tree database, with the settings above (those of 882059b but
+the comment on M2's hold-back), run by hand with the Makefile's environment
+into its own folder:
 
 ::
 

@@ -1071,7 +1071,7 @@ the stage was not reached.
      -
      - M6 over the partitions counted at 4 of 9 tracks per gcell (resources 2,172,946; 3,320,802 without the partitions)
    * - ``top-b-10``
-     - 882059b, tree of ``top-b-8`` (by hand, Makefile environment)
+     - 882059b but one comment of the settings, tree of ``top-b-8`` (by hand, Makefile environment)
      - ``mld_top`` B
      - global route stage on M2 to M7, 30% of M2 held back, 4 threads
      - -276.1 ps (-240.2 ps before repair)
