@@ -1120,3 +1120,13 @@ the stage was not reached.
      -
      -
      - 6 of 6 steps pass
+   * - ``ci-20``
+     - b9e646f
+     - both
+     - CI on a clean clone, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass
