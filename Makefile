@@ -141,7 +141,7 @@ $(RUN_DIR)/cts.odb: $(RUN_DIR)/cts.digest
 grt: $(RUN_DIR)/grt.odb
 
 $(RUN_DIR)/grt.digest: $(RUN_DIR)/cts.odb FORCE
-	$(call digest,$(RUN_DIR)/cts.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/grt.tcl flow/scripts/kit.tcl)
+	$(call digest,$(RUN_DIR)/cts.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/grt.tcl flow/scripts/grt_capacity.tcl flow/scripts/kit.tcl)
 
 $(RUN_DIR)/grt.odb: $(RUN_DIR)/grt.digest
 	$(OPENROAD_RUN) -log $(@D)/logs/grt.log flow/scripts/grt.tcl
@@ -169,7 +169,7 @@ ECO_REPAIR ?= 1
 export ECO_REPAIR
 
 $(RUN_DIR)/eco.digest: $(RUN_DIR)/route.odb $(PARTITION_VIEWS) FORCE
-	$(call digest,$(RUN_DIR)/route.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR))
+	$(call digest,$(RUN_DIR)/route.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco.tcl flow/scripts/grt_capacity.tcl flow/scripts/extract.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR))
 
 $(RUN_DIR)/eco.odb: $(RUN_DIR)/eco.digest
 	ECO_IN=route ECO_OUT=eco $(OPENROAD_RUN) -log $(@D)/logs/eco.log flow/scripts/eco.tcl
@@ -179,7 +179,7 @@ $(RUN_DIR)/eco.odb: $(RUN_DIR)/eco.digest
 eco_vt: $(RUN_DIR)/eco_vt.odb
 
 $(RUN_DIR)/eco_vt.digest: $(RUN_DIR)/eco.odb $(PARTITION_VIEWS) FORCE
-	$(call digest,$(RUN_DIR)/eco.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco_vt.tcl flow/scripts/kit.tcl)
+	$(call digest,$(RUN_DIR)/eco.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco_vt.tcl flow/scripts/grt_capacity.tcl flow/scripts/kit.tcl)
 
 $(RUN_DIR)/eco_vt.odb: $(RUN_DIR)/eco_vt.digest
 	VT_IN=eco VT_OUT=eco_vt $(OPENROAD_RUN) -log $(@D)/logs/eco_vt.log flow/scripts/eco_vt.tcl
@@ -193,13 +193,13 @@ eco2: $(RUN_DIR)/eco2.odb
 eco2_vt: $(RUN_DIR)/eco2_vt.odb
 
 $(RUN_DIR)/eco2.digest: $(RUN_DIR)/eco_vt.odb $(PARTITION_VIEWS) FORCE
-	$(call digest,$(RUN_DIR)/eco_vt.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR))
+	$(call digest,$(RUN_DIR)/eco_vt.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco.tcl flow/scripts/grt_capacity.tcl flow/scripts/extract.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR))
 
 $(RUN_DIR)/eco2.odb: $(RUN_DIR)/eco2.digest
 	ECO_IN=eco_vt ECO_OUT=eco2 $(OPENROAD_RUN) -log $(@D)/logs/eco2.log flow/scripts/eco.tcl
 
 $(RUN_DIR)/eco2_vt.digest: $(RUN_DIR)/eco2.odb $(PARTITION_VIEWS) FORCE
-	$(call digest,$(RUN_DIR)/eco2.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco_vt.tcl flow/scripts/kit.tcl)
+	$(call digest,$(RUN_DIR)/eco2.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco_vt.tcl flow/scripts/grt_capacity.tcl flow/scripts/kit.tcl)
 
 $(RUN_DIR)/eco2_vt.odb: $(RUN_DIR)/eco2_vt.digest
 	VT_IN=eco2 VT_OUT=eco2_vt $(OPENROAD_RUN) -log $(@D)/logs/eco2_vt.log flow/scripts/eco_vt.tcl

@@ -45,6 +45,8 @@ report_worst_slack -min
 
 # Global route follows every change from here on, so that new and moved
 # cells' nets get guides for the detailed route.
+source $::env(FLOW_DIR)/scripts/grt_capacity.tcl
+global_route_capacity
 global_route -start_incremental
 
 # Clock leaves on the routed wires (top)

@@ -66,6 +66,8 @@ foreach inst [$block getInsts] {
 # Setup: faster threshold voltage only
 # The resizer's cell swaps call the global router back, which needs its
 # incremental mode open.
+source $::env(FLOW_DIR)/scripts/grt_capacity.tcl
+global_route_capacity
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp
 

@@ -24,11 +24,8 @@ if {$::env(LEVEL) eq "mld_top"} {
     # stage to global route.
     set grt_options {-critical_nets_percentage 10}
 }
-if {[info exists grt_layer_adjustments]} {
-    foreach {layer share} $grt_layer_adjustments {
-        set_global_routing_layer_adjustment $layer $share
-    }
-}
+source $::env(FLOW_DIR)/scripts/grt_capacity.tcl
+global_route_capacity
 global_route {*}$grt_options -congestion_report_file $reports/grt_congestion.rpt -verbose
 
 # Port budgets against the built tree
