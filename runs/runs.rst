@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, newest last. Records: ``sizing.rst``,
-``throughput.rst``, ``placement.rst``, ``cts.rst``, ``route.rst``, ``own_checks.rst``, ``first_pass.rst``, ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_5.rst``, ``pass_6.rst``, ``pass_7.rst``, ``pass_8.rst``, ``top_ir.rst``. Timing is at SS with OCV before clock trees, and worst of SS and FF from
+``throughput.rst``, ``placement.rst``, ``cts.rst``, ``route.rst``, ``own_checks.rst``, ``first_pass.rst``, ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_5.rst``, ``pass_6.rst``, ``pass_7.rst``, ``pass_8.rst``, ``pass_9.rst``, ``top_ir.rst``. Timing is at SS with OCV before clock trees, and worst of SS and FF from
 the tree on. Area is the core utilization (cells, taps and SRAMs over the
 core) unless the row says otherwise. Overflow and DRC count are blank where
 the stage was not reached.
@@ -1130,3 +1130,63 @@ the stage was not reached.
      -
      -
      - 6 of 6 steps pass
+   * - ``probe-s11`` first route
+     - 882059b with an earlier form of grt_capacity.tcl, tree of ``top-b-12``
+     - ``mld_top`` B
+     - first global route only, M6 counted at 8 of 9 tracks over the partitions
+     - -176.5 ps (before repair)
+     -
+     - -122.9 ps
+     - 0 after 7 extra iterations
+     -
+     - 1,577,860 um; 3 min 18 s; 7 GRT-0113 underflow warnings (region at the east die edge)
+   * - ``probe-s11`` grt
+     - 7cf551a (grt.tcl by hand), tree of ``top-b-12``, views of ``port-b-s10``
+     - ``mld_top`` B
+     - global-route stage to ``repair_design`` and legalization (ended by the machine's restart in setup repair)
+     - -136.3 ps
+     - -16.2 ns
+     - -18.9 ps
+     - 0
+     -
+     - largest legalization displacement 6.4 um
+   * - ``port-a-s11``, ``port-b-s11``
+     - 7cf551a (make on a new machine, 4 threads; B's second ECO pass and its later stages at 10 threads)
+     - ``mld_port`` A and B
+     - synthesis to views and GDS
+     -
+     -
+     -
+     -
+     -
+     - rebuilt from committed files after the machine was replaced; signed off the same as before (next rows)
+   * - ``signoff-port-a9``
+     - layout of ``port-a-s11``; configuration of 7cf551a
+     - ``mld_port`` A
+     - signoff run
+     - +31.2 ps
+     - 0
+     - +8.8 ps (FF)
+     -
+     - 0
+     - PASS, 29 checks; IR 0.42%; 38.2 mW; the figures of ``signoff-port-a8``
+   * - ``signoff-port-b9``
+     - layout of ``port-b-s11``; configuration of 7cf551a
+     - ``mld_port`` B
+     - signoff run
+     - +42.7 ps
+     - 0
+     - +8.0 ps (FF)
+     -
+     - 0
+     - PASS, 29 checks; IR 0.42%; 38.3 mW; the figures of ``signoff-port-b4``
+   * - ``top-a-13``
+     - 7cf551a (make, 4 threads)
+     - ``mld_top`` A
+     - placement, tree, global route (stage of 12 min)
+     - -39.0 ps (-122.9 ps before repair)
+     - -0.52 ns
+     - -17.3 ps
+     - 0 after 6 extra iterations
+     -
+     - 1,558,993 um; M6 3,463,787 resources, 21.4% used; 2,022 hold buffers at the tree, 3,226 at global route; 88 repair buffers; 52 slew pins (worst 478 ps, column 0)
