@@ -63,11 +63,13 @@ but one comment of the settings), with the partition views of
   ``top-b-12``), setup -176.5 ps at SS before repair against -230.1 ps in
   ``top-b-12``, hold -122.9 ps.
 - ``probe-s11 grt``: the global-route stage by hand with the change as
-  committed (grt_capacity.tcl of 7cf551a). After ``repair_design`` and
-  legalization (largest displacement 6.4 um): setup -136.3 ps at SS, TNS
-  -16.2 ns, hold -18.9 ps, before setup and hold repair and the full route.
-  The run ended with the session's machine in setup repair, so it has no
-  final figure.
+  committed (grt_capacity.tcl of 7cf551a): setup -136.3 ps at SS, TNS
+  -16.2 ns, hold -18.9 ps, largest legalization displacement 6.4 um.
+  Its database and log were lost with the machine. Its last printed
+  figures are exactly those that ``top-b-13`` prints at the end of its
+  stage, after setup and hold repair and the route that follows (next
+  section), so it most likely ended the stage; the figures are not counted
+  twice.
 
 The worst path of the first probe starts at ``u_port7/xb_valid``, passes
 the load-slew buffers and column 7's AND4x1 gate, then column 6's and
@@ -114,3 +116,84 @@ buffer tree of fanout 110 and 42 (123 ps slew) to column 0's AND5x1, then
 column 1's and column 2's AO21x2 gates into column 2's
 ``out_payload[522]_reg``: the same kill and valid fan-out into the first
 column that limited A after its ECO passes (``signoff-top-a4``).
+
+Revision B at global route (top-b-13)
+-------------------------------------
+
+``make grt LEVEL=mld_top REV=b`` from synthesis (10 threads from the
+partition's second ECO pass on). The global-route stage took 1 h 32 min,
+1 h 6 min of it in ``repair_design``.
+
+- First route: no overflow after 7 extra iterations in 4 min 27 s,
+  1,577,860 um (1,638,752 um in ``top-b-12``); M6 3,136,490 resources
+  (2,172,946 in the eighth pass), 23.0% used. Setup -176.5 ps, TNS
+  -26.7 ns, hold -122.9 ps (``top-b-12``: -230.1 ps).
+- ``repair_design``: 2,426 slew violations, 4,532 buffers on 2,365 nets and
+  434 resizes (A: 88 buffers on 137 nets). Each buffer makes the resizer
+  ask for the new nets' parasitics, which reroutes the changed nets in the
+  incremental global route and recounts the overflow of the whole grid (a
+  stack read with gdb in the 67th minute: ``RepairDesign::makeRepeater``,
+  ``EstimateParasitics::ensureWireParasitic``,
+  ``GlobalRouter::updateDirtyRoutes``, ``FastRouteCore::getOverflow3D``);
+  that is where the stage's time goes.
+- Setup repair from -134.4 ps to +0.037 ps on 309 endpoints (221 resizes,
+  192 of them to a lower threshold voltage, 2 buffers, 1 clone); hold
+  repair from -122.0 ps to -43.2 ps with 424 buffers, where the 40% buffer
+  limit stopped it (RSZ-0064).
+- After the route that ends the incremental mode: setup -136.3 ps (TNS
+  -16.2 ns), hold -18.9 ps, 297 pins over the slew limit (worst 514.8 ps at
+  ``_11674_/B``). This is B's best figure on M2 to M7 at global route,
+  44.4 ps better than ``top-b-12`` (-180.7 ps, TNS -11.4 ns; the TNS is
+  worse, with more endpoints just short).
+
+The worst path runs along one chain from column 3 to column 6 and into
+port 3's ``fab_req_data[923]_reg``: in each column an INVx1 and an
+OAI21x1 (the chain's AND-OR stage as the synthesized netlist maps it)
+drive the link to the next column, 17 to 24 fF at 198 to 275 ps of slew,
+and the two wire buffers before the port register came from
+``repair_design``. Setup repair had brought every endpoint to +0.037 ps on
+the routes of the incremental mode, so the 136 ps are lost when the
+router ends that mode and routes the changed nets again with the rest:
+the chain links are rerouted longer where the partitions' south ends
+carry most of the demand.
+
+The congestion map of ``top-b-13``
+(`picture <mld_top-b13_congestion.png>`_, ``scripts/congestion_png.py``:
+route guides per gcell against the tracks of M2 to M7, without the
+partitions' obstructions, so a gcell over a partition shows more
+headroom than it has) shows the demand of the chain links over the south
+ends of partitions 1 to 6, heaviest in columns 3 to 6, with the worst
+gcell at 172% of its tracks by that count. The strip's cells spread 3, 8,
+6, 14, 15, 13, 12, 10, 13 and 6% per tenth of the row (``top-b-12``: 3, 7,
+7, 15, 17, 12, 11, 10, 13 and 6%).
+
+Decision
+--------
+
+-136.3 ps at global route is not nearly met, so no detailed route of B was
+started (the flow's rule: detailed routing only with no overflow and
+timing nearly met). The change stays in the flow: it is right for both
+revisions (the partitions draw nothing on M6), it gave B 44 ps at this
+stage, where it is the only change of the flow since ``top-b-12``, and it
+takes nothing from signoff's checks. A's -39.0 ps against -75.8 ps in
+``top-a-s7d`` follows many other changes of the flow since c28ae62, so it
+is not counted for this change alone. A's
+detailed route with main's flow (``make hand-off LEVEL=mld_top REV=a``, 10
+threads) was started at the end of A's global-route stage and had not
+ended when this record was written; no figure of it is used.
+
+What this pass leaves for B, in the order it would be tried:
+
+- The loss from +0.037 ps to -136.3 ps is in the route that ends the
+  incremental mode. Timing repair against that final route, with the
+  chain links' routes kept where repair left them, is the next step to
+  judge at global route; the eighth pass's second repair on the route
+  (-286.2 ps) ran with M6 halved over the partitions and before this
+  change.
+- The chain links are driven by x1 cells of the one synthesized netlist,
+  which B may not resynthesize; sizing them up is the resizer's to do and
+  is measured at global route, not assumed.
+- The repair of slew takes an hour in B because each buffer reroutes its
+  nets at once; repairing slew on the placement's estimate before the
+  first route would shorten the stage but change what is repaired, so it
+  is a change to be judged, not a speed-up.

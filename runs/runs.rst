@@ -1190,3 +1190,13 @@ the stage was not reached.
      - 0 after 6 extra iterations
      -
      - 1,558,993 um; M6 3,463,787 resources, 21.4% used; 2,022 hold buffers at the tree, 3,226 at global route; 88 repair buffers; 52 slew pins (worst 478 ps, column 0)
+   * - ``top-b-13``
+     - 7cf551a (make; 4 threads to the partition's first ECO pass, then 10)
+     - ``mld_top`` B
+     - placement, tree, global route (stage of 1 h 32 min, 1 h 6 min in ``repair_design``)
+     - -136.3 ps (-176.5 ps before repair; +0.037 ps after setup repair, before the route that ends the incremental mode)
+     - -16.2 ns
+     - -18.9 ps
+     - 0 after 7 extra iterations
+     -
+     - best figure of B on M2 to M7 at global route; 1,577,860 um; M6 3,136,490 resources, 23.0% used; 4,532 repair buffers on 2,365 nets, 424 hold buffers at global route (RSZ-0064 at -43.2 ps); 297 slew pins; strip 3 to 15% per tenth of the row (`map <mld_top-b13_congestion.png>`_)
