@@ -144,7 +144,13 @@ partition's second ECO pass on). The global-route stage took 1 h 32 min,
   -16.2 ns), hold -18.9 ps, 297 pins over the slew limit (worst 514.8 ps at
   ``_11674_/B``). This is B's best figure on M2 to M7 at global route,
   44.4 ps better than ``top-b-12`` (-180.7 ps, TNS -11.4 ns; the TNS is
-  worse, with more endpoints just short).
+  worse, with more endpoints just short). One full global route of the
+  same database differs from the next by some 80 ps on the worst path
+  (runs/pass_8.rst), so the 44 ps alone say little. The first route,
+  before any repair, is the steadier measure of the change: setup
+  -176.5 ps against -230.1 ps, TNS -26.7 ns against -59.2 ns, hold
+  -122.9 ps against -135.6 ps, 1,577,860 um against 1,638,752 um, after 7
+  extra iterations against 12.
 
 The worst path runs along one chain from column 3 to column 6 and into
 port 3's ``fab_req_data[923]_reg``: in each column an INVx1 and an
@@ -174,7 +180,9 @@ Decision
 started (the flow's rule: detailed routing only with no overflow and
 timing nearly met). The change stays in the flow: it is right for both
 revisions (the partitions draw nothing on M6), it gave B 44 ps at this
-stage, where it is the only change of the flow since ``top-b-12``, and it
+stage (within the route-to-route spread, and 54 ps and half the TNS
+before repair), where it is the only change of the flow since
+``top-b-12``, and it
 takes nothing from signoff's checks. A's -39.0 ps against -75.8 ps in
 ``top-a-s7d`` follows many other changes of the flow since c28ae62, so it
 is not counted for this change alone. A's

@@ -1200,3 +1200,13 @@ the stage was not reached.
      - 0 after 7 extra iterations
      -
      - best figure of B on M2 to M7 at global route; 1,577,860 um; M6 3,136,490 resources, 23.0% used; 4,532 repair buffers on 2,365 nets, 424 hold buffers at global route (RSZ-0064 at -43.2 ps); 297 slew pins; strip 3 to 15% per tenth of the row (`map <mld_top-b13_congestion.png>`_)
+   * - ``ci-21``
+     - 48bc455
+     - both
+     - CI on a clean clone, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass

@@ -182,7 +182,9 @@ supply vias and removed; and CI.
   `make`, -180.7 ps), and a second repair on that route (-286.2 ps). The
   global router counted 4 of the 9 M6 tracks over the partitions (its
   transition-layer rule, runs/pass_9.rst); with that given back (7cf551a)
-  B reads -136.3 ps at global route (`top-b-13`), its best figure. Setup
+  B reads -136.3 ps at global route (`top-b-13`), its best figure, though
+  within the 80 ps by which one full route differs from the next (before
+  repair -176.5 ps and TNS -26.7 ns, against -230.1 ps and -59.2 ns). Setup
   repair reaches +0.037 ps on the routes of the incremental mode, and the
   route that ends that mode takes the 136 ps back on chain links driven by
   x1 cells over the partitions' south ends; timing repair against that
