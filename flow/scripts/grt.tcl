@@ -73,6 +73,19 @@ if {$grt_reroute_after_timing_repair} {
     legalize
     file delete $out/grt_slow.spef $out/grt_fast.spef
     global_route {*}$grt_options -allow_congestion -congestion_report_file $reports/grt_congestion_timing.rpt
+    # The full route moves the crossbar chains' links that the repair had
+    # timed (B: +0.037 ps before it, -136.3 ps after, run top-b-13). A second
+    # round of slew and setup repair on that route, in the incremental mode,
+    # changes few nets, so ending the mode keeps what it wins (B: -103.1 ps
+    # to -12.9 ps, probe-s12, runs/pass_9.rst). Hold is left to the first
+    # round and the ECO stage, as in the probe.
+    estimate_parasitics -global_routing
+    report_wns
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -skip_last_gasp
+    legalize
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_second.rpt
 } else {
     global_route -start_incremental
     repair_timing -setup -skip_last_gasp
