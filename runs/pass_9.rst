@@ -139,8 +139,12 @@ partition's second ECO pass on). The global-route stage took 1 h 32 min,
 - Setup repair from -134.4 ps to +0.037 ps on 309 endpoints (221 resizes,
   192 of them to a lower threshold voltage, 2 buffers, 1 clone); hold
   repair from -122.0 ps to -43.2 ps with 424 buffers, where the 40% buffer
-  limit stopped it (RSZ-0064).
-- After the route that ends the incremental mode: setup -136.3 ps (TNS
+  limit stopped it (RSZ-0064). At the top both run on the first route's
+  parasitics frozen in a SPEF, with new nets estimated from placement
+  (``grt_reroute_after_timing_repair``, set since ``top-a-s7c`` because
+  hold repair in the incremental mode did not end), and a full global
+  route follows them.
+- After that full route: setup -136.3 ps (TNS
   -16.2 ns), hold -18.9 ps, 297 pins over the slew limit (worst 514.8 ps at
   ``_11674_/B``). This is B's best figure on M2 to M7 at global route,
   44.4 ps better than ``top-b-12`` (-180.7 ps, TNS -11.4 ns; the TNS is
@@ -158,10 +162,10 @@ OAI21x1 (the chain's AND-OR stage as the synthesized netlist maps it)
 drive the link to the next column, 17 to 24 fF at 198 to 275 ps of slew,
 and the two wire buffers before the port register came from
 ``repair_design``. Setup repair had brought every endpoint to +0.037 ps on
-the routes of the incremental mode, so the 136 ps are lost when the
-router ends that mode and routes the changed nets again with the rest:
-the chain links are rerouted longer where the partitions' south ends
-carry most of the demand.
+the first route's frozen parasitics, so the 136 ps are lost in the full
+route that follows, which routes every net again: the chain links are
+rerouted longer where the partitions' south ends carry most of the
+demand.
 
 The congestion map of ``top-b-13``
 (`picture <mld_top-b13_congestion.png>`_, ``scripts/congestion_png.py``:
@@ -173,31 +177,94 @@ gcell at 172% of its tracks by that count. The strip's cells spread 3, 8,
 6, 14, 15, 13, 12, 10, 13 and 6% per tenth of the row (``top-b-12``: 3, 7,
 7, 15, 17, 12, 11, 10, 13 and 6%).
 
+A second repair on the full route (probe-s12)
+---------------------------------------------
+
+A probe (a script of its own, not part of the flow; 4 threads) read
+``top-b-13``'s ``grt.odb`` with the flow's layers, capacities and
+constraints, routed it globally again in full as ``grt.tcl`` does, and then
+repaired once more in the incremental mode: ``repair_design`` with the
+stage's 10% margins and ``repair_timing -setup``, then legalization and
+the end of the incremental mode. It did not repair hold and did not write
+a database::
+
+    routed again in full:  1,640,653 um, setup WNS -103.1 ps, TNS -11.1 ns, hold -15.2 ps
+    repair_design:  455 slew violations, 766 buffers in 450 nets, 54 resized
+    repair_timing -setup:  376 endpoints, -89.2 ps to +0.8 ps, 337 resized (290 to a lower
+                           threshold voltage), 2 buffers, 6 removed, 2 pin swaps
+    legalization:  largest displacement 2.8 um
+    after the end of the incremental mode:  setup WNS -12.9 ps, TNS -13.3 ps, hold -15.2 ps,
+                                            14 pins over the slew limit (worst 347.4 ps)
+
+Two things follow. The same database routed again in a fresh session
+reads -103.1 ps where the stage had ended at -136.3 ps, one more measure
+of the spread between full routes. And the second repair keeps what it
+wins: it works in the incremental mode, which reroutes only the nets it
+changes (766 buffers and 337 cells, where the stage's first repair
+inserted 4,532 buffers and resized 655 cells), so the chain links stay
+where repair left them (-12.9 ps against +0.8 ps before), where the stage
+routes every net again after its repair. The eighth pass's second repair ended
+with a full route instead (-286.2 ps), which moved every link again. The
+worst path left is the kind seen before: ``u_port0/xb_kill`` through its
+buffer tree to column 0's AND4x1, then column 1's to column 3's AO21x1
+gates, with column 2's AO21x1 driving 19.8 fF at 310.5 ps of slew.
+
+The second round in the flow (5222352, top-a-14)
+------------------------------------------------
+
+``grt.tcl`` now runs, at the top, after the full route that follows the
+first repair: ``repair_design`` with the same margins and ``repair_timing
+-setup`` in the incremental mode, legalization and the end of that mode,
+the steps of ``probe-s12``. Hold is left to the first round and to the
+ECO stage, as in the probe. ``make grt LEVEL=mld_top REV=a`` (4 threads,
+as ``top-a-13``) then ran the global-route stage of A again from the same
+tree. The partition's global-route stage ran again too, since the digest
+counts grt.tcl; its database came out byte-identical, so nothing after it
+ran. The stage took 13 minutes::
+
+    after the full route (as top-a-13):  setup WNS -39.0 ps, hold -17.3 ps
+    second repair_design:  81 slew violations, 9 buffers in 80 nets, 1 resized
+    second repair_timing -setup:  37 endpoints, -39.0 ps to +0.13 ps, 75 resized (71 to a lower
+                                  threshold voltage)
+    legalization:  largest displacement 0.3 um
+    at the end of the stage:  setup WNS +0.13 ps (TNS 0), hold -17.3 ps,
+                              9 pins over the slew limit (worst 328.4 ps, u_cfg.u_east_stage)
+
+Setup at A's global route is met for the first time after the full route
+(``top-a-s7d``: -75.8 ps; ``top-a-13``: -39.0 ps). B's stage with the
+second round has not been run with ``make``: its first round alone takes
+about 1 h 30 min, longer than this session had left. Its figure is the
+probe's -12.9 ps, on a route that differs from the stage's own.
+
 Decision
 --------
 
--136.3 ps at global route is not nearly met, so no detailed route of B was
-started (the flow's rule: detailed routing only with no overflow and
-timing nearly met). The change stays in the flow: it is right for both
+-136.3 ps at the end of the flow's global-route stage of 7cf551a is not
+nearly met, so no detailed route of B was started from it (the flow's
+rule: detailed routing only with no overflow and timing nearly met). The
+probe's -12.9 ps is nearly met; its steps are in the flow from 5222352,
+and B's stage is to be run with them before its detailed route. No
+detailed route of A was started either: with A met at global route, its
+route (about 3 h 20 min) and ECO stages would not have ended in the
+session. A's detailed route with the flow of 7cf551a (``make hand-off
+LEVEL=mld_top REV=a``, 10 threads), started after ``top-a-13``, was
+stopped by hand after 1 h 34 min when grt.tcl changed; no figure of it is
+used.
+
+The M6 change stays in the flow: it is right for both
 revisions (the partitions draw nothing on M6), it gave B 44 ps at this
 stage (within the route-to-route spread, and 54 ps and half the TNS
 before repair), where it is the only change of the flow since
 ``top-b-12``, and it
 takes nothing from signoff's checks. A's -39.0 ps against -75.8 ps in
 ``top-a-s7d`` follows many other changes of the flow since c28ae62, so it
-is not counted for this change alone. A's
-detailed route with main's flow (``make hand-off LEVEL=mld_top REV=a``, 10
-threads) was started at the end of A's global-route stage and had not
-ended when this record was written; no figure of it is used.
+is not counted for this change alone.
 
-What this pass leaves for B, in the order it would be tried:
+What this pass leaves, in the order it would be tried:
 
-- The loss from +0.037 ps to -136.3 ps is in the route that ends the
-  incremental mode. Timing repair against that final route, with the
-  chain links' routes kept where repair left them, is the next step to
-  judge at global route; the eighth pass's second repair on the route
-  (-286.2 ps) ran with M6 halved over the partitions and before this
-  change.
+- ``make grt LEVEL=mld_top REV=b`` with the second round (5222352), judged
+  at global route; then B's detailed route on M2 to M7, its ECO stages and
+  sign-off, and the same for A from ``top-a-14``.
 - The chain links are driven by x1 cells of the one synthesized netlist,
   which B may not resynthesize; sizing them up is the resizer's to do and
   is measured at global route, not assumed.

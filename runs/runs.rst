@@ -1194,7 +1194,7 @@ the stage was not reached.
      - 7cf551a (make; 4 threads to the partition's first ECO pass, then 10)
      - ``mld_top`` B
      - placement, tree, global route (stage of 1 h 32 min, 1 h 6 min in ``repair_design``)
-     - -136.3 ps (-176.5 ps before repair; +0.037 ps after setup repair, before the route that ends the incremental mode)
+     - -136.3 ps (-176.5 ps before repair; +0.037 ps after setup repair on the first route's frozen parasitics, before the full route that follows)
      - -16.2 ns
      - -18.9 ps
      - 0 after 7 extra iterations
@@ -1210,3 +1210,23 @@ the stage was not reached.
      -
      -
      - 6 of 6 steps pass
+   * - ``probe-s12``
+     - 401faad, probe script outside the flow, ``grt.odb`` of ``top-b-13``, 4 threads
+     - ``mld_top`` B
+     - global route again in full, then a second ``repair_design`` and setup repair in the incremental mode and its end (no hold repair, no database written)
+     - -12.9 ps (-103.1 ps after the full route, before the second repair)
+     - -13.3 ps
+     - -15.2 ps
+     - 0
+     -
+     - 766 buffers in 450 nets, 337 resized; 14 slew pins (worst 347.4 ps); 1,640,653 um
+   * - ``top-a-14``
+     - 5222352 (make, 4 threads; tree of ``top-a-13``)
+     - ``mld_top`` A
+     - global route with the second round of slew and setup repair (stage of 13 min)
+     - +0.13 ps (-39.0 ps after the full route, before the second round)
+     - 0
+     - -17.3 ps
+     - 0 after 6 extra iterations
+     -
+     - second round: 9 buffers in 80 nets, 76 resized; 9 slew pins (worst 328.4 ps, ``u_cfg.u_east_stage``); the partition's global route ran again and came out byte-identical

@@ -55,8 +55,13 @@ the flow. On a new machine both partitions were rebuilt from the committed
 files and sign off again with the same figures (`signoff-port-a9`,
 `signoff-port-b9`); A's top reads -39.0 ps at global route after repair and
 the full route (`top-a-13`, against -75.8 ps in `top-a-s7d`); B's top
-reads -136.3 ps after repair and the route that follows (`top-b-13`,
-against -180.7 ps in `top-b-12`), still too far for a detailed route. Records:
+reads -136.3 ps after repair and the full route that follows (`top-b-13`,
+against -180.7 ps in `top-b-12`), still too far for a detailed route. A
+second round of slew and setup repair in the incremental mode after that
+full route (flow 5222352) meets setup at A's global route (+0.13 ps, hold
+-17.3 ps, `top-a-14`) and took B to -12.9 ps by hand (`probe-s12`); B's
+stage has not yet run with it, and neither top has been routed in detail
+with it. Records:
 runs/first_pass.rst, runs/pass_2.rst to runs/pass_9.rst, runs/top_ir.rst,
 runs/own_checks.rst and [the run table](runs/runs.rst). Integration notes
 are in doc/integration.rst. Every miss stands in `signoff/pending`.
@@ -98,11 +103,12 @@ are in doc/integration.rst. Every miss stands in `signoff/pending`.
 | partition clock arrival off the top's mean, B | 30 ps (ours) | -9.4 to +5.8 ps at SS, -6.2 to +6.9 ps at FF (pass) | `own-checks-b1` |
 | `mld_top` A, global route of the chain crossbar | no overflow, strip spread along the row | 0 overflow with 45% of M2 and 15% of M3 held back; 4 to 17% of the strip's cells per tenth of the row ([map](runs/mld_top-a_congestion.png)) | `top-a-s7d` (flow c28ae62, RTL 3bcdc16) |
 | `mld_top` A, setup / hold WNS at global route | 0 or better | with M6 counted at its tracks over the partitions: -122.9 ps before repair, +1.1 ps after setup repair, -39.0 ps (TNS -0.52 ns), hold -17.3 ps and 52 slew pins after the full reroute that follows; before (flow c28ae62): +0.015 ps after repair, -75.8 ps (TNS -1.51 ns) and hold -61.9 ps after the full reroute | `top-a-13` (make, flow 7cf551a); `top-a-s7d` |
+| `mld_top` A, setup / hold WNS at global route with the second round of repair | 0 or better | setup +0.13 ps (TNS 0), hold -17.3 ps, 9 slew pins (worst 328.4 ps) at the end of the stage | `top-a-14` (make, flow 5222352) |
 | `mld_top` A, hold buffers | what the worked host-input path explains | 5,892 (1,671 at the tree, 4,221 at global route), 1,930 of them on host-input paths; explained by the partitions' clock branches (host inputs keep 4 to 6 ps of hold slack at FF with a partition on the top's mean) | `top-a-s7d`, runs/pass_5.rst |
 | `mld_top` B, hold buffers at the tree | | 1,663 with the flow's derate of the partitions' early delays (dc6e953); 644, 29 of them on host-input paths, without it | `top-b-8`; `top-b-4` (flow 05727c1) |
 | `mld_top` A, detailed route | 0 markers | 0 router markers after 12 passes (32,891 after the first; 80,757 in `top-trial`) | `top-a-s7d` (flow c28ae62) |
 | `mld_top` A, ECO reroute | 0 markers | 0 router markers after 10 passes (`top-a-s9`); in `top-a-s8` 6 M1 markers on 49 overlapping resized cells | `top-a-s9` (flow 9643557 with b0d23af), `top-a-s8` |
-| `mld_top` B, placement and global route | no overflow on M1 to M7, strip spread along the row | not met on M2 to M7: 0 overflow after 17 extra iterations with 30% of M2 held back, 1,661,103 um; setup -240.2 ps before repair, -276.1 ps (TNS -37.9 ns), hold -69.3 ps and 477 slew pins after repair and the full route; a second repair on that route, -286.2 ps (probe); with 45% held back 41 extra iterations and -1,329 ps (`top-b-4`); with M8 open to signals -76.6 ps after repair (`top-b-8`, breaks the requirements); 3 to 17% of the strip's cells per tenth of the row ([map](runs/mld_top-b10_congestion.png); M2 to M7 with no extra iteration in `top-b-5`: [map](runs/mld_top-b_congestion.png)) | `top-b-10` (flow 882059b but one comment of the settings, tree of `top-b-8`, by hand); `top-b-12` (make, flow 882059b but one comment of the settings): no overflow after 12 extra iterations (13 min 33 s), 1,638,752 um, setup -230.1 ps before repair, -180.7 ps (TNS -11.4 ns), hold -26.7 ps and 382 slew pins after repair and the full route; `top-b-13` (make, flow 7cf551a, M6 counted at its tracks over the partitions): no overflow after 7 extra iterations, 1,577,860 um, setup -176.5 ps before repair, +0.037 ps after setup repair, -136.3 ps (TNS -16.2 ns), hold -18.9 ps and 297 slew pins after the route that ends the incremental mode (best figure; [map](runs/mld_top-b13_congestion.png)) |
+| `mld_top` B, placement and global route | no overflow on M1 to M7, strip spread along the row | not met on M2 to M7: 0 overflow after 17 extra iterations with 30% of M2 held back, 1,661,103 um; setup -240.2 ps before repair, -276.1 ps (TNS -37.9 ns), hold -69.3 ps and 477 slew pins after repair and the full route; a second repair on that route, -286.2 ps (probe); with 45% held back 41 extra iterations and -1,329 ps (`top-b-4`); with M8 open to signals -76.6 ps after repair (`top-b-8`, breaks the requirements); 3 to 17% of the strip's cells per tenth of the row ([map](runs/mld_top-b10_congestion.png); M2 to M7 with no extra iteration in `top-b-5`: [map](runs/mld_top-b_congestion.png)) | `top-b-10` (flow 882059b but one comment of the settings, tree of `top-b-8`, by hand); `top-b-12` (make, flow 882059b but one comment of the settings): no overflow after 12 extra iterations (13 min 33 s), 1,638,752 um, setup -230.1 ps before repair, -180.7 ps (TNS -11.4 ns), hold -26.7 ps and 382 slew pins after repair and the full route; `top-b-13` (make, flow 7cf551a, M6 counted at its tracks over the partitions): no overflow after 7 extra iterations, 1,577,860 um, setup -176.5 ps before repair, +0.037 ps after setup repair, -136.3 ps (TNS -16.2 ns), hold -18.9 ps and 297 slew pins after the full route that follows repair ([map](runs/mld_top-b13_congestion.png)); a second round of slew and setup repair in the incremental mode on that database, by hand: -12.9 ps (TNS -13.3 ps), hold -15.2 ps, 14 slew pins (`probe-s12`, best figure; the flow has it from 5222352, not yet run on B) |
 | `mld_top` A, static IR drop | 2% (share of 3%) | 1.35 / 1.69% (VDD / VSS); with the partition's 0.42%, 2.10% of 3% | `signoff-top-a4`, `ir-split-a2` |
 | flat timing across both levels, func SS / FF | 0 or better | after the first pass setup +6.6 / +272.7 ps, hold -16.9 / -18.7 ps, shift passes; after the second setup -5.3 / +250.3 ps, hold -39.7 / -44.2 ps, shift hold -39.7 / -45.2 ps | `own-checks-a3` (layout of `top-a-s9 eco_vt2`); `own-checks-a4` (layout of `top-a-s10b`, flow netlists and SPEF) |
 | partition clock arrival off the top's mean | 30 ps (ours) | A at SS: u_port1 -37.7 ps, u_port2 -36.6 ps, the others -18.5 to +2.4 ps (fails; -32.0 and -28.5 ps before the second pass moved the top's mean later); B's tree -13.6 to -7.6 ps at SS and -3.3 to +2.4 ps at FF from its targets on the placement's estimate | `own-checks-a4`, `own-checks-a3`, `top-b-8` |
@@ -153,7 +159,9 @@ supply vias and removed; and CI.
   were lost with the machine that built them (the build folder is not
   kept in the repository); `make` on main rebuilt A's top from synthesis
   to global route in `top-a-13` (-39.0 ps after repair and the route that
-  follows), and its detailed route had not ended at this commit.
+  follows), and with the second round of repair of 5222352 A's global
+  route meets setup (`top-a-14`: +0.13 ps, hold -17.3 ps). A's detailed
+  route, ECO and sign-off on that flow have not been run.
 - Clocks of A: the port-register and `apb_clk` figures of the second pass
   are in the table; the flat clock-level check fails on `u_port1` and
   `u_port2` (the old single clock branches of A's tree, which was not
@@ -185,10 +193,12 @@ supply vias and removed; and CI.
   B reads -136.3 ps at global route (`top-b-13`), its best figure, though
   within the 80 ps by which one full route differs from the next (before
   repair -176.5 ps and TNS -26.7 ns, against -230.1 ps and -59.2 ns). Setup
-  repair reaches +0.037 ps on the routes of the incremental mode, and the
-  route that ends that mode takes the 136 ps back on chain links driven by
-  x1 cells over the partitions' south ends; timing repair against that
-  final route is the next step to judge, then the floorplan. B's placement also
+  repair reaches +0.037 ps on the first route's parasitics, and the full
+  route that follows takes the 136 ps back on chain links driven by x1
+  cells over the partitions' south ends. A second round of repair in the
+  incremental mode on that route took B to -12.9 ps by hand (`probe-s12`);
+  the flow has it from 5222352, and B's global-route stage is to be run
+  with it before B's detailed route. B's placement also
   stopped under its target overflow by 0.0003 only and diverged when
   rerun (`top-b-11`); it stops at 0.22 from 882059b.
 - The layout of B with signals on M8 (`top-b-9`) is not closed either. Its route
