@@ -230,6 +230,12 @@ ran. The stage took 13 minutes::
     at the end of the stage:  setup WNS +0.13 ps (TNS 0), hold -17.3 ps,
                               9 pins over the slew limit (worst 328.4 ps, u_cfg.u_east_stage)
 
+The congestion map of ``top-a-14`` (`picture <mld_top-a14_congestion.png>`_,
+made the same way as B's) keeps the chains' demand in the strip, with
+little over the partitions' south ends; the worst gcell is at 131% of its
+tracks by the map's count, and the strip's cells spread 4, 8, 6, 14, 16,
+13, 12, 8, 14 and 5% per tenth of the row.
+
 Setup at A's global route is met for the first time after the full route
 (``top-a-s7d``: -75.8 ps; ``top-a-13``: -39.0 ps). B's stage with the
 second round has not been run with ``make``: its first round alone takes

@@ -1229,4 +1229,4 @@ the stage was not reached.
      - -17.3 ps
      - 0 after 6 extra iterations
      -
-     - second round: 9 buffers in 80 nets, 76 resized; 9 slew pins (worst 328.4 ps, ``u_cfg.u_east_stage``); the partition's global route ran again and came out byte-identical
+     - second round: 9 buffers in 80 nets, 76 resized; 9 slew pins (worst 328.4 ps, ``u_cfg.u_east_stage``); the partition's global route ran again and came out byte-identical; strip 4 to 16% per tenth of the row (`map <mld_top-a14_congestion.png>`_)
