@@ -1230,3 +1230,13 @@ the stage was not reached.
      - 0 after 6 extra iterations
      -
      - second round: 9 buffers in 80 nets, 76 resized; 9 slew pins (worst 328.4 ps, ``u_cfg.u_east_stage``); the partition's global route ran again and came out byte-identical; strip 4 to 16% per tenth of the row (`map <mld_top-a14_congestion.png>`_)
+   * - ``ci-22``
+     - 13ce01c
+     - both
+     - CI on a clean clone, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass
