@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, newest last. Records: ``sizing.rst``,
-``throughput.rst``, ``placement.rst``, ``cts.rst``, ``route.rst``, ``own_checks.rst``, ``first_pass.rst``, ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_5.rst``, ``pass_6.rst``, ``pass_7.rst``, ``pass_8.rst``, ``pass_9.rst``, ``top_ir.rst``. Timing is at SS with OCV before clock trees, and worst of SS and FF from
+``throughput.rst``, ``placement.rst``, ``cts.rst``, ``route.rst``, ``own_checks.rst``, ``first_pass.rst``, ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_5.rst``, ``pass_6.rst``, ``pass_7.rst``, ``pass_8.rst``, ``pass_9.rst``, ``pass_10.rst``, ``top_ir.rst``. Timing is at SS with OCV before clock trees, and worst of SS and FF from
 the tree on. Area is the core utilization (cells, taps and SRAMs over the
 core) unless the row says otherwise. Overflow and DRC count are blank where
 the stage was not reached.
@@ -1240,3 +1240,33 @@ the stage was not reached.
      -
      -
      - 6 of 6 steps pass
+   * - ``top-b-14``
+     - 5222352 (make, 3 threads; tree of ``top-b-13``)
+     - ``mld_top`` B
+     - global route with the second round of slew and setup repair (run of 1 h 32 min)
+     - -68.5 ps (-136.3 ps after the full route, as ``top-b-13``; +0.040 ps on the resizer's estimate before the end of the incremental mode)
+     - -0.23 ns
+     - -18.9 ps
+     - 0
+     -
+     - second round: 774 buffers in 461 nets, 56 resized for slew, 376 resized for setup; 40 slew pins (worst 414.9 ps, column 5's stage); first route and first round equal to ``top-b-13``
+   * - ``top-a-15``
+     - 5222352 (make, 12 threads; global route of ``top-a-14``)
+     - ``mld_top`` A
+     - detailed route (2 h 7 min), ECO stage
+     - -135.5 ps after the detailed route (extracted, ECO stage's first report)
+     - -14.95 ns
+     - -20.7 ps
+     -
+     - 0 router markers
+     - ECO: 896 cells added, 717 resized, 3,251 nets touched; setup repair to +9.9 ps and hold to +3.0 ps on the extracted wires before its full reroute
+   * - ``probe-s13``
+     - 5222352, probe scripts outside the flow, 1 to 3 threads
+     - ``mld_top`` A
+     - the 30 worst endpoints of ``top-a-15``'s route, and every tenth signal net, estimated on ``top-a-14``'s global route and extracted on ``top-a-15``'s route
+     - +6.2 ps estimated, -135.5 ps extracted (worst path)
+     -
+     -
+     -
+     -
+     - extracted over estimated wire capacitance 1.096 on 5,235 nets (M4 1.16, M6 1.15 by main layer); the 30 paths' stage loads 1.11 and wire delays 1.35

@@ -59,10 +59,20 @@ reads -136.3 ps after repair and the full route that follows (`top-b-13`,
 against -180.7 ps in `top-b-12`), still too far for a detailed route. A
 second round of slew and setup repair in the incremental mode after that
 full route (flow 5222352) meets setup at A's global route (+0.13 ps, hold
--17.3 ps, `top-a-14`) and took B to -12.9 ps by hand (`probe-s12`); B's
-stage has not yet run with it, and neither top has been routed in detail
-with it. Records:
-runs/first_pass.rst, runs/pass_2.rst to runs/pass_9.rst, runs/top_ir.rst,
+-17.3 ps, `top-a-14`) and took B to -12.9 ps by hand (`probe-s12`). The
+tenth pass (runs/pass_10.rst) ran B's stage with it through make
+(`top-b-14`: -68.5 ps, TNS -0.23 ns, hold -18.9 ps, no overflow) and took
+A from `top-a-14` through detailed route (0 router markers), one repairing
+ECO pass and sign-off (`top-a-15`, `signoff-top-a5`): the extraction of
+the route read -135.5 ps where global route had read +0.13 ps, the ECO's
+repair reached +9.9 ps and +3.0 ps hold, and its reroute took 83 ps of
+setup and 85 ps of hold back (final stage: -47.8 ps, hold -81.8 ps at SS).
+Probes of that pass (`probe-s13`) found the causes: global route's
+estimate reads the chains' M4 and M6 wires about 15% low in capacitance,
+the ECO's repairs time the nets that they make without wires, and the
+ECO's clock step strips the extraction of the net that it edits, so that
+it put eight delay buffers (156 ps) where it meant 28.6 ps. Records:
+runs/first_pass.rst, runs/pass_2.rst to runs/pass_10.rst, runs/top_ir.rst,
 runs/own_checks.rst and [the run table](runs/runs.rst). Integration notes
 are in doc/integration.rst. Every miss stands in `signoff/pending`.
 
@@ -104,11 +114,12 @@ are in doc/integration.rst. Every miss stands in `signoff/pending`.
 | `mld_top` A, global route of the chain crossbar | no overflow, strip spread along the row | 0 overflow with 45% of M2 and 15% of M3 held back; 4 to 17% of the strip's cells per tenth of the row ([map](runs/mld_top-a_congestion.png)) | `top-a-s7d` (flow c28ae62, RTL 3bcdc16) |
 | `mld_top` A, setup / hold WNS at global route | 0 or better | with M6 counted at its tracks over the partitions: -122.9 ps before repair, +1.1 ps after setup repair, -39.0 ps (TNS -0.52 ns), hold -17.3 ps and 52 slew pins after the full reroute that follows; before (flow c28ae62): +0.015 ps after repair, -75.8 ps (TNS -1.51 ns) and hold -61.9 ps after the full reroute | `top-a-13` (make, flow 7cf551a); `top-a-s7d` |
 | `mld_top` A, setup / hold WNS at global route with the second round of repair | 0 or better | setup +0.13 ps (TNS 0), hold -17.3 ps, 9 slew pins (worst 328.4 ps) at the end of the stage | `top-a-14` (make, flow 5222352) |
+| `mld_top` A, setup / hold WNS after detailed route, extracted | 0 or better | -135.5 ps (TNS -14.95 ns), hold -20.7 ps, 0 router markers; global route's estimate on the same paths +6.2 ps (wire capacitance 15 to 16% low on M4 and M6) | `top-a-15` (make, flow 5222352, 12 threads), `probe-s13` |
 | `mld_top` A, hold buffers | what the worked host-input path explains | 5,892 (1,671 at the tree, 4,221 at global route), 1,930 of them on host-input paths; explained by the partitions' clock branches (host inputs keep 4 to 6 ps of hold slack at FF with a partition on the top's mean) | `top-a-s7d`, runs/pass_5.rst |
 | `mld_top` B, hold buffers at the tree | | 1,663 with the flow's derate of the partitions' early delays (dc6e953); 644, 29 of them on host-input paths, without it | `top-b-8`; `top-b-4` (flow 05727c1) |
 | `mld_top` A, detailed route | 0 markers | 0 router markers after 12 passes (32,891 after the first; 80,757 in `top-trial`) | `top-a-s7d` (flow c28ae62) |
 | `mld_top` A, ECO reroute | 0 markers | 0 router markers after 10 passes (`top-a-s9`); in `top-a-s8` 6 M1 markers on 49 overlapping resized cells | `top-a-s9` (flow 9643557 with b0d23af), `top-a-s8` |
-| `mld_top` B, placement and global route | no overflow on M1 to M7, strip spread along the row | not met on M2 to M7: 0 overflow after 17 extra iterations with 30% of M2 held back, 1,661,103 um; setup -240.2 ps before repair, -276.1 ps (TNS -37.9 ns), hold -69.3 ps and 477 slew pins after repair and the full route; a second repair on that route, -286.2 ps (probe); with 45% held back 41 extra iterations and -1,329 ps (`top-b-4`); with M8 open to signals -76.6 ps after repair (`top-b-8`, breaks the requirements); 3 to 17% of the strip's cells per tenth of the row ([map](runs/mld_top-b10_congestion.png); M2 to M7 with no extra iteration in `top-b-5`: [map](runs/mld_top-b_congestion.png)) | `top-b-10` (flow 882059b but one comment of the settings, tree of `top-b-8`, by hand); `top-b-12` (make, flow 882059b but one comment of the settings): no overflow after 12 extra iterations (13 min 33 s), 1,638,752 um, setup -230.1 ps before repair, -180.7 ps (TNS -11.4 ns), hold -26.7 ps and 382 slew pins after repair and the full route; `top-b-13` (make, flow 7cf551a, M6 counted at its tracks over the partitions): no overflow after 7 extra iterations, 1,577,860 um, setup -176.5 ps before repair, +0.037 ps after setup repair, -136.3 ps (TNS -16.2 ns), hold -18.9 ps and 297 slew pins after the full route that follows repair ([map](runs/mld_top-b13_congestion.png)); a second round of slew and setup repair in the incremental mode on that database, by hand: -12.9 ps (TNS -13.3 ps), hold -15.2 ps, 14 slew pins (`probe-s12`, best figure; the flow has it from 5222352, not yet run on B) |
+| `mld_top` B, placement and global route | no overflow on M1 to M7, strip spread along the row | not met on M2 to M7: 0 overflow after 17 extra iterations with 30% of M2 held back, 1,661,103 um; setup -240.2 ps before repair, -276.1 ps (TNS -37.9 ns), hold -69.3 ps and 477 slew pins after repair and the full route; a second repair on that route, -286.2 ps (probe); with 45% held back 41 extra iterations and -1,329 ps (`top-b-4`); with M8 open to signals -76.6 ps after repair (`top-b-8`, breaks the requirements); 3 to 17% of the strip's cells per tenth of the row ([map](runs/mld_top-b10_congestion.png); M2 to M7 with no extra iteration in `top-b-5`: [map](runs/mld_top-b_congestion.png)) | `top-b-10` (flow 882059b but one comment of the settings, tree of `top-b-8`, by hand); `top-b-12` (make, flow 882059b but one comment of the settings): no overflow after 12 extra iterations (13 min 33 s), 1,638,752 um, setup -230.1 ps before repair, -180.7 ps (TNS -11.4 ns), hold -26.7 ps and 382 slew pins after repair and the full route; `top-b-13` (make, flow 7cf551a, M6 counted at its tracks over the partitions): no overflow after 7 extra iterations, 1,577,860 um, setup -176.5 ps before repair, +0.037 ps after setup repair, -136.3 ps (TNS -16.2 ns), hold -18.9 ps and 297 slew pins after the full route that follows repair ([map](runs/mld_top-b13_congestion.png)); a second round of slew and setup repair in the incremental mode on that database, by hand: -12.9 ps (TNS -13.3 ps), hold -15.2 ps, 14 slew pins (`probe-s12`, best figure, by hand); the same round in the flow (make, 5222352): -68.5 ps (TNS -0.23 ns), hold -18.9 ps, 40 slew pins, no overflow (`top-b-14`) |
 | `mld_top` A, static IR drop | 2% (share of 3%) | 1.35 / 1.69% (VDD / VSS); with the partition's 0.42%, 2.10% of 3% | `signoff-top-a4`, `ir-split-a2` |
 | flat timing across both levels, func SS / FF | 0 or better | after the first pass setup +6.6 / +272.7 ps, hold -16.9 / -18.7 ps, shift passes; after the second setup -5.3 / +250.3 ps, hold -39.7 / -44.2 ps, shift hold -39.7 / -45.2 ps | `own-checks-a3` (layout of `top-a-s9 eco_vt2`); `own-checks-a4` (layout of `top-a-s10b`, flow netlists and SPEF) |
 | partition clock arrival off the top's mean | 30 ps (ours) | A at SS: u_port1 -37.7 ps, u_port2 -36.6 ps, the others -18.5 to +2.4 ps (fails; -32.0 and -28.5 ps before the second pass moved the top's mean later); B's tree -13.6 to -7.6 ps at SS and -3.3 to +2.4 ps at FF from its targets on the placement's estimate | `own-checks-a4`, `own-checks-a3`, `top-b-8` |
