@@ -189,10 +189,14 @@ The causes found, in the order they would be fixed:
 
 - The ECO stage's clock step measures each delay buffer in a session
   where its first edit strips the feed net's extraction
-  (``probe-s13 clk``). The number of buffers has to come from a measure
-  that the edit does not change: the leaf's shortfall divided by one delay
-  buffer's delay at a routed load, with the feed net's extraction kept
-  (the buffer takes the leaf driver's place on it, at the same spot).
+  (``probe-s13 clk``). From the commit after this record's first commit,
+  eco.tcl reads each leaf's shortfall once, before any edit, and sets the
+  number of buffers from one delay buffer's delay at a routed load (16.5 ps
+  at SS, 9.8 ps at FF, the final stage of ``top-a-15``): leaf 30 would get
+  2 buffers, not 8. That change has not yet run in a layout. The repairs
+  that follow the step in the same session still time each edited feed
+  net without its wire, so the clock arrivals that they see under such a
+  net stay early by up to some tens of picoseconds; that is not mended.
 - The ECO's repairs time the nets that they make or split without wires
   (EST-0027). The repairs need an estimate for those nets (global route's,
   in the incremental mode that the stage opens) so that they aim at what

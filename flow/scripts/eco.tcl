@@ -182,25 +182,39 @@ if {$level eq "mld_top" && $::env(ECO_REPAIR)} {
             [llength $all] [dict size $leaves] $mean $corner [dict get $targets $corner] \
             [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
     }
+    # Each leaf's shortfall is read once, before any edit, and the number of
+    # delay buffers comes from one buffer's delay at a routed load: 16.4 to
+    # 18.5 ps at SS and 9.5 to 10.9 ps at FF for BUFx12f in a chain (final
+    # stage of top-a-15). Reading the arrival again after each edit does not
+    # serve: the first buffer takes the leaf driver's place on the feed net,
+    # whose extraction then no longer matches its pins, and the session times
+    # that net without its wire (the leaf read 79 ps earlier, not later, in
+    # probe-s13, and top-a-15's loop put eight buffers, 156 ps, where 28.6 ps
+    # were planned).
+    set buffer_delay {slow 16.5 fast 9.8}
+    set leaves_slow [port_leaves $registers slow]
+    set leaves_fast [port_leaves $registers fast]
     set padded 0
-    dict for {net_name arrivals} [port_leaves $registers slow] {
-        if {[mean_of $arrivals] >= [dict get $targets slow] - 15.0} continue
+    dict for {net_name arrivals} $leaves_slow {
+        set short_slow [expr {[dict get $targets slow] - [mean_of $arrivals]}]
+        if {$short_slow <= 15.0} continue
+        set short_fast [expr {[dict get $targets fast] - [mean_of [dict get $leaves_fast $net_name]]}]
+        # Within 7 ps of the target at SS, or 4 ps at FF, whichever comes first
+        set count [expr {min(int(ceil(($short_slow - 7.0) / [dict get $buffer_delay slow])),
+                             int(ceil(($short_fast - 4.0) / [dict get $buffer_delay fast])), 12)}]
+        if {$count <= 0} continue
         set driver [[[$block findNet $net_name] getFirstOutput] getInst]
         set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
         set box [$driver getBBox]
-        for {set stage 0} {$stage < 12} {incr stage} {
-            sta::worst_slack_cmd max
-            set leaf_slow [mean_of [dict get [port_leaves $registers slow] $net_name]]
-            set leaf_fast [mean_of [dict get [port_leaves $registers fast] $net_name]]
-            if {$leaf_slow >= [dict get $targets slow] - 7.0 || $leaf_fast >= [dict get $targets fast] - 4.0} break
+        for {set stage 0} {$stage < $count} {incr stage} {
             set feed [[$driver findITerm $input] getNet]
             [$driver findITerm $input] disconnect
             set delay [eco_clock_buffer $block $delay_master eco_clkdelay_$padded $feed [$box xMin] [$box yMin]]
             [$driver findITerm $input] connect [[$delay findITerm Y] getNet]
             incr padded
         }
-        puts [format "ECO clock: leaf %s (driver %s) from %.1f to %.1f ps at SS" $net_name [$driver getName] \
-            [mean_of $arrivals] [mean_of [dict get [port_leaves $registers slow] $net_name]]]
+        puts [format "ECO clock: leaf %s (driver %s) %.1f ps short at SS and %.1f ps at FF, %d delay buffers" \
+            $net_name [$driver getName] $short_slow $short_fast $count]
     }
     puts "ECO clock: $padded delay buffers in front of early port register leaves"
 
