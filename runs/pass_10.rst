@@ -174,6 +174,43 @@ ECO's repair saw its new buffers' nets without wires (EST-0027), so part
 of the loss is those nets; the rest is the rerouting of nets that the ECO
 did not touch, which the probe cannot separate.
 
+Sign-off of A's layout (signoff-top-a5)
+---------------------------------------
+
+``signoff run signoff/mld_top.toml -D rev=a -j 12 --out
+build/signoff-top-a5`` on the layout of ``top-a-15`` (the partitions'
+layout of ``port-a-s11``). The lines of the checks that had ended when
+this section was written::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row mld_top-a:drc: remove the row
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 12 pins over; worst u_cfg.u_east_stage/_213_/Y 0.3324 ns (at most 0.32)
+            fail slew/func/FF: 43 pins over; worst u_xbar.g_column[0].u_stage/_2251_/D 0.3489 ns (at most 0.32)
+    OPEN  slack        23 of 30 items passed
+            fail setup/func/SS: -0.047785 ns (at least 0), u_port0/xb_channel[1] to
+                 u_xbar.g_column[3].u_stage/out_payload[1182]_reg/D; 5 of 17471 endpoints miss, by 0.1314 ns in all
+            fail hold/func/SS: -0.081833 ns (at least 0), ...g_register.kill_q_reg/QN to
+                 ...g_register.valid_q_reg/SI; 13 of 17467 endpoints miss, by 0.4466 ns in all
+            fail hold/func/TT: -0.06855 ns; 21 endpoints miss
+            fail hold/func/FF: -0.062299 ns; 103 endpoints miss, by 1.492 ns in all
+    PASS  corners      11 of 11 items passed
+
+DRC is clean on the top's GDS for the first time: the only failing item is
+the pending row that no longer has a miss under it, and the row is
+removed. Setup misses only in the functional mode at SS. The misses are
+the two that the ECO pass made: the reroute's setup loss on the chains into
+columns 3 and 4, and the hold misses behind the clock step's delay
+chains. The slew misses are the chains of column 0 and the configuration
+bus's east stage, as after the earlier passes.
+
 Decision and what this pass leaves
 ----------------------------------
 

@@ -1270,3 +1270,23 @@ the stage was not reached.
      -
      -
      - extracted over estimated wire capacitance 1.096 on 5,235 nets (M4 1.16, M6 1.15 by main layer); the 30 paths' stage loads 1.11 and wire delays 1.35
+   * - ``ci-23``
+     - 80d5646
+     - both
+     - CI on a clean clone, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass
+   * - ``signoff-top-a5``
+     - layout of ``top-a-15`` (flow 5222352), configuration of 80d5646
+     - ``mld_top`` A
+     - signoff run, ``-j 12``
+     - -47.8 ps (func SS; TT, FF and shift pass)
+     - -131.4 ps
+     - -81.8 / -68.6 / -62.3 ps (SS / TT / FF)
+     -
+     - DRC clean
+     - LVS, grid, power, equivalence, bench, gate simulation, mutants, crossings, parasitics and corners pass; slew 12 / 12 / 43 pins; the rest in runs/pass_10.rst

@@ -95,12 +95,12 @@ are in doc/integration.rst. Every miss stands in `signoff/pending`.
 | pin comparison, `mld_port` A against B | pass | pass, 802 signal pins | `pins-port-1` |
 | pin comparison, `mld_top` A against B | pass | pass, 4,319 signal pins (101 west, 1,306 south, 232 east, 2,680 north), final databases of `top-a-s10b` and `top-b-9` | `pins-top-2` |
 | `mld_top` A, sign-off | SIGNOFF PASS | SIGNOFF OPEN after the second ECO pass: 24 checks pass (LVS, IR, power, equivalence, bench, mutants, grid, macros among them); routing, DRC, slack, clocks and electrical open | `signoff-top-a4` (layout of `top-a-s10b`, flow cabcea6 with the SDC of dc6e953, RTL 3bcdc16); `signoff-top-a2` |
-| `mld_top` A, setup WNS func SS / TT / FF | 0 or better | best -15.3 ps at SS on 4 endpoints (TNS -38.3 ps), TT and FF pass; -29.0 ps at SS on 3 endpoints after the second pass; -99.2 ps before the first threshold-voltage stage | `signoff-top-a3` (layout of `top-a-s9 eco_vt2`, flow 512bb3e); `signoff-top-a4`; `signoff-top-a2` |
-| `mld_top` A, hold WNS func SS / TT / FF | 0 or better | passes at every corner in both modes after the first pass; -39.7 / -37.4 / -40.8 ps (6 / 25 / 85 endpoints) after the second | `signoff-top-a3`; `signoff-top-a4` |
-| `mld_top` A, router markers, DRC | none, no rule beyond a stock block's | M4.W.3 gone (the partition's SRAM supply vias, 493 markers in `signoff-top-a2`); 2 M4.S.1 markers and 1 router marker (beside VDD) at one router patch in the strip | `signoff-top-a4` |
+| `mld_top` A, setup WNS func SS / TT / FF | 0 or better | best -15.3 ps at SS on 4 endpoints (TNS -38.3 ps), TT and FF pass; -29.0 ps at SS on 3 endpoints after the second pass; -99.2 ps before the first threshold-voltage stage; -47.8 ps at SS on 5 endpoints (TNS -131.4 ps) after one ECO pass on the route of `top-a-15`, TT and FF pass | `signoff-top-a3` (layout of `top-a-s9 eco_vt2`, flow 512bb3e); `signoff-top-a4`; `signoff-top-a2`; `signoff-top-a5` (layout of `top-a-15`, flow 5222352) |
+| `mld_top` A, hold WNS func SS / TT / FF | 0 or better | passes at every corner in both modes after the first pass; -39.7 / -37.4 / -40.8 ps (6 / 25 / 85 endpoints) after the second; -81.8 / -68.6 / -62.3 ps (13 / 21 / 103 endpoints, both modes) in `signoff-top-a5`, behind the clock step's delay chains | `signoff-top-a3`; `signoff-top-a4`; `signoff-top-a5` |
+| `mld_top` A, router markers, DRC | none, no rule beyond a stock block's | DRC clean (`signoff-top-a5`, layout of `top-a-15`; the pending row removed); before: M4.W.3 gone (the partition's SRAM supply vias, 493 markers in `signoff-top-a2`), 2 M4.S.1 markers and 1 router marker (beside VDD) at one router patch in the strip (`signoff-top-a4`) | `signoff-top-a5`; `signoff-top-a4` |
 | `mld_top` A, LVS, power | clean, | no short or open; 317.0 mW (workload, TT) | `signoff-top-a4` |
 | `mld_top` A, port skew SS / TT / FF, clock slew | 50 ps, 60 ps | 55.8 / 53.2 / 52.4 ps (156, 2, 2 registers over); 159.1 ps on 154 clock pins at TT; before the second pass 84.6 / 56.3 / 49.9 ps and 225.1 ps on 200 pins (`apb_clk`) | `signoff-top-a4`; `signoff-top-a2` |
-| `mld_top` A, pins over the slew limit SS / TT / FF | none | 16 / 13 / 21 (35 / 26 / 46 after the first pass) | `signoff-top-a4`; `signoff-top-a3` |
+| `mld_top` A, pins over the slew limit SS / TT / FF | none | 16 / 13 / 21 (35 / 26 / 46 after the first pass); 12 / 12 / 43 in `signoff-top-a5` | `signoff-top-a4`; `signoff-top-a3`; `signoff-top-a5` |
 | `mld_top` A, die area | at most 136,100 um2 | 136,037 um2 (670 x 203.04 um) | `signoff-top-a4` |
 | `mld_top` B, sign-off | SIGNOFF PASS | SIGNOFF FAIL without the repairing ECO pass: 24 checks pass (equivalence with the one synthesized netlist, LVS, bench, mutants, gate-level simulation, crossings, grid, IR, power among them); routing (signal nets on M8), DRC (M8 spacing), slack, clocks and electrical fail; in `signoff-top-b1` 23 passed and LVS failed too | `signoff-top-b2` (layout of `top-b-9` after `ECO_PASSES=1 ECO_REPAIR=0` with the patches kept, flow 70e4996, by hand); `signoff-top-b1` (flow b421490) |
 | `mld_top` B, setup / hold WNS func SS / TT / FF | 0 or better | setup -59.8 ps at SS (21 endpoints, TNS -0.365 ns); hold -10.3 / -6.8 / -12.4 ps (1 / 1 / 8 endpoints); -247.0 ps setup on the routed wires before the threshold-voltage stage | `signoff-top-b1`, `top-b-9` |
