@@ -179,8 +179,21 @@ Sign-off of A's layout (signoff-top-a5)
 
 ``signoff run signoff/mld_top.toml -D rev=a -j 12 --out
 build/signoff-top-a5`` on the layout of ``top-a-15`` (the partitions'
-layout of ``port-a-s11``). The lines of the checks that had ended when
-this section was written::
+layout of ``port-a-s11``), 1 h 30 min. Its verdict line and the lines
+that decide it::
+
+    SIGNOFF FAIL mld_top-a (not signed off): 24 passed; failed: routing, drc, record;
+        open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row mld_top-a:routing: remove the row
+    FAIL  record       15 of 17 items passed
+            fail cell_area_um2: 6074.5, recorded as 6266.4 (within 125)
+            fail hold_slack_ns: -0.081833, recorded as -0.040762 (within 0.02)
+    OPEN  clocks       13 of 16 items passed
+            fail port_skew/func/SS/core_clk: 0.056378 ns (at most 0.05),
+                 u_xbar.g_output[2].credit_q_reg/CLK at 0.5496, mean 0.4933; 4 of 1537 port registers over
+            fail slew/func/TT: 100.66 ps (at most 60), u_ld_ctrl.err_tag_mid[20]_reg/CLK; 126 of 7203 pins over
+    PASS  ir           2 of 2 items passed
 
     PASS  equiv        6 of 6 items passed
     PASS  bench        16 of 16 items passed
@@ -203,9 +216,14 @@ this section was written::
             fail hold/func/FF: -0.062299 ns; 103 endpoints miss, by 1.492 ns in all
     PASS  corners      11 of 11 items passed
 
-DRC is clean on the top's GDS for the first time: the only failing item is
-the pending row that no longer has a miss under it, and the row is
-removed. Setup misses only in the functional mode at SS. The misses are
+DRC and routing are clean on the top's GDS for the first time: the only
+failing item of each is the pending row that no longer has a miss under
+it, and both rows are removed. The record check compares with the
+figures recorded from ``signoff-top-a4`` (``--record``); this run was not
+recorded, since its hold is worse. Other figures of the run: static IR
+drop 1.69% (11.8 mV), 316.8 mW, 47,842 placed cells, 1,492,087 um of wire,
+utilization 67.8%, die 136,036.8 um2; port skew at TT and FF 48.2 and
+47.6 ps (pass). Setup misses only in the functional mode at SS. The misses are
 the two that the ECO pass made: the reroute's setup loss on the chains into
 columns 3 and 4, and the hold misses behind the clock step's delay
 chains. The slew misses are the chains of column 0 and the configuration
@@ -229,8 +247,13 @@ The causes found, in the order they would be fixed:
   (``probe-s13 clk``). From the commit after this record's first commit,
   eco.tcl reads each leaf's shortfall once, before any edit, and sets the
   number of buffers from one delay buffer's delay at a routed load (16.5 ps
-  at SS, 9.8 ps at FF, the final stage of ``top-a-15``): leaf 30 would get
-  2 buffers, not 8. That change has not yet run in a layout. The repairs
+  at SS, 9.8 ps at FF, the final stage of ``top-a-15``): leaf 30 gets
+  1 buffer, not 8 (its FF shortfall, 4.6 ps, binds). A probe ran eco.tcl of 80d5646 up to the end of its
+  clock step on ``top-a-15``'s route (``probe-s13 ecotest``, 4 threads):
+  55 delay buffers on 13 leaves (the old loop: 93 on 14), leaf 30 33.6 ps
+  short at SS and 4.6 ps at FF and given 1 buffer, the eight leaves 94 to
+  100 ps short at SS given 5 or 6. The change has not yet run through a
+  repair, a reroute and sign-off. The repairs
   that follow the step in the same session still time each edited feed
   net without its wire, so the clock arrivals that they see under such a
   net stay early by up to some tens of picoseconds; that is not mended.

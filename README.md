@@ -94,12 +94,12 @@ are in doc/integration.rst. Every miss stands in `signoff/pending`.
 | partition utilization, revision B | 56% within a point | 56.5% (signoff's count); A 51.0% | `signoff-port-b4`, `signoff-port-a8` |
 | pin comparison, `mld_port` A against B | pass | pass, 802 signal pins | `pins-port-1` |
 | pin comparison, `mld_top` A against B | pass | pass, 4,319 signal pins (101 west, 1,306 south, 232 east, 2,680 north), final databases of `top-a-s10b` and `top-b-9` | `pins-top-2` |
-| `mld_top` A, sign-off | SIGNOFF PASS | SIGNOFF OPEN after the second ECO pass: 24 checks pass (LVS, IR, power, equivalence, bench, mutants, grid, macros among them); routing, DRC, slack, clocks and electrical open | `signoff-top-a4` (layout of `top-a-s10b`, flow cabcea6 with the SDC of dc6e953, RTL 3bcdc16); `signoff-top-a2` |
+| `mld_top` A, sign-off | SIGNOFF PASS | SIGNOFF FAIL after one ECO pass on the route of `top-a-15`: 24 checks pass (LVS, IR, power, equivalence, bench, mutants, grid, macros among them); routing and DRC found no miss and failed only on their stale pending rows (removed after the run); record failed (cell area and hold differ from the figures recorded from `signoff-top-a4`, not recorded again); slack, clocks and electrical open. After the second ECO pass of the seventh pass: 24 checks pass; routing, DRC, slack, clocks and electrical open | `signoff-top-a5` (layout of `top-a-15`, flow 5222352, RTL 3bcdc16); `signoff-top-a4` (layout of `top-a-s10b`, flow cabcea6 with the SDC of dc6e953); `signoff-top-a2` |
 | `mld_top` A, setup WNS func SS / TT / FF | 0 or better | best -15.3 ps at SS on 4 endpoints (TNS -38.3 ps), TT and FF pass; -29.0 ps at SS on 3 endpoints after the second pass; -99.2 ps before the first threshold-voltage stage; -47.8 ps at SS on 5 endpoints (TNS -131.4 ps) after one ECO pass on the route of `top-a-15`, TT and FF pass | `signoff-top-a3` (layout of `top-a-s9 eco_vt2`, flow 512bb3e); `signoff-top-a4`; `signoff-top-a2`; `signoff-top-a5` (layout of `top-a-15`, flow 5222352) |
 | `mld_top` A, hold WNS func SS / TT / FF | 0 or better | passes at every corner in both modes after the first pass; -39.7 / -37.4 / -40.8 ps (6 / 25 / 85 endpoints) after the second; -81.8 / -68.6 / -62.3 ps (13 / 21 / 103 endpoints, both modes) in `signoff-top-a5`, behind the clock step's delay chains | `signoff-top-a3`; `signoff-top-a4`; `signoff-top-a5` |
-| `mld_top` A, router markers, DRC | none, no rule beyond a stock block's | DRC clean (`signoff-top-a5`, layout of `top-a-15`; the pending row removed); before: M4.W.3 gone (the partition's SRAM supply vias, 493 markers in `signoff-top-a2`), 2 M4.S.1 markers and 1 router marker (beside VDD) at one router patch in the strip (`signoff-top-a4`) | `signoff-top-a5`; `signoff-top-a4` |
-| `mld_top` A, LVS, power | clean, | no short or open; 317.0 mW (workload, TT) | `signoff-top-a4` |
-| `mld_top` A, port skew SS / TT / FF, clock slew | 50 ps, 60 ps | 55.8 / 53.2 / 52.4 ps (156, 2, 2 registers over); 159.1 ps on 154 clock pins at TT; before the second pass 84.6 / 56.3 / 49.9 ps and 225.1 ps on 200 pins (`apb_clk`) | `signoff-top-a4`; `signoff-top-a2` |
+| `mld_top` A, router markers, DRC | none, no rule beyond a stock block's | 0 router markers and DRC clean (`signoff-top-a5`, layout of `top-a-15`; both pending rows removed); before: M4.W.3 gone (the partition's SRAM supply vias, 493 markers in `signoff-top-a2`), 2 M4.S.1 markers and 1 router marker (beside VDD) at one router patch in the strip (`signoff-top-a4`) | `signoff-top-a5`; `signoff-top-a4` |
+| `mld_top` A, LVS, power | clean, | no short or open; 316.8 mW (workload, TT; 317.0 mW in `signoff-top-a4`) | `signoff-top-a5`; `signoff-top-a4` |
+| `mld_top` A, port skew SS / TT / FF, clock slew | 50 ps, 60 ps | 56.4 / 48.2 / 47.6 ps (4 registers over at SS); 100.7 ps on 126 clock pins at TT (`signoff-top-a5`); after the second pass 55.8 / 53.2 / 52.4 ps (156, 2, 2 registers over) and 159.1 ps on 154 pins; before it 84.6 / 56.3 / 49.9 ps and 225.1 ps on 200 pins (`apb_clk`) | `signoff-top-a5`; `signoff-top-a4`; `signoff-top-a2` |
 | `mld_top` A, pins over the slew limit SS / TT / FF | none | 16 / 13 / 21 (35 / 26 / 46 after the first pass); 12 / 12 / 43 in `signoff-top-a5` | `signoff-top-a4`; `signoff-top-a3`; `signoff-top-a5` |
 | `mld_top` A, die area | at most 136,100 um2 | 136,037 um2 (670 x 203.04 um) | `signoff-top-a4` |
 | `mld_top` B, sign-off | SIGNOFF PASS | SIGNOFF FAIL without the repairing ECO pass: 24 checks pass (equivalence with the one synthesized netlist, LVS, bench, mutants, gate-level simulation, crossings, grid, IR, power among them); routing (signal nets on M8), DRC (M8 spacing), slack, clocks and electrical fail; in `signoff-top-b1` 23 passed and LVS failed too | `signoff-top-b2` (layout of `top-b-9` after `ECO_PASSES=1 ECO_REPAIR=0` with the patches kept, flow 70e4996, by hand); `signoff-top-b1` (flow b421490) |
@@ -120,7 +120,7 @@ are in doc/integration.rst. Every miss stands in `signoff/pending`.
 | `mld_top` A, detailed route | 0 markers | 0 router markers after 12 passes (32,891 after the first; 80,757 in `top-trial`) | `top-a-s7d` (flow c28ae62) |
 | `mld_top` A, ECO reroute | 0 markers | 0 router markers after 10 passes (`top-a-s9`); in `top-a-s8` 6 M1 markers on 49 overlapping resized cells | `top-a-s9` (flow 9643557 with b0d23af), `top-a-s8` |
 | `mld_top` B, placement and global route | no overflow on M1 to M7, strip spread along the row | not met on M2 to M7: 0 overflow after 17 extra iterations with 30% of M2 held back, 1,661,103 um; setup -240.2 ps before repair, -276.1 ps (TNS -37.9 ns), hold -69.3 ps and 477 slew pins after repair and the full route; a second repair on that route, -286.2 ps (probe); with 45% held back 41 extra iterations and -1,329 ps (`top-b-4`); with M8 open to signals -76.6 ps after repair (`top-b-8`, breaks the requirements); 3 to 17% of the strip's cells per tenth of the row ([map](runs/mld_top-b10_congestion.png); M2 to M7 with no extra iteration in `top-b-5`: [map](runs/mld_top-b_congestion.png)) | `top-b-10` (flow 882059b but one comment of the settings, tree of `top-b-8`, by hand); `top-b-12` (make, flow 882059b but one comment of the settings): no overflow after 12 extra iterations (13 min 33 s), 1,638,752 um, setup -230.1 ps before repair, -180.7 ps (TNS -11.4 ns), hold -26.7 ps and 382 slew pins after repair and the full route; `top-b-13` (make, flow 7cf551a, M6 counted at its tracks over the partitions): no overflow after 7 extra iterations, 1,577,860 um, setup -176.5 ps before repair, +0.037 ps after setup repair, -136.3 ps (TNS -16.2 ns), hold -18.9 ps and 297 slew pins after the full route that follows repair ([map](runs/mld_top-b13_congestion.png)); a second round of slew and setup repair in the incremental mode on that database, by hand: -12.9 ps (TNS -13.3 ps), hold -15.2 ps, 14 slew pins (`probe-s12`, best figure, by hand); the same round in the flow (make, 5222352): -68.5 ps (TNS -0.23 ns), hold -18.9 ps, 40 slew pins, no overflow (`top-b-14`) |
-| `mld_top` A, static IR drop | 2% (share of 3%) | 1.35 / 1.69% (VDD / VSS); with the partition's 0.42%, 2.10% of 3% | `signoff-top-a4`, `ir-split-a2` |
+| `mld_top` A, static IR drop | 2% (share of 3%) | 1.35 / 1.69% (VDD / VSS); with the partition's 0.42%, 2.10% of 3%; 1.69% (11.8 mV, the larger rail) in `signoff-top-a5` | `signoff-top-a4`, `ir-split-a2`; `signoff-top-a5` |
 | flat timing across both levels, func SS / FF | 0 or better | after the first pass setup +6.6 / +272.7 ps, hold -16.9 / -18.7 ps, shift passes; after the second setup -5.3 / +250.3 ps, hold -39.7 / -44.2 ps, shift hold -39.7 / -45.2 ps | `own-checks-a3` (layout of `top-a-s9 eco_vt2`); `own-checks-a4` (layout of `top-a-s10b`, flow netlists and SPEF) |
 | partition clock arrival off the top's mean | 30 ps (ours) | A at SS: u_port1 -37.7 ps, u_port2 -36.6 ps, the others -18.5 to +2.4 ps (fails; -32.0 and -28.5 ps before the second pass moved the top's mean later); B's tree -13.6 to -7.6 ps at SS and -3.3 to +2.4 ps at FF from its targets on the placement's estimate | `own-checks-a4`, `own-checks-a3`, `top-b-8` |
 | top registers' clock arrival off their mean | 30 ps at the port registers | -22 to +43 ps at SS (5th to 95th percentile), latest +69 ps; not yet met | `top-a-s6` |
