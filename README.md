@@ -66,7 +66,9 @@ A from `top-a-14` through detailed route (0 router markers), one repairing
 ECO pass and sign-off (`top-a-15`, `signoff-top-a5`): the extraction of
 the route read -135.5 ps where global route had read +0.13 ps, the ECO's
 repair reached +9.9 ps and +3.0 ps hold, and its reroute took 83 ps of
-setup and 85 ps of hold back (final stage: -47.8 ps, hold -81.8 ps at SS).
+setup and 85 ps of hold back (final stage and `signoff-top-a5`: -47.8 ps,
+hold -81.8 ps at SS; routing and DRC clean on the top for the first time,
+IR 1.69%).
 Probes of that pass (`probe-s13`) found the causes: global route's
 estimate reads the chains' M4 and M6 wires about 15% low in capacitance,
 the ECO's repairs time the nets that they make without wires, and the
@@ -208,8 +210,8 @@ supply vias and removed; and CI.
   route that follows takes the 136 ps back on chain links driven by x1
   cells over the partitions' south ends. A second round of repair in the
   incremental mode on that route took B to -12.9 ps by hand (`probe-s12`);
-  the flow has it from 5222352, and B's global-route stage is to be run
-  with it before B's detailed route. B's placement also
+  the flow has it from 5222352, and B's global-route stage with it reads
+  -68.5 ps through make (`top-b-14`), so no detailed route of B was started. B's placement also
   stopped under its target overflow by 0.0003 only and diverged when
   rerun (`top-b-11`); it stops at 0.22 from 882059b.
 - The layout of B with signals on M8 (`top-b-9`) is not closed either. Its route
@@ -223,6 +225,16 @@ supply vias and removed; and CI.
   in a session of its own from 70e4996, and gds.py guards the wire ends
   (05e3913). The views of the top of B and Release 1.0 (below) are open
   with it.
+- The top's closure after detailed route rests on the ECO stage, and
+  three weaknesses of it were found by probe and are not all mended
+  (runs/pass_10.rst, `probe-s13`): global route's estimate reads the M4
+  and M6 chain wires about 15% low in capacitance, so a top met at global
+  route read -135.5 ps once routed (`top-a-15`); the ECO's repairs time the
+  nets that they make without wires (EST-0027), and the reroute then took
+  83 ps of setup back; and the clock step timed each edited feed net
+  without its extraction and put eight delay buffers where one was needed.
+  Only the last is changed in the flow (80d5646), run to the end of the
+  step by probe and not yet through a repair, reroute and sign-off.
 - Both partitions were rebuilt on a new machine at 7cf551a from the
   committed files and sign off with the figures of before
   (`signoff-port-a9`, `signoff-port-b9`).
@@ -245,7 +257,7 @@ supply vias and removed; and CI.
 
 Not made. A release run is `make signoff` for both revisions from a clean
 clone; it needs a signed-off top of both revisions, and neither top is
-signed off (`signoff-top-a4`; `signoff-top-b2`, whose signal routing on M8
+signed off (`signoff-top-a5`; `signoff-top-b2`, whose signal routing on M8
 breaks the requirements). `signoff run --release` passes at `mld_port` in
 both revisions (`release-port-a`, `release-port-b`, layouts of `port-a-s8`
 and `port-b-s4`). At `mld_top` the ordinary runs of both revisions already
