@@ -1290,3 +1290,13 @@ the stage was not reached.
      -
      - DRC clean
      - LVS, grid, power, equivalence, bench, gate simulation, mutants, crossings, parasitics and corners pass; slew 12 / 12 / 43 pins; the rest in runs/pass_10.rst
+   * - ``ci-24``
+     - bb40c2e
+     - both
+     - CI on a clean clone, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass
