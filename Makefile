@@ -168,11 +168,15 @@ eco: $(RUN_DIR)/eco.odb
 ECO_REPAIR ?= 1
 export ECO_REPAIR
 
+# The top's ECO reroutes only the nets that it touched (eco_top.tcl); the
+# partitions keep eco.tcl, with which they were signed off.
+ECO_SCRIPT := flow/scripts/$(if $(filter mld_top,$(LEVEL)),eco_top.tcl,eco.tcl)
+
 $(RUN_DIR)/eco.digest: $(RUN_DIR)/route.odb $(PARTITION_VIEWS) FORCE
-	$(call digest,$(RUN_DIR)/route.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco.tcl flow/scripts/grt_capacity.tcl flow/scripts/extract.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR))
+	$(call digest,$(RUN_DIR)/route.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) $(ECO_SCRIPT) flow/scripts/grt_capacity.tcl flow/scripts/extract.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR))
 
 $(RUN_DIR)/eco.odb: $(RUN_DIR)/eco.digest
-	ECO_IN=route ECO_OUT=eco $(OPENROAD_RUN) -log $(@D)/logs/eco.log flow/scripts/eco.tcl
+	ECO_IN=route ECO_OUT=eco $(OPENROAD_RUN) -log $(@D)/logs/eco.log $(ECO_SCRIPT)
 
 # Last misses by threshold voltage alone, on the rerouted wires
 .PHONY: eco_vt
@@ -193,10 +197,10 @@ eco2: $(RUN_DIR)/eco2.odb
 eco2_vt: $(RUN_DIR)/eco2_vt.odb
 
 $(RUN_DIR)/eco2.digest: $(RUN_DIR)/eco_vt.odb $(PARTITION_VIEWS) FORCE
-	$(call digest,$(RUN_DIR)/eco_vt.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco.tcl flow/scripts/grt_capacity.tcl flow/scripts/extract.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR))
+	$(call digest,$(RUN_DIR)/eco_vt.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) $(ECO_SCRIPT) flow/scripts/grt_capacity.tcl flow/scripts/extract.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR))
 
 $(RUN_DIR)/eco2.odb: $(RUN_DIR)/eco2.digest
-	ECO_IN=eco_vt ECO_OUT=eco2 $(OPENROAD_RUN) -log $(@D)/logs/eco2.log flow/scripts/eco.tcl
+	ECO_IN=eco_vt ECO_OUT=eco2 $(OPENROAD_RUN) -log $(@D)/logs/eco2.log $(ECO_SCRIPT)
 
 $(RUN_DIR)/eco2_vt.digest: $(RUN_DIR)/eco2.odb $(PARTITION_VIEWS) FORCE
 	$(call digest,$(RUN_DIR)/eco2.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco_vt.tcl flow/scripts/grt_capacity.tcl flow/scripts/kit.tcl)
