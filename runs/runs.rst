@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, newest last. Records: ``sizing.rst``,
-``throughput.rst``, ``placement.rst``, ``cts.rst``, ``route.rst``, ``own_checks.rst``, ``first_pass.rst``, ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_5.rst``, ``pass_6.rst``, ``pass_7.rst``, ``pass_8.rst``, ``pass_9.rst``, ``pass_10.rst``, ``top_ir.rst``. Timing is at SS with OCV before clock trees, and worst of SS and FF from
+``throughput.rst``, ``placement.rst``, ``cts.rst``, ``route.rst``, ``own_checks.rst``, ``first_pass.rst``, ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_5.rst``, ``pass_6.rst``, ``pass_7.rst``, ``pass_8.rst``, ``pass_9.rst``, ``pass_10.rst``, ``pass_11.rst``, ``top_ir.rst``. Timing is at SS with OCV before clock trees, and worst of SS and FF from
 the tree on. Area is the core utilization (cells, taps and SRAMs over the
 core) unless the row says otherwise. Overflow and DRC count are blank where
 the stage was not reached.
@@ -1300,3 +1300,53 @@ the stage was not reached.
      -
      -
      - 6 of 6 steps pass
+   * - ``port-a-s12``
+     - 9774e1f (make, 4 threads; the partition's ECO stages after eco.tcl lost its top branch)
+     - ``mld_port`` A
+     - first and second ECO pass again (digests changed with eco.tcl), views
+     -
+     -
+     -
+     -
+     -
+     - ``eco.odb``, ``eco2.odb`` and every view byte-identical to ``port-a-s11`` (MD5); the threshold-voltage and final stages kept their digests and did not run
+   * - ``port-b-s12``
+     - 9774e1f (make, 4 threads)
+     - ``mld_port`` B
+     - first ECO pass again
+     -
+     -
+     -
+     -
+     -
+     - ``eco.odb`` byte-identical to ``port-b-s11``; the second pass (10 threads in ``port-b-s11``) not run again, so B's stages from ``eco2`` on are stale
+   * - ``probe-s14``
+     - eco_top.tcl of 9774e1f and four earlier states of it, outside make, 8 threads; route of ``top-a-15``
+     - ``mld_top`` A
+     - the top's ECO stage up to its detailed route, five runs
+     - +10.20 ps after setup repair (the run as committed)
+     -
+     - +3.00 ps after hold repair
+     -
+     -
+     - four runs stopped at faults of the script (ODB-0359, the slew unit and SPEF names, EST-0104, RSZ-0074), each mended; the fifth ended by the out-of-memory killer 10 min into its detailed route (runs/pass_11.rst)
+   * - ``top-a-16``
+     - 9774e1f (make, 12 threads; route of ``top-a-15``)
+     - ``mld_top`` A
+     - ECO stage with incremental reroute (1 h 27 min, route 1 h 19 min), threshold-voltage stage, final, views, GDS
+     - -51.6 ps (func SS, final stage; -104.0 ps after the reroute)
+     - -196.2 ps
+     - -11.3 ps
+     -
+     - 0 router markers after 9 passes (14,080 after the first)
+     - ECO: 55 delay buffers on 13 leaves, 16 leaves split, 1,952 cells added, 332 resized, 23 moved, 4,546 nets touched; repair to +10.2 ps setup and +3.0 ps hold before the reroute; 566 threshold-voltage swaps after it
+   * - ``ci-25``
+     - 9774e1f
+     - both
+     - CI on a clean clone, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass (1,005 s over the steps)
