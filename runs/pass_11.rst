@@ -160,3 +160,59 @@ though 279 of the setup repair's 297 only changed threshold voltage, whose cells
 footprint and pins: those wires could have been kept, as the
 threshold-voltage stage keeps them. That is the next change to make and
 to judge by probe, not yet in the flow.
+
+Sign-off of A's layout (signoff-top-a6)
+---------------------------------------
+
+``signoff run signoff/mld_top.toml -D rev=a -j 12 --out
+build/signoff-top-a6`` on the layout of ``top-a-16`` (the partitions'
+layout of ``port-a-s11``, rebuilt byte-identical in ``port-a-s12``),
+1 h 29 min::
+
+    SIGNOFF FAIL mld_top-a (not signed off): 26 passed; failed: record;
+        open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+    FAIL  record       15 of 17 items passed
+            fail hold_slack_ns: -0.011305, recorded as -0.040762 (within 0.02)
+            fail setup_slack_ns: -0.051576, recorded as -0.029044 (within 0.02)
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 85.702 ps (at most 60), u_arbiter.kind_q[85]_reg/CLK; 33 of 7203 pins over
+    OPEN  electrical   9 of 13 items passed
+            fail slew/func/SS: 9 pins over; worst u_cfg.u_west_stage/_219_/Y 0.3438 ns (at most 0.32)
+            fail slew/func/FF: 19 pins over; worst u_xbar.g_column[0].u_stage/_2251_/D 0.334 ns
+    OPEN  slack        25 of 30 items passed
+            fail setup/func/SS: -0.051576 ns, u_port0/xb_channel[1] to
+                 u_xbar.g_column[3].u_stage/out_payload[1182]_reg/D; 7 of 17471 endpoints miss, by 0.1962 ns in all
+            fail hold/func/TT: -0.000752 ns, u_cfg.u_east_stage/cfg_wdata[5]_reg/QN to cfg_wdata[6]_reg/SI; 1 endpoint
+            fail hold/func/FF: -0.011305 ns, the same path; 14 of 17467 endpoints miss, by 0.08549 ns in all
+    PASS  routing, drc (0 markers), lvs, ir, grid, power, equiv, bench, gatesim, mutants, crossings, corners
+
+(shift mode: the same slew and hold items; its setup passes). Against
+``signoff-top-a5`` on the same route: clocks now fail only on clock-pin
+slew (85.7 ps on 33 pins, from 100.7 ps on 126) and the port-register
+skew passes at every corner (33.7 / 32.2 / 39.0 ps at SS / TT / FF, from
+56.4 / 48.2 / 47.6 ps); hold misses by 11.3 ps at FF on 14 endpoints (from
+-81.8 ps at SS on 13 and -62.3 ps at FF on 103); slew misses 9 / 0 / 19 pins
+(from 12 / 12 / 43); setup is 3.8 ps worse (-51.6 against -47.8 ps, 7
+endpoints against 5). Routing and DRC stay clean. Other figures: static IR
+drop 1.69% (11.8 mV, VSS), 316.6 mW, 48,805 placed cells, cell area
+6,141.4 um2, utilization 67.9%, 1,495,851 um of wire, die 136,036.8 um2.
+The record check compares with the figures recorded from
+``signoff-top-a4``; this run was not recorded, since its setup is worse
+than that run's.
+
+What this pass leaves
+---------------------
+
+- Setup of A's top after the ECO: the reroute of the touched nets still
+  takes about 110 ps from what the repair sees. The next change is to keep
+  the wires of cells that only changed threshold voltage (279 of the setup
+  repair's 297 resized cells), to read the extraction again for every net
+  whose wire is kept before each repair, and to judge that by a probe of
+  the stage on ``top-a-15``'s route before a make run.
+- Clock-pin slew at TT (85.7 ps on 33 pins) after the leaf split; the
+  split limit of 65 ps at SS was set from the TT/SS ratio of the worst
+  pins, and a lower limit or a split in more than two is the next attempt.
+- Slew on column 0's chain inputs and the configuration stages' outputs
+  (9 pins at SS, 19 at FF), not changed by this pass.
+- B's partition from its second ECO pass (10 threads in ``port-b-s11``),
+  then B's top; no step of B's top was run in this pass.

@@ -1350,3 +1350,13 @@ the stage was not reached.
      -
      -
      - 6 of 6 steps pass (1,005 s over the steps)
+   * - ``signoff-top-a6``
+     - layout of ``top-a-16`` (flow 9774e1f), configuration of 9774e1f
+     - ``mld_top`` A
+     - signoff run, ``-j 12`` (1 h 29 min)
+     - -51.6 ps (func SS; TT, FF and shift pass)
+     - -196.2 ps
+     - +3.8 / -0.8 / -11.3 ps (SS / TT / FF)
+     -
+     - DRC clean, 0 router markers
+     - SIGNOFF FAIL, 26 pass (routing, DRC, LVS, IR 1.69%, power 316.6 mW among them); port skew 33.7 / 32.2 / 39.0 ps (pass); clock slew 85.7 ps at TT on 33 pins; slew 9 / 0 / 19 pins; record fails (not recorded)
