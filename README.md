@@ -182,10 +182,12 @@ supply vias and removed; and CI.
   (`signoff-top-a6`: -51.6 ps at SS on 7 endpoints, hold -11.3 ps at FF on 14). The layouts of the first three
   were lost with the machine that built them; `make` on main rebuilds A
   from synthesis (`top-a-13`, `top-a-14`, `top-a-15`, `top-a-16`).
-- Clocks of A: the port-register and `apb_clk` figures of the second pass
-  are in the table; the flat clock-level check fails on `u_port1` and
-  `u_port2` (the old single clock branches of A's tree, which was not
-  rebuilt) and flat timing misses hold by 39.7 / 44.2 ps at SS / FF.
+- Clocks of A: the port-register skew meets 50 ps at every corner on
+  the layout of `top-a-16` (`signoff-top-a6`), and clock-pin slew at TT
+  misses on 33 pins (85.7 ps against 60). The own flat clock-level check
+  (fails on `u_port1` and `u_port2`) and flat timing (hold misses by 39.7
+  / 44.2 ps at SS / FF) were last run on the layout of `top-a-s10b`
+  (`own-checks-a4`); they were not run on `top-a-15` or `top-a-16`.
 - Routing and DRC of A: clean on the layout of `top-a-15`
   (`signoff-top-a5`), where the router patch of `signoff-top-a4` (1 routing
   marker and 2 M4.S.1 markers in the strip) no longer occurs; the layout of
