@@ -1360,3 +1360,13 @@ the stage was not reached.
      -
      - DRC clean, 0 router markers
      - SIGNOFF FAIL, 26 pass (routing, DRC, LVS, IR 1.69%, power 316.6 mW among them); port skew 33.7 / 32.2 / 39.0 ps (pass); clock slew 85.7 ps at TT on 33 pins; slew 9 / 0 / 19 pins; record fails (not recorded)
+   * - ``ci-26``
+     - 346e26c
+     - both
+     - CI on a clean clone, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass
