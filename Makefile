@@ -171,6 +171,10 @@ export ECO_REPAIR
 # The top's ECO reroutes only the nets that it touched (eco_top.tcl); the
 # partitions keep eco.tcl, with which they were signed off.
 ECO_SCRIPT := flow/scripts/$(if $(filter mld_top,$(LEVEL)),eco_top.tcl,eco.tcl)
+# The top's second pass has a script of its own (eco_top_refine.tcl, with
+# the net bookkeeping of eco_nets.tcl), so that the first pass keeps its
+# script and its stage.
+ECO2_SCRIPTS := $(if $(filter mld_top,$(LEVEL)),flow/scripts/eco_top_refine.tcl flow/scripts/eco_nets.tcl,$(ECO_SCRIPT))
 
 $(RUN_DIR)/eco.digest: $(RUN_DIR)/route.odb $(PARTITION_VIEWS) FORCE
 	$(call digest,$(RUN_DIR)/route.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) $(ECO_SCRIPT) flow/scripts/grt_capacity.tcl flow/scripts/extract.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR))
@@ -197,10 +201,10 @@ eco2: $(RUN_DIR)/eco2.odb
 eco2_vt: $(RUN_DIR)/eco2_vt.odb
 
 $(RUN_DIR)/eco2.digest: $(RUN_DIR)/eco_vt.odb $(PARTITION_VIEWS) FORCE
-	$(call digest,$(RUN_DIR)/eco_vt.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) $(ECO_SCRIPT) flow/scripts/grt_capacity.tcl flow/scripts/extract.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR))
+	$(call digest,$(RUN_DIR)/eco_vt.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) $(ECO2_SCRIPTS) flow/scripts/grt_capacity.tcl flow/scripts/extract.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR))
 
 $(RUN_DIR)/eco2.odb: $(RUN_DIR)/eco2.digest
-	ECO_IN=eco_vt ECO_OUT=eco2 $(OPENROAD_RUN) -log $(@D)/logs/eco2.log $(ECO_SCRIPT)
+	ECO_IN=eco_vt ECO_OUT=eco2 $(OPENROAD_RUN) -log $(@D)/logs/eco2.log $(firstword $(ECO2_SCRIPTS))
 
 $(RUN_DIR)/eco2_vt.digest: $(RUN_DIR)/eco2.odb $(PARTITION_VIEWS) FORCE
 	$(call digest,$(RUN_DIR)/eco2.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco_vt.tcl flow/scripts/grt_capacity.tcl flow/scripts/kit.tcl)

@@ -1370,3 +1370,13 @@ the stage was not reached.
      -
      -
      - 6 of 6 steps pass
+   * - ``ci-27``
+     - d4ed5f3
+     - both
+     - CI on a clean clone, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass
