@@ -10,6 +10,8 @@
 # top-a-16 and signoff-top-a6 showed:
 # - No delay buffers: port-register skew met at every corner (33.7 / 32.2 /
 #   39.0 ps against 50).
+# - A clock trunk whose far loads read over 200 ps of slew at SS gets a
+#   repeater for them (top-a-17, below).
 # - Clock-pin slew: a leaf over the limit is split into parts of at most
 #   40 um along its longer side, or, if it is no longer than that, has its
 #   driver moved to the centre of its registers where it stands far away. The
@@ -155,6 +157,70 @@ if {$::env(ECO_REPAIR)} {
     set slew_limit 65.0
     set far [$block micronsToDbu 20]
     set part_span [$block micronsToDbu 40]
+
+    # Trunk nets (clock nets that drive buffers only) whose far loads read
+    # over 200 ps of slew at SS: those loads get a repeater of their own at
+    # their centre, fed from the trunk. The first run of this pass through
+    # make (top-a-17) hung three split buffers on clknet_2_1_0_core_clk_regs
+    # (20 loads over 181 x 113 um, 420 um of wire through 215 vias): its
+    # eastern loads read 355 to 376 ps at SS, over the 320 ps limit, and
+    # 110 ps later than its western ones, and the registers behind them
+    # missed hold by 44.7 ps at FF. On that layout a repeater for its six
+    # eastern loads read hold +5.0 ps and those loads' slew 52 to 57 ps on
+    # the estimate, setup unchanged (probe-s15); a second driver fed from
+    # the trunk's own feed read hold -3.4 ps and moved those loads 76 ps
+    # earlier at SS, against 37 ps for the repeater.
+    set trunk_limit 200.0
+    set repeaters 0
+    set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set drive [$net getFirstOutput]
+        if {$drive eq "NULL" || ![string match BUF* [[[$drive getInst] getMaster] getName]]} continue
+        set slow {}
+        set trunk 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set trunk 0
+                break
+            }
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {[get_property $pin slew_max] > $trunk_limit} {
+                lappend slow $iterm
+            }
+        }
+        if {!$trunk || [llength $slow] < 2} continue
+        set xs {}
+        set ys {}
+        foreach iterm $slow {
+            set cell [[$iterm getInst] getBBox]
+            lappend xs [$cell xMin]
+            lappend ys [$cell yMin]
+        }
+        set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {max($dx, $dy) > [$block micronsToDbu 60]} {
+            puts [format "ECO clock: trunk %s, %d loads over %.0f ps spread over %.1f x %.1f um, left as it is" \
+                [$net getName] [llength $slow] $trunk_limit [expr {$dx / 1000.0}] [expr {$dy / 1000.0}]]
+            continue
+        }
+        set repeater [odb::dbInst_create $block $repeater_master ${eco_out}_clkrepeat_$repeaters]
+        set repeater_net [odb::dbNet_create $block clknet_${eco_out}_clkrepeat_$repeaters]
+        $repeater_net setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $repeater_net
+        foreach iterm $slow {
+            $iterm disconnect
+            $iterm connect $repeater_net
+        }
+        place_at_centre $repeater [centre_of $slow]
+        puts [format "ECO clock: trunk %s, %d loads over %.0f ps at SS (%.1f x %.1f um) get repeater %s" \
+            [$net getName] [llength $slow] $trunk_limit [expr {$dx / 1000.0}] [expr {$dy / 1000.0}] \
+            [$repeater getName]]
+        incr repeaters
+    }
+    puts "ECO clock: $repeaters trunk repeaters"
     set moved 0
     set split 0
     set twins 0
