@@ -200,7 +200,10 @@ if {$::env(ECO_REPAIR)} {
         }
         set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
         set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {max($dx, $dy) > [$block micronsToDbu 60]} {
+        # The limit keeps one repeater from serving loads on two sides of the
+        # driver; the five slow loads of that trunk at the first pass's end
+        # lie within 15 x 64 um.
+        if {max($dx, $dy) > [$block micronsToDbu 80]} {
             puts [format "ECO clock: trunk %s, %d loads over %.0f ps spread over %.1f x %.1f um, left as it is" \
                 [$net getName] [llength $slow] $trunk_limit [expr {$dx / 1000.0}] [expr {$dy / 1000.0}]]
             continue
