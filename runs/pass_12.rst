@@ -174,3 +174,76 @@ for this record. Its first start held the slow loads to 60 um and left
 the trunk as it was (on ``top-a-16``'s layout its five loads over 200 ps
 lie within 15 x 64 um); it was stopped before its detailed route, and the
 limit is 80 um from then on (``top-a-18``).
+
+Sign-off of the first run's layout (signoff-top-a7)
+---------------------------------------------------
+
+``signoff run signoff/mld_top.toml -D rev=a -j 12 --out
+build/signoff-top-a7`` on the layout of ``top-a-17`` (the partitions'
+layout of ``port-a-s11``), 1 h 34 min, beside the second run of the
+stage for most of it::
+
+    SIGNOFF FAIL mld_top-a (not signed off): 27 passed; failed: clocks;
+        open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+    FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row mld_top-a:clocks: remove the row
+            pass slew/func/TT: 51.989 ps (at most 60), u_xbar.g_column[4].u_stage/delay_data_q[203]_reg/CLK;
+                 0 of 7203 pins over
+            pass port_skew/func core_clk: 33.1 / 37.6 / 46.2 ps at SS / TT / FF (at most 50)
+    OPEN  slack        23 of 30 items passed
+            fail setup/func/SS: -0.024676 ns, u_port0/xb_channel[1] to
+                 u_xbar.g_column[3].u_stage/out_payload[1182]_reg/D; 3 of 17471 endpoints miss, by 0.05646 ns in all
+            fail hold/func/SS, TT, FF: -10.8 / -31.8 / -44.7 ps on 2 / 8 / 28 endpoints,
+                 u_cfg.u_east_stage/answer_data[31]_reg/QN to u_cfg.u_east_stage/answer_err_reg/SI
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS, TT, FF: 17 / 11 / 17 pins over; worst eco2_clksplit_5/A 376.0 ps at SS
+    PASS  record (17 of 17), routing, drc, lvs, ir (1.35% VDD, 1.69% VSS), grid, power (316.6 mW),
+          equiv, bench, gatesim, mutants, crossings, corners, parasitics, placement, macros
+
+(shift mode: the same hold and slew items.) Against ``signoff-top-a6``:
+clock-pin slew now passes (52.0 ps, no pin over, from 85.7 ps on 33 pins),
+so the clocks check fails only on its stale pending row, which is removed;
+setup is -24.7 ps on 3 endpoints (from -51.6 ps on 7); hold is worse
+(-44.7 ps at FF on 28 endpoints, from -11.3 ps on 14), and the slew misses
+are 17 / 11 / 17 (from 9 / 0 / 19), both behind the trunk above. Other
+figures: 49,192 placed cells, cell area 6,202.6 um2, utilization 67.9%,
+1,496,863 um of wire, 0 router markers.
+
+Revision A: the second pass with the trunk repeater (top-a-18)
+--------------------------------------------------------------
+
+``make hand-off LEVEL=mld_top REV=a NUM_THREADS=12 ECO_PASSES=2`` at
+586f03b ran the second pass again from ``top-a-16``'s ``eco_vt.odb``. The
+ECO stage took 1 h 17 min, its detailed route 1 h 9 min at 12 threads
+(peak 28.1 GB), beside ``signoff-top-a7`` for its first hour::
+
+    clock step:                   clknet_2_1_0_core_clk_regs: 5 loads over 200 ps at SS (15.0 x 64.0 um)
+                                  get repeater eco2_clkrepeat_0; then the same 7 leaf splits and 1 move
+                                  as top-a-17; 24 edited nets on the estimate
+    after the step:               setup -51.58 ps, hold -11.00 ps (-37.14 ps in top-a-17)
+    repair_design:                249 slew violations, 332 buffers in 228 nets, 35 resized
+    setup repair:                 200 endpoints, to +17.94 ps; 321 resized (267 threshold voltage only)
+    hold repair:                  22 endpoints, 26 buffers, to +5.29 ps
+    ECO summary:                  368 cells added, 89 resized, 243 threshold-voltage swaps, 40 moved,
+                                  820 nets touched
+    router markers:               13,428  1,753  1,083  176  82  58  23  23  8  0
+    after the reroute:            setup -42.4 ps, hold -24.0 ps
+    threshold-voltage stage:      19 swaps, setup -24.8 ps
+    final stage (extracted):      setup WNS -24.80 ps, TNS -61.6 ps (SS, 7 endpoints), hold -23.95 ps
+                                  (FF, 8 endpoints), 6 pins over the slew limit at SS (320.0 to 323.4 ps)
+
+The repeater took the trunk's slew off the limit (174 ps at its input at
+FF) and hold from -44.7 to -24.0 ps. The hold misses left are scan-shift
+paths in ``u_cfg.u_east_stage`` (``cfg_wdata[5]_reg`` to
+``cfg_wdata[6]_reg/SI`` the worst): their capture clock runs through the
+rerouted trunk, which reads 58.1 ps of wire delay to the repeater at FF,
+more than the estimate on which the hold repair placed its two buffers.
+The setup misses are the path of every pass since ``top-a-15``:
+``u_port0/xb_channel[1]`` through column 0's select fan-out, an AND2x6 of
+fan-out 30 and buffers of fan-out 87, 13 and 32, whose wires take 36.0,
+82.6 and 45.6 ps at SS, into the AO21 links of columns 1 to 3. The six
+slew misses are the same column-0 nets (``_2251_/D`` and five ``E`` pins
+of AND5 cells). No stage of the flow limits fan-out (signoff notes that
+neither Liberty nor the SDC does), and a fan-out of 87 over a column's
+length is what neither pass's ``repair_design`` nor its setup repair
+undoes on the routed database.
