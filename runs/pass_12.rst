@@ -247,3 +247,44 @@ of AND5 cells). No stage of the flow limits fan-out (signoff notes that
 neither Liberty nor the SDC does), and a fan-out of 87 over a column's
 length is what neither pass's ``repair_design`` nor its setup repair
 undoes on the routed database.
+
+Own checks on the first run's layout (own-checks-a5)
+----------------------------------------------------
+
+``scripts/checks/flat_runs.py --rev a --threads 2`` on the netlists and
+SPEF of ``signoff-top-a7`` and ``signoff-port-a9`` (both levels flat,
+propagated clocks)::
+
+    func slow:   setup WNS -2.8 ps (TNS -2.8 ps), hold WNS -10.8 ps (TNS -13.7 ps)      FAIL
+    func fast:   setup WNS +266.7 ps, hold WNS -44.7 ps (TNS -818.2 ps)                  FAIL
+    shift slow:  setup WNS +495.8 ps, hold WNS -10.8 ps                                  FAIL
+    shift fast:  setup WNS +713.1 ps, hold WNS -44.7 ps (TNS -789.5 ps)                  FAIL
+    clock levels, each partition's mean arrival off the top registers' mean (limit 30 ps):
+        slow: -8.7 to +1.3 ps (pass)     fast: +1.0 to +6.4 ps (pass)
+
+The hold misses are those of ``signoff-top-a7``; flat setup reads 21.9 ps
+better than signoff's at SS, which times the partitions by their views.
+The clock-level check passes for the first time on A (it failed on
+``u_port1`` and ``u_port2`` in ``own-checks-a4``), so its pending row is
+removed. The own checks were not run on ``top-a-18``'s layout.
+
+What this pass leaves
+---------------------
+
+- Setup of A's top: -24.8 ps at SS on the path through column 0's select
+  fan-out (fan-out 87 on one buffer, 82.6 ps of wire), the path of every
+  pass since ``top-a-15``, and the six slew misses on the same nets. The
+  cause sits before the route: no stage limits fan-out. The next attempt
+  is a fan-out limit in the flow's repairs from placement on (or a copy of
+  the select gate per half column), judged at placement and global route
+  before a route is started; a routed-database ECO cannot restructure a
+  net of 87 loads without rerouting the chains around it.
+- Hold at FF (-24.0 ps on 8 scan-shift endpoints in ``u_cfg.u_east_stage``)
+  behind the rerouted clock trunk, whose wire the estimate reads short;
+  the trunk itself comes from the tree stage (one BUFx12f for 18 loads
+  over 110 x 113 um), and a tree built with a limit on a trunk net's span
+  would not need the repeater.
+- The ICG clock pins on two long leaves of the row tree (91 to 92 ps at
+  TT), which signoff does not count among the clock pins.
+- B's partition from its second ECO pass, then B's top; no step of B was
+  run in this pass.

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, newest last. Records: ``sizing.rst``,
-``throughput.rst``, ``placement.rst``, ``cts.rst``, ``route.rst``, ``own_checks.rst``, ``first_pass.rst``, ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_5.rst``, ``pass_6.rst``, ``pass_7.rst``, ``pass_8.rst``, ``pass_9.rst``, ``pass_10.rst``, ``pass_11.rst``, ``top_ir.rst``. Timing is at SS with OCV before clock trees, and worst of SS and FF from
+``throughput.rst``, ``placement.rst``, ``cts.rst``, ``route.rst``, ``own_checks.rst``, ``first_pass.rst``, ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_5.rst``, ``pass_6.rst``, ``pass_7.rst``, ``pass_8.rst``, ``pass_9.rst``, ``pass_10.rst``, ``pass_11.rst``, ``pass_12.rst``, ``top_ir.rst``. Timing is at SS with OCV before clock trees, and worst of SS and FF from
 the tree on. Area is the core utilization (cells, taps and SRAMs over the
 core) unless the row says otherwise. Overflow and DRC count are blank where
 the stage was not reached.
@@ -1380,3 +1380,53 @@ the stage was not reached.
      -
      -
      - 6 of 6 steps pass
+   * - ``probe-s15``
+     - d4ed5f3 to 586f03b, probe scripts outside the flow, 1 to 8 threads
+     - ``mld_top`` A
+     - clock-pin slew at TT on ``signoff-top-a6``'s layout; extracted against estimated wire capacitance on ``top-a-16``; the second pass's clock step; a repeater or a second driver for the trunk of ``top-a-17``
+     - -24.7 ps (repeater and second driver alike)
+     -
+     - +5.0 ps with the repeater, -3.4 ps with a second driver (-44.7 ps as routed)
+     -
+     -
+     - 33 register pins over 60 ps on five leaves; wire capacitance 1.163 on every 20th signal net (1.226 over 10 fF), 1.190 on all clock nets (1.322 over 10 fF) (runs/pass_12.rst)
+   * - ``top-a-17``
+     - fc658d7 (make, 12 threads; first pass of ``top-a-16``)
+     - ``mld_top`` A
+     - second ECO pass (``eco_top_refine.tcl``, 1 h 28 min, route 1 h 19 min), threshold-voltage, final, views, GDS
+     - -24.7 ps (func SS, final stage; -42.0 ps after the reroute)
+     - -56.5 ps
+     - -44.7 ps
+     -
+     - 0 router markers after 12 passes (12,472 after the first)
+     - 7 leaves split, 1 leaf driver moved; 387 cells added, 84 resized, 175 threshold-voltage swaps with wires kept, 840 nets touched; repair to +14.66 ps setup and +5.04 ps hold before the reroute
+   * - ``signoff-top-a7``
+     - layout of ``top-a-17`` (flow fc658d7), configuration of fc658d7
+     - ``mld_top`` A
+     - signoff run, ``-j 12`` (1 h 34 min)
+     - -24.7 ps (func SS; TT, FF and shift pass)
+     - -56.5 ps
+     - -10.8 / -31.8 / -44.7 ps (SS / TT / FF)
+     -
+     - DRC clean, 0 router markers
+     - SIGNOFF FAIL, 27 pass (record, routing, DRC, LVS, IR 1.69%, power 316.6 mW among them); clocks fail only on the stale pending row (clock-pin slew 52.0 ps, 0 of 7,203 pins over; port skew 33.1 / 37.6 / 46.2 ps); slew 17 / 11 / 17 pins
+   * - ``own-checks-a5``
+     - layouts of ``signoff-top-a7`` and ``signoff-port-a9``, scripts of fc658d7
+     - both A
+     - ``flat_runs.py`` (flat timing and clock levels), 2 threads
+     - -2.8 ps (func SS)
+     - -2.8 ps
+     - -10.8 / -44.7 ps (SS / FF)
+     -
+     -
+     - flat timing fails (hold); clock levels pass: partitions -8.7 to +1.3 ps at SS and +1.0 to +6.4 ps at FF off the top registers' mean
+   * - ``top-a-18``
+     - 586f03b (make, 12 threads; first pass of ``top-a-16``)
+     - ``mld_top`` A
+     - second ECO pass with the trunk repeater (1 h 17 min, route 1 h 9 min), threshold-voltage, final, views, GDS
+     - -24.8 ps (func SS, final stage; -42.4 ps after the reroute)
+     - -61.6 ps
+     - -24.0 ps
+     -
+     - 0 router markers after 10 passes (13,428 after the first)
+     - 1 trunk repeater, 7 leaves split, 1 leaf driver moved; 368 cells added, 89 resized, 243 threshold-voltage swaps with wires kept, 820 nets touched; 6 slew pins at SS (column 0's select fan-out) (`picture <mld_top-a18_route.png>`_)

@@ -15,11 +15,11 @@ slave. The partition is hardened once and placed eight times.
 the white areas are the five SRAMs. Run `route-1`, signed off in
 `signoff-port-3`.*
 
-![mld_top revision A after the ECO stage of eco_top.tcl](runs/mld_top-a16_route.png)
+![mld_top revision A after its second ECO pass](runs/mld_top-a18_route.png)
 
-*`mld_top` revision A after one ECO pass of `eco_top.tcl` on the route of
-`top-a-15`, M2 to M7 (run `top-a-16`, sign-off `signoff-top-a6`, not
-signed off).*
+*`mld_top` revision A after its second ECO pass (`eco_top_refine.tcl`) on
+the layout of `top-a-16`, M2 to M7 (run `top-a-18`, sign-off
+`signoff-top-a8`, not signed off).*
 
 ## Status
 
@@ -85,8 +85,26 @@ passes to 0 markers (30 before), hold after it is -11.3 ps (-81.8 ps
 before), but setup is -51.6 ps at SS after the threshold-voltage stage:
 the reroute still took 114 ps from the repair's +10.2 ps, and a probe found
 the estimate that the repairs use reads the critical nets' wire
-capacitance 21 to 28% low. Its sign-off (`signoff-top-a6`) passes 26 checks, routing, DRC, LVS and IR among them, and the port-register skew at every corner (33.7 / 32.2 / 39.0 ps); it fails on setup at SS, hold at TT and FF (-0.8 and -11.3 ps), clock-pin slew at TT (85.7 ps on 33 pins, from 126) and signal slew (9 / 0 / 19 pins). Records:
-runs/first_pass.rst, runs/pass_2.rst to runs/pass_11.rst, runs/top_ir.rst,
+capacitance 21 to 28% low. Its sign-off (`signoff-top-a6`) passes 26 checks, routing, DRC, LVS and IR among them, and the port-register skew at every corner (33.7 / 32.2 / 39.0 ps); it fails on setup at SS, hold at TT and FF (-0.8 and -11.3 ps), clock-pin slew at TT (85.7 ps on 33 pins, from 126) and signal slew (9 / 0 / 19 pins).
+The twelfth pass (runs/pass_12.rst, flow fc658d7 to 586f03b) adds a
+second ECO pass with a script of its own (`eco_top_refine.tcl`): leaves
+over the clock-pin slew limit are split into parts of at most 40 um, the
+nets that the repairs edit are estimated with wire RC scaled by the
+measured ratio to the extraction (1.21; clock nets on M5), cells whose
+threshold voltage alone changed keep their wires, and a clock trunk whose
+far loads read over 200 ps gets a repeater for them. Its first run
+(`top-a-17`, `signoff-top-a7`) meets clock-pin slew (52.0 ps, no pin over)
+and the port-register skew at every corner, and takes setup to -24.7 ps
+(the reroute of 840 touched nets took 57 ps, against 114 ps before), but
+hangs three split buffers on one trunk, whose eastern loads then read
+376 ps of slew and whose registers miss hold by 44.7 ps at FF; with the
+repeater (`top-a-18`) hold is -24.0 ps at FF, setup -24.8 ps, and six
+slew pins remain, all on column 0's select fan-out (one buffer of fan-out
+87), which also carries the worst setup path of every pass since
+`top-a-15`. Flat timing and the clock-level check ran on `top-a-17`'s
+layout (`own-checks-a5`): the clock levels pass (-8.7 to +6.4 ps), flat
+hold fails as signoff's does. Records:
+runs/first_pass.rst, runs/pass_2.rst to runs/pass_12.rst, runs/top_ir.rst,
 runs/own_checks.rst and [the run table](runs/runs.rst). Integration notes
 are in doc/integration.rst. Every miss stands in `signoff/pending`.
 
@@ -108,13 +126,13 @@ are in doc/integration.rst. Every miss stands in `signoff/pending`.
 | partition utilization, revision B | 56% within a point | 56.5% (signoff's count); A 51.0% | `signoff-port-b4`, `signoff-port-a8` |
 | pin comparison, `mld_port` A against B | pass | pass, 802 signal pins | `pins-port-1` |
 | pin comparison, `mld_top` A against B | pass | pass, 4,319 signal pins (101 west, 1,306 south, 232 east, 2,680 north), final databases of `top-a-s10b` and `top-b-9` | `pins-top-2` |
-| `mld_top` A, sign-off | SIGNOFF PASS | SIGNOFF FAIL after one pass of `eco_top.tcl` on the route of `top-a-15` (`signoff-top-a6`, layout of `top-a-16`, flow 9774e1f): 26 checks pass (routing, DRC, LVS, IR, power, equivalence, bench, mutants among them); record failed (setup and hold moved from the figures recorded from `signoff-top-a4`, not recorded again); slack, clocks and electrical open. After one ECO pass of eco.tcl on that route (`signoff-top-a5`): 24 checks pass (LVS, IR, power, equivalence, bench, mutants, grid, macros among them); routing and DRC found no miss and failed only on their stale pending rows (removed after the run); record failed (cell area and hold differ from the figures recorded from `signoff-top-a4`, not recorded again); slack, clocks and electrical open. After the second ECO pass of the seventh pass: 24 checks pass; routing, DRC, slack, clocks and electrical open | `signoff-top-a5` (layout of `top-a-15`, flow 5222352, RTL 3bcdc16); `signoff-top-a4` (layout of `top-a-s10b`, flow cabcea6 with the SDC of dc6e953); `signoff-top-a2` |
-| `mld_top` A, setup WNS func SS / TT / FF | 0 or better | best -15.3 ps at SS on 4 endpoints (TNS -38.3 ps), TT and FF pass; -29.0 ps at SS on 3 endpoints after the second pass; -99.2 ps before the first threshold-voltage stage; -47.8 ps at SS on 5 endpoints (TNS -131.4 ps) after one ECO pass on the route of `top-a-15`, TT and FF pass; -51.6 ps at SS on 7 endpoints (TNS -196.2 ps) after one pass of `eco_top.tcl` on it, TT and FF pass | `signoff-top-a3` (layout of `top-a-s9 eco_vt2`, flow 512bb3e); `signoff-top-a4`; `signoff-top-a2`; `signoff-top-a5` (layout of `top-a-15`, flow 5222352); `signoff-top-a6` (layout of `top-a-16`, flow 9774e1f) |
-| `mld_top` A, hold WNS func SS / TT / FF | 0 or better | passes at every corner in both modes after the first pass; -39.7 / -37.4 / -40.8 ps (6 / 25 / 85 endpoints) after the second; -81.8 / -68.6 / -62.3 ps (13 / 21 / 103 endpoints, both modes) in `signoff-top-a5`, behind the clock step's delay chains; +3.8 / -0.8 / -11.3 ps (0 / 1 / 14 endpoints, both modes) in `signoff-top-a6` | `signoff-top-a3`; `signoff-top-a4`; `signoff-top-a5`; `signoff-top-a6` |
-| `mld_top` A, router markers, DRC | none, no rule beyond a stock block's | 0 router markers and DRC clean (`signoff-top-a6`, layout of `top-a-16`, and `signoff-top-a5`, layout of `top-a-15`; both pending rows removed); before: M4.W.3 gone (the partition's SRAM supply vias, 493 markers in `signoff-top-a2`), 2 M4.S.1 markers and 1 router marker (beside VDD) at one router patch in the strip (`signoff-top-a4`) | `signoff-top-a5`; `signoff-top-a4` |
+| `mld_top` A, sign-off | SIGNOFF PASS | SIGNOFF FAIL after the second ECO pass (`signoff-top-a7`, layout of `top-a-17`, flow fc658d7): 27 checks pass (record, routing, DRC, LVS, IR, power, equivalence, bench, mutants among them); clocks failed only on its stale pending row (clock-pin slew and port skew met; row removed); slack and electrical open. SIGNOFF FAIL after one pass of `eco_top.tcl` on the route of `top-a-15` (`signoff-top-a6`, layout of `top-a-16`, flow 9774e1f): 26 checks pass (routing, DRC, LVS, IR, power, equivalence, bench, mutants among them); record failed (setup and hold moved from the figures recorded from `signoff-top-a4`, not recorded again); slack, clocks and electrical open. After one ECO pass of eco.tcl on that route (`signoff-top-a5`): 24 checks pass (LVS, IR, power, equivalence, bench, mutants, grid, macros among them); routing and DRC found no miss and failed only on their stale pending rows (removed after the run); record failed (cell area and hold differ from the figures recorded from `signoff-top-a4`, not recorded again); slack, clocks and electrical open. After the second ECO pass of the seventh pass: 24 checks pass; routing, DRC, slack, clocks and electrical open | `signoff-top-a7`; `signoff-top-a6`; `signoff-top-a5` (layout of `top-a-15`, flow 5222352, RTL 3bcdc16); `signoff-top-a4` (layout of `top-a-s10b`, flow cabcea6 with the SDC of dc6e953); `signoff-top-a2` |
+| `mld_top` A, setup WNS func SS / TT / FF | 0 or better | -24.7 ps at SS on 3 endpoints (TNS -56.5 ps) after the second ECO pass, TT and FF pass (`signoff-top-a7`); -24.8 ps on 7 endpoints in the final stage of `top-a-18`; best -15.3 ps at SS on 4 endpoints (TNS -38.3 ps), TT and FF pass; -29.0 ps at SS on 3 endpoints after the second pass; -99.2 ps before the first threshold-voltage stage; -47.8 ps at SS on 5 endpoints (TNS -131.4 ps) after one ECO pass on the route of `top-a-15`, TT and FF pass; -51.6 ps at SS on 7 endpoints (TNS -196.2 ps) after one pass of `eco_top.tcl` on it, TT and FF pass | `signoff-top-a3` (layout of `top-a-s9 eco_vt2`, flow 512bb3e); `signoff-top-a4`; `signoff-top-a2`; `signoff-top-a5` (layout of `top-a-15`, flow 5222352); `signoff-top-a6` (layout of `top-a-16`, flow 9774e1f); `signoff-top-a7` (layout of `top-a-17`); `top-a-18` (final stage, flow 586f03b) |
+| `mld_top` A, hold WNS func SS / TT / FF | 0 or better | -10.8 / -31.8 / -44.7 ps (2 / 8 / 28 endpoints, both modes) after the second ECO pass (`signoff-top-a7`), behind an overloaded clock trunk; -24.0 ps at FF on 8 endpoints with the trunk repeater (`top-a-18`, final stage); passes at every corner in both modes after the first pass; -39.7 / -37.4 / -40.8 ps (6 / 25 / 85 endpoints) after the second; -81.8 / -68.6 / -62.3 ps (13 / 21 / 103 endpoints, both modes) in `signoff-top-a5`, behind the clock step's delay chains; +3.8 / -0.8 / -11.3 ps (0 / 1 / 14 endpoints, both modes) in `signoff-top-a6` | `signoff-top-a3`; `signoff-top-a4`; `signoff-top-a5`; `signoff-top-a6`; `signoff-top-a7`; `top-a-18` |
+| `mld_top` A, router markers, DRC | none, no rule beyond a stock block's | 0 router markers and DRC clean in `signoff-top-a7` (layout of `top-a-17`); 0 router markers and DRC clean (`signoff-top-a6`, layout of `top-a-16`, and `signoff-top-a5`, layout of `top-a-15`; both pending rows removed); before: M4.W.3 gone (the partition's SRAM supply vias, 493 markers in `signoff-top-a2`), 2 M4.S.1 markers and 1 router marker (beside VDD) at one router patch in the strip (`signoff-top-a4`) | `signoff-top-a7`; `signoff-top-a5`; `signoff-top-a4` |
 | `mld_top` A, LVS, power | clean, | no short or open; 316.8 mW (workload, TT; 317.0 mW in `signoff-top-a4`) | `signoff-top-a5`; `signoff-top-a4` |
-| `mld_top` A, port skew SS / TT / FF, clock slew | 50 ps, 60 ps | 33.7 / 32.2 / 39.0 ps (pass); 85.7 ps on 33 clock pins at TT (`signoff-top-a6`, 16 leaves split by the ECO); 56.4 / 48.2 / 47.6 ps (4 registers over at SS); 100.7 ps on 126 clock pins at TT (`signoff-top-a5`); after the second pass 55.8 / 53.2 / 52.4 ps (156, 2, 2 registers over) and 159.1 ps on 154 pins; before it 84.6 / 56.3 / 49.9 ps and 225.1 ps on 200 pins (`apb_clk`) | `signoff-top-a6`; `signoff-top-a5`; `signoff-top-a4`; `signoff-top-a2` |
-| `mld_top` A, pins over the slew limit SS / TT / FF | none | 16 / 13 / 21 (35 / 26 / 46 after the first pass); 12 / 12 / 43 in `signoff-top-a5`; 9 / 0 / 19 in `signoff-top-a6` | `signoff-top-a4`; `signoff-top-a3`; `signoff-top-a5`; `signoff-top-a6` |
+| `mld_top` A, port skew SS / TT / FF, clock slew | 50 ps, 60 ps | 33.1 / 37.6 / 46.2 ps and 52.0 ps with no clock pin over at TT (pass, `signoff-top-a7`, second ECO pass); 33.7 / 32.2 / 39.0 ps (pass); 85.7 ps on 33 clock pins at TT (`signoff-top-a6`, 16 leaves split by the ECO); 56.4 / 48.2 / 47.6 ps (4 registers over at SS); 100.7 ps on 126 clock pins at TT (`signoff-top-a5`); after the second pass 55.8 / 53.2 / 52.4 ps (156, 2, 2 registers over) and 159.1 ps on 154 pins; before it 84.6 / 56.3 / 49.9 ps and 225.1 ps on 200 pins (`apb_clk`) | `signoff-top-a7`; `signoff-top-a6`; `signoff-top-a5`; `signoff-top-a4`; `signoff-top-a2` |
+| `mld_top` A, pins over the slew limit SS / TT / FF | none | 17 / 11 / 17 in `signoff-top-a7` (6 on the eastern loads of one clock trunk); 6 at SS in the final stage of `top-a-18` (column 0's select fan-out, up to 323.4 ps); 16 / 13 / 21 (35 / 26 / 46 after the first pass); 12 / 12 / 43 in `signoff-top-a5`; 9 / 0 / 19 in `signoff-top-a6` | `signoff-top-a4`; `signoff-top-a3`; `signoff-top-a5`; `signoff-top-a6`; `signoff-top-a7`; `top-a-18` |
 | `mld_top` A, die area | at most 136,100 um2 | 136,037 um2 (670 x 203.04 um) | `signoff-top-a4` |
 | `mld_top` B, sign-off | SIGNOFF PASS | SIGNOFF FAIL without the repairing ECO pass: 24 checks pass (equivalence with the one synthesized netlist, LVS, bench, mutants, gate-level simulation, crossings, grid, IR, power among them); routing (signal nets on M8), DRC (M8 spacing), slack, clocks and electrical fail; in `signoff-top-b1` 23 passed and LVS failed too | `signoff-top-b2` (layout of `top-b-9` after `ECO_PASSES=1 ECO_REPAIR=0` with the patches kept, flow 70e4996, by hand); `signoff-top-b1` (flow b421490) |
 | `mld_top` B, setup / hold WNS func SS / TT / FF | 0 or better | setup -59.8 ps at SS (21 endpoints, TNS -0.365 ns); hold -10.3 / -6.8 / -12.4 ps (1 / 1 / 8 endpoints); -247.0 ps setup on the routed wires before the threshold-voltage stage | `signoff-top-b1`, `top-b-9` |
@@ -132,11 +150,11 @@ are in doc/integration.rst. Every miss stands in `signoff/pending`.
 | `mld_top` A, hold buffers | what the worked host-input path explains | 5,892 (1,671 at the tree, 4,221 at global route), 1,930 of them on host-input paths; explained by the partitions' clock branches (host inputs keep 4 to 6 ps of hold slack at FF with a partition on the top's mean) | `top-a-s7d`, runs/pass_5.rst |
 | `mld_top` B, hold buffers at the tree | | 1,663 with the flow's derate of the partitions' early delays (dc6e953); 644, 29 of them on host-input paths, without it | `top-b-8`; `top-b-4` (flow 05727c1) |
 | `mld_top` A, detailed route | 0 markers | 0 router markers after 12 passes (32,891 after the first; 80,757 in `top-trial`) | `top-a-s7d` (flow c28ae62) |
-| `mld_top` A, ECO reroute | 0 markers | 0 router markers after 9 passes of the incremental reroute of 4,546 touched nets (`top-a-16`, flow 9774e1f, 1 h 19 min; 30 passes and 2 h 15 min for the full reroute of `top-a-15`); 0 after 10 passes (`top-a-s9`); in `top-a-s8` 6 M1 markers on 49 overlapping resized cells | `top-a-s9` (flow 9643557 with b0d23af), `top-a-s8` |
+| `mld_top` A, ECO reroute | 0 markers | 0 router markers after 12 and 10 passes of the second pass's incremental reroute of 840 and 820 touched nets (`top-a-17`, `top-a-18`, flow fc658d7 and 586f03b, 1 h 19 min and 1 h 9 min); 0 router markers after 9 passes of the incremental reroute of 4,546 touched nets (`top-a-16`, flow 9774e1f, 1 h 19 min; 30 passes and 2 h 15 min for the full reroute of `top-a-15`); 0 after 10 passes (`top-a-s9`); in `top-a-s8` 6 M1 markers on 49 overlapping resized cells | `top-a-s9` (flow 9643557 with b0d23af), `top-a-s8`; `top-a-17`, `top-a-18` |
 | `mld_top` B, placement and global route | no overflow on M1 to M7, strip spread along the row | not met on M2 to M7: 0 overflow after 17 extra iterations with 30% of M2 held back, 1,661,103 um; setup -240.2 ps before repair, -276.1 ps (TNS -37.9 ns), hold -69.3 ps and 477 slew pins after repair and the full route; a second repair on that route, -286.2 ps (probe); with 45% held back 41 extra iterations and -1,329 ps (`top-b-4`); with M8 open to signals -76.6 ps after repair (`top-b-8`, breaks the requirements); 3 to 17% of the strip's cells per tenth of the row ([map](runs/mld_top-b10_congestion.png); M2 to M7 with no extra iteration in `top-b-5`: [map](runs/mld_top-b_congestion.png)) | `top-b-10` (flow 882059b but one comment of the settings, tree of `top-b-8`, by hand); `top-b-12` (make, flow 882059b but one comment of the settings): no overflow after 12 extra iterations (13 min 33 s), 1,638,752 um, setup -230.1 ps before repair, -180.7 ps (TNS -11.4 ns), hold -26.7 ps and 382 slew pins after repair and the full route; `top-b-13` (make, flow 7cf551a, M6 counted at its tracks over the partitions): no overflow after 7 extra iterations, 1,577,860 um, setup -176.5 ps before repair, +0.037 ps after setup repair, -136.3 ps (TNS -16.2 ns), hold -18.9 ps and 297 slew pins after the full route that follows repair ([map](runs/mld_top-b13_congestion.png)); a second round of slew and setup repair in the incremental mode on that database, by hand: -12.9 ps (TNS -13.3 ps), hold -15.2 ps, 14 slew pins (`probe-s12`, best figure, by hand); the same round in the flow (make, 5222352): -68.5 ps (TNS -0.23 ns), hold -18.9 ps, 40 slew pins, no overflow (`top-b-14`) |
 | `mld_top` A, static IR drop | 2% (share of 3%) | 1.35 / 1.69% (VDD / VSS); with the partition's 0.42%, 2.10% of 3%; 1.69% (11.8 mV, the larger rail) in `signoff-top-a5` | `signoff-top-a4`, `ir-split-a2`; `signoff-top-a5` |
-| flat timing across both levels, func SS / FF | 0 or better | after the first pass setup +6.6 / +272.7 ps, hold -16.9 / -18.7 ps, shift passes; after the second setup -5.3 / +250.3 ps, hold -39.7 / -44.2 ps, shift hold -39.7 / -45.2 ps | `own-checks-a3` (layout of `top-a-s9 eco_vt2`); `own-checks-a4` (layout of `top-a-s10b`, flow netlists and SPEF) |
-| partition clock arrival off the top's mean | 30 ps (ours) | A at SS: u_port1 -37.7 ps, u_port2 -36.6 ps, the others -18.5 to +2.4 ps (fails; -32.0 and -28.5 ps before the second pass moved the top's mean later); B's tree -13.6 to -7.6 ps at SS and -3.3 to +2.4 ps at FF from its targets on the placement's estimate | `own-checks-a4`, `own-checks-a3`, `top-b-8` |
+| flat timing across both levels, func SS / FF | 0 or better | after the second ECO pass of `eco_top_refine.tcl` setup -2.8 / +266.7 ps, hold -10.8 / -44.7 ps, shift hold -10.8 / -44.7 ps (fails); after the first pass setup +6.6 / +272.7 ps, hold -16.9 / -18.7 ps, shift passes; after the second setup -5.3 / +250.3 ps, hold -39.7 / -44.2 ps, shift hold -39.7 / -45.2 ps | `own-checks-a3` (layout of `top-a-s9 eco_vt2`); `own-checks-a4` (layout of `top-a-s10b`, flow netlists and SPEF); `own-checks-a5` (layouts of `signoff-top-a7` and `signoff-port-a9`) |
+| partition clock arrival off the top's mean | 30 ps (ours) | A after the second ECO pass: -8.7 to +1.3 ps at SS, +1.0 to +6.4 ps at FF (pass); before, A at SS: u_port1 -37.7 ps, u_port2 -36.6 ps, the others -18.5 to +2.4 ps (fails; -32.0 and -28.5 ps before the second pass moved the top's mean later); B's tree -13.6 to -7.6 ps at SS and -3.3 to +2.4 ps at FF from its targets on the placement's estimate | `own-checks-a4`, `own-checks-a3`, `top-b-8`; `own-checks-a5` |
 | top registers' clock arrival off their mean | 30 ps at the port registers | -22 to +43 ps at SS (5th to 95th percentile), latest +69 ps; not yet met | `top-a-s6` |
 | sustained throughput | 4,000 fabric transfers per 1,000 cycles | 4,000 | `signoff-port-a7`, `ci-9` |
 | header in to header SRAM write | 8 cycles or fewer | 8 (stages I0 to Q8) | by construction, doc/spec.rst |
@@ -167,11 +185,13 @@ the scan-shift and reset simulations, on the scan netlists and on the
 routed netlists of both levels of A; the top's grid, whose static IR drop
 sits within its 2% share (`signoff-top-a2`); the top's LVS
 (`signoff-top-a4`); the M4.W.3 markers, traced to the partition's SRAM
-supply vias and removed; and CI.
+supply vias and removed; the clocks of A's top, port-register skew and
+clock-pin slew (`signoff-top-a7`), and its partitions' clock levels
+(`own-checks-a5`); and CI.
 
 ## Open
 
-- The top of revision A is not closed. Five ECO attempts on the routed
+- The top of revision A is not closed. Six ECO attempts on the routed
   top stand (the `mld_top-a:slack` row of `signoff/pending`): the first
   pass (setup -99.2 ps after a full reroute, `signoff-top-a2`), its
   threshold-voltage stage (setup -15.3 ps on 4 endpoints, hold met,
@@ -179,22 +199,32 @@ supply vias and removed; and CI.
   leaves mended (`signoff-top-a4`: -29.0 ps, hold -40.8 ps), one pass on
   the first route of the current tree and global route (`signoff-top-a5`:
   -47.8 ps, hold -81.8 ps) and one pass of `eco_top.tcl` on that route
-  (`signoff-top-a6`: -51.6 ps at SS on 7 endpoints, hold -11.3 ps at FF on 14). The layouts of the first three
+  (`signoff-top-a6`: -51.6 ps at SS on 7 endpoints, hold -11.3 ps at FF on 14),
+  and a second pass of `eco_top_refine.tcl` on that layout
+  (`signoff-top-a7`: -24.7 ps at SS on 3 endpoints, hold -44.7 ps at FF on
+  28; with the trunk repeater, `top-a-18`: -24.8 ps and hold -24.0 ps in
+  the final stage). The worst setup path of every pass since `top-a-15`
+  and the last slew misses lie on column 0's select fan-out (one buffer of
+  fan-out 87, 82.6 ps of wire at SS), which no stage of the flow limits;
+  the next attempt is a fan-out limit from placement on, judged at global
+  route (runs/pass_12.rst). The layouts of the first three
   were lost with the machine that built them; `make` on main rebuilds A
-  from synthesis (`top-a-13`, `top-a-14`, `top-a-15`, `top-a-16`).
-- Clocks of A: the port-register skew meets 50 ps at every corner on
-  the layout of `top-a-16` (`signoff-top-a6`), and clock-pin slew at TT
-  misses on 33 pins (85.7 ps against 60). The own flat clock-level check
-  (fails on `u_port1` and `u_port2`) and flat timing (hold misses by 39.7
-  / 44.2 ps at SS / FF) were last run on the layout of `top-a-s10b`
-  (`own-checks-a4`); they were not run on `top-a-15` or `top-a-16`.
+  from synthesis (`top-a-13` to `top-a-18`).
+- Clocks of A: met on the layout of `top-a-17` (`signoff-top-a7`): the
+  port-register skew within 50 ps at every corner (46.2 ps at FF) and
+  clock-pin slew 52.0 ps at TT with no pin over; the clocks check failed
+  there only on its stale pending row, now removed. The own clock-level
+  check passes on that layout (`own-checks-a5`), and flat timing fails on
+  hold (-10.8 / -44.7 ps at SS / FF). The ICG clock pins of two long leaves
+  of the row tree read 91 to 92 ps at TT; signoff does not count them.
 - Routing and DRC of A: clean on the layout of `top-a-15`
   (`signoff-top-a5`), where the router patch of `signoff-top-a4` (1 routing
   marker and 2 M4.S.1 markers in the strip) no longer occurs; the layout of
-  `top-a-16`: routing and DRC clean too (`signoff-top-a6`).
-- Hand-off views of the top of A: `make hand-off LEVEL=mld_top REV=a`
-  wrote the top's LEF, Liberty at SS, TT and FF, SDC per mode, SPEF and
-  GDS of `top-a-16` into `build/mld_top-a/` (not committed); they belong to
+  `top-a-16` and `top-a-17`: routing and DRC clean too (`signoff-top-a6`,
+  `signoff-top-a7`).
+- Hand-off views of the top of A: `make hand-off LEVEL=mld_top REV=a
+  ECO_PASSES=2` wrote the top's LEF, Liberty at SS, TT and FF, SDC per
+  mode, SPEF and GDS of `top-a-18` into `build/mld_top-a/` (not committed); they belong to
   a layout that is not signed off. The earlier top layouts, built partly by
   hand (`top-a-s9`, `top-a-s10b`), were lost with their machine; every top
   layout since `top-a-13` comes from `make` on main.
@@ -229,6 +259,10 @@ supply vias and removed; and CI.
   in a session of its own from 70e4996, and gds.py guards the wire ends
   (05e3913). The views of the top of B and Release 1.0 (below) are open
   with it.
+- The second ECO pass's trunk repeater sits on a trunk that the tree stage
+  built with one BUFx12f for 18 loads over 110 x 113 um; the hold repair
+  timed that trunk, rerouted, on the estimate, which read it short (hold
+  -24.0 ps at FF on scan-shift paths behind it in `top-a-18`).
 - The top's closure after detailed route rests on the ECO stage. Of the
   three weaknesses that `probe-s13` found (runs/pass_10.rst), the clock
   step's sizing (80d5646) and the nets timed without wires are mended in
@@ -238,7 +272,8 @@ supply vias and removed; and CI.
   untouched wires kept, and the placement estimate that the repairs use
   reads the critical nets' wire capacitance 21 to 28% low
   (`probe-s14 est`). Of the 332 resized cells, 279 only changed threshold
-  voltage and could keep their wires; that change is not yet made. Global
+  voltage and could keep their wires; the second pass keeps them
+  (`eco_top_refine.tcl`, 243 such cells in `top-a-18`). Global
   route's estimate still reads the M4 and M6 chain wires about 15% low
   (a top met at global route read -135.5 ps once routed, `top-a-15`); no
   correction of it was judged in this pass.
@@ -270,7 +305,7 @@ supply vias and removed; and CI.
 
 Not made. A release run is `make signoff` for both revisions from a clean
 clone; it needs a signed-off top of both revisions, and neither top is
-signed off (`signoff-top-a5`; `signoff-top-b2`, whose signal routing on M8
+signed off (`signoff-top-a7`; `signoff-top-b2`, whose signal routing on M8
 breaks the requirements). `signoff run --release` passes at `mld_port` in
 both revisions (`release-port-a`, `release-port-b`, layouts of `port-a-s8`
 and `port-b-s4`). At `mld_top` the ordinary runs of both revisions already
