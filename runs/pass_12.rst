@@ -266,7 +266,18 @@ The hold misses are those of ``signoff-top-a7``; flat setup reads 21.9 ps
 better than signoff's at SS, which times the partitions by their views.
 The clock-level check passes for the first time on A (it failed on
 ``u_port1`` and ``u_port2`` in ``own-checks-a4``), so its pending row is
-removed. The own checks were not run on ``top-a-18``'s layout.
+removed. In the same run, ``scripts/checks/ir_split.py`` on
+``signoff-port-a9`` and ``signoff-top-a7`` passed (partition 0.42%, top
+1.69%, together 2.10% of 3%; each SRAM 5.51 to 5.52 mW, at least 4 mW),
+and ``scripts/checks/layout_figures.tcl`` on ``top-a-18``'s final database
+passed (utilization 67.93%, channels 9.98 to 10.03 um, end margins 12.00
+and 11.97 um, SLVT 3,023 of 49,173 cells, 6.1%). On ``top-a-18``'s and
+``port-a-s11``'s routed netlists, ``make scan-sim REV=a NUM_THREADS=3``
+flushed all 10 chains (4 of the partition's in four-state Icarus, 6 of
+the top's in Verilator from ones and from a random start) and ``make
+reset-sim REV=a`` found all 13 control outputs of both levels known after
+reset (run ``sims-final-4``). Flat timing was not run on ``top-a-18``'s
+layout.
 
 What this pass leaves
 ---------------------

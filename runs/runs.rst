@@ -1419,7 +1419,7 @@ the stage was not reached.
      - -10.8 / -44.7 ps (SS / FF)
      -
      -
-     - flat timing fails (hold); clock levels pass: partitions -8.7 to +1.3 ps at SS and +1.0 to +6.4 ps at FF off the top registers' mean
+     - flat timing fails (hold); clock levels pass: partitions -8.7 to +1.3 ps at SS and +1.0 to +6.4 ps at FF off the top registers' mean; ``ir_split.py`` passes (2.10% of 3%); ``layout_figures.tcl`` on ``top-a-18`` passes (SLVT 6.1%, channels 9.98 to 10.03 um, utilization 67.93%)
    * - ``top-a-18``
      - 586f03b (make, 12 threads; first pass of ``top-a-16``)
      - ``mld_top`` A
@@ -1430,3 +1430,23 @@ the stage was not reached.
      -
      - 0 router markers after 10 passes (13,428 after the first)
      - 1 trunk repeater, 7 leaves split, 1 leaf driver moved; 368 cells added, 89 resized, 243 threshold-voltage swaps with wires kept, 820 nets touched; 6 slew pins at SS (column 0's select fan-out) (`picture <mld_top-a18_route.png>`_)
+   * - ``ci-28``
+     - 63d7eef
+     - both
+     - CI on a clean clone, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass
+   * - ``sims-final-4``
+     - routed netlists of ``top-a-18`` and ``port-a-s11``, scripts of 57373a0
+     - both A
+     - ``make scan-sim REV=a NUM_THREADS=3``, ``make reset-sim REV=a``
+     -
+     -
+     -
+     -
+     -
+     - 10 of 10 chains flushed; 13 of 13 control outputs known after reset

@@ -165,7 +165,7 @@ are in doc/integration.rst. Every miss stands in `signoff/pending`.
 | channels between partitions | 12 um or less | 10 um | floorplan |
 | mutants caught | 85% of 30, 70% of 20 | partition 29 of 30, 20 of 20; top 29 of 30, 19 of 20 | `signoff-port-a7`, `ci-9` |
 | RTL line and branch coverage | 90% | top 99.7% and 99.4% | `ci-9` |
-| scan chains flushed, control outputs known after reset | own scripts | 10 chains pass; 13 outputs known; the same on the routed netlists of both levels of A and of B | `make scan-sim`, `make reset-sim` at 3bcdc16; `REV=a` (`sims-final-3`); `REV=b` (`sims-final-b1`, layouts of `top-b-9` and `port-b-s4`) |
+| scan chains flushed, control outputs known after reset | own scripts | 10 chains pass; 13 outputs known; the same on the routed netlists of `top-a-18` and `port-a-s11` (`sims-final-4`); the same on the routed netlists of both levels of A and of B | `make scan-sim`, `make reset-sim` at 3bcdc16; `REV=a` (`sims-final-3`); `REV=b` (`sims-final-b1`, layouts of `top-b-9` and `port-b-s4`); `sims-final-4` |
 
 ## Closed
 
