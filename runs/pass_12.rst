@@ -276,13 +276,49 @@ and 11.97 um, SLVT 3,023 of 49,173 cells, 6.1%). On ``top-a-18``'s and
 flushed all 10 chains (4 of the partition's in four-state Icarus, 6 of
 the top's in Verilator from ones and from a random start) and ``make
 reset-sim REV=a`` found all 13 control outputs of both levels known after
-reset (run ``sims-final-4``). Flat timing was not run on ``top-a-18``'s
-layout.
+reset (run ``sims-final-4``). Flat timing on ``top-a-18``'s layout is
+below (``own-checks-a6``).
+
+Sign-off of the second run's layout (signoff-top-a8)
+----------------------------------------------------
+
+``signoff run signoff/mld_top.toml -D rev=a -j 12 --out
+build/signoff-top-a8`` on the layout of ``top-a-18`` (the partitions'
+layout of ``port-a-s11``), 1 h 15 min, beside a CI run for 20 minutes::
+
+    SIGNOFF OPEN mld_top-a (not signed off): 28 passed; open: slack, electrical;
+        not applicable: frozen, antenna, rebuilt, faults
+    OPEN  slack        23 of 30 items passed
+            fail setup/func/SS: -0.024799 ns, u_port0/xb_channel[1] to
+                 u_xbar.g_column[3].u_stage/out_payload[1182]_reg/D; 4 of 17471 endpoints miss, by 0.06156 ns in all
+            fail hold/func/SS, TT, FF: -12.4 / -20.2 / -24.0 ps on 1 / 2 / 7 endpoints,
+                 u_cfg.u_east_stage/cfg_wdata[5]_reg/QN to u_cfg.u_east_stage/cfg_wdata[6]_reg/SI
+    OPEN  electrical   9 of 13 items passed
+            fail slew/func/SS, FF: 5 / 6 pins over (TT passes); worst u_xbar.g_column[0].u_stage/_2251_/D
+                 322.7 ps at SS, 323.4 ps at FF
+    PASS  clocks: port skew 33.8 / 32.2 / 40.4 ps at SS / TT / FF (at most 50); clock-pin slew 51.3 ps at TT,
+          0 of 7,203 pins over
+    PASS  record, routing (0 markers), drc, lvs, ir (1.35% VDD, 1.69% VSS), grid, power (316.6 mW), equiv,
+          bench, gatesim, mutants, crossings, corners, parasitics, placement, macros, levels, goals
+
+(shift mode: the same hold and slew items.) This is the best sign-off of
+A's top so far by the count of checks (28 passed, no check failed, two
+open): against ``signoff-top-a7`` hold improves from -44.7 to -24.0 ps at
+FF (7 endpoints from 28), the slew misses from 17 / 11 / 17 to 5 / 0 / 6
+pins, all on column 0's select fan-out, and setup stays at -24.8 ps on the
+same path. Other figures: 49,173 placed cells, cell area 6,201.5 um2,
+utilization 67.9%, 1,497,040 um of wire, die 136,036.8 um2. Flat timing on
+this layout (``own-checks-a6``, ``flat_runs.py`` at 2 threads on the
+netlists and SPEF of ``signoff-top-a8`` and ``signoff-port-a9``): func setup
+-3.0 / +266.6 ps at SS / FF, hold -12.4 / -24.0 ps, shift hold -12.4 /
+-24.0 ps (fails); the clock-level check passes (partitions -7.9 to +2.2 ps
+at SS and +1.7 to +7.1 ps at FF off the top registers' mean).
 
 What this pass leaves
 ---------------------
 
-- Setup of A's top: -24.8 ps at SS on the path through column 0's select
+- Setup of A's top: -24.8 ps at SS on 4 endpoints (``signoff-top-a8``), on
+  the path through column 0's select
   fan-out (fan-out 87 on one buffer, 82.6 ps of wire), the path of every
   pass since ``top-a-15``, and the six slew misses on the same nets. The
   cause sits before the route: no stage limits fan-out. The next attempt
@@ -290,7 +326,8 @@ What this pass leaves
   the select gate per half column), judged at placement and global route
   before a route is started; a routed-database ECO cannot restructure a
   net of 87 loads without rerouting the chains around it.
-- Hold at FF (-24.0 ps on 8 scan-shift endpoints in ``u_cfg.u_east_stage``)
+- Hold at FF (-24.0 ps on 7 scan-shift endpoints in ``u_cfg.u_east_stage``,
+  ``signoff-top-a8``)
   behind the rerouted clock trunk, whose wire the estimate reads short;
   the trunk itself comes from the tree stage (one BUFx12f for 18 loads
   over 110 x 113 um), and a tree built with a limit on a trunk net's span

@@ -1450,3 +1450,33 @@ the stage was not reached.
      -
      -
      - 10 of 10 chains flushed; 13 of 13 control outputs known after reset
+   * - ``ci-29``
+     - a747fa4
+     - both
+     - CI on a clean clone, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass
+   * - ``own-checks-a6``
+     - layouts of ``signoff-top-a8`` and ``signoff-port-a9``, scripts of a747fa4
+     - both A
+     - ``flat_runs.py`` (flat timing and clock levels), 2 threads
+     - -3.0 ps (func SS)
+     - -3.0 ps
+     - -12.4 / -24.0 ps (SS / FF)
+     -
+     -
+     - flat timing fails (hold); clock levels pass: partitions -7.9 to +2.2 ps at SS and +1.7 to +7.1 ps at FF off the top registers' mean
+   * - ``signoff-top-a8``
+     - layout of ``top-a-18`` (flow 586f03b), configuration of 63d7eef
+     - ``mld_top`` A
+     - signoff run, ``-j 12`` (1 h 15 min)
+     - -24.8 ps (func SS; TT, FF and shift pass)
+     - -61.6 ps
+     - -12.4 / -20.2 / -24.0 ps (SS / TT / FF)
+     -
+     - DRC clean, 0 router markers
+     - SIGNOFF OPEN, 28 pass (clocks, record, routing, DRC, LVS, IR 1.69%, power 316.6 mW among them), slack and electrical open; port skew 33.8 / 32.2 / 40.4 ps, clock-pin slew 51.3 ps; slew 5 / 0 / 6 pins (column 0's select fan-out)

@@ -98,9 +98,11 @@ and the port-register skew at every corner, and takes setup to -24.7 ps
 (the reroute of 840 touched nets took 57 ps, against 114 ps before), but
 hangs three split buffers on one trunk, whose eastern loads then read
 376 ps of slew and whose registers miss hold by 44.7 ps at FF; with the
-repeater (`top-a-18`) hold is -24.0 ps at FF, setup -24.8 ps, and six
-slew pins remain, all on column 0's select fan-out (one buffer of fan-out
-87), which also carries the worst setup path of every pass since
+repeater (`top-a-18`, `signoff-top-a8`: SIGNOFF OPEN, 28 checks pass,
+clocks among them, none fails, slack and electrical open) hold is -24.0 ps
+at FF on 7 endpoints, setup -24.8 ps at SS on 4, and 5 / 0 / 6 slew pins
+remain at SS / TT / FF, all on column 0's select fan-out (one buffer of
+fan-out 87), which also carries the worst setup path of every pass since
 `top-a-15`. Flat timing and the clock-level check ran on `top-a-17`'s
 layout (`own-checks-a5`): the clock levels pass (-8.7 to +6.4 ps), flat
 hold fails as signoff's does. Records:
@@ -126,13 +128,13 @@ are in doc/integration.rst. Every miss stands in `signoff/pending`.
 | partition utilization, revision B | 56% within a point | 56.5% (signoff's count); A 51.0% | `signoff-port-b4`, `signoff-port-a8` |
 | pin comparison, `mld_port` A against B | pass | pass, 802 signal pins | `pins-port-1` |
 | pin comparison, `mld_top` A against B | pass | pass, 4,319 signal pins (101 west, 1,306 south, 232 east, 2,680 north), final databases of `top-a-s10b` and `top-b-9` | `pins-top-2` |
-| `mld_top` A, sign-off | SIGNOFF PASS | SIGNOFF FAIL after the second ECO pass (`signoff-top-a7`, layout of `top-a-17`, flow fc658d7): 27 checks pass (record, routing, DRC, LVS, IR, power, equivalence, bench, mutants among them); clocks failed only on its stale pending row (clock-pin slew and port skew met; row removed); slack and electrical open. SIGNOFF FAIL after one pass of `eco_top.tcl` on the route of `top-a-15` (`signoff-top-a6`, layout of `top-a-16`, flow 9774e1f): 26 checks pass (routing, DRC, LVS, IR, power, equivalence, bench, mutants among them); record failed (setup and hold moved from the figures recorded from `signoff-top-a4`, not recorded again); slack, clocks and electrical open. After one ECO pass of eco.tcl on that route (`signoff-top-a5`): 24 checks pass (LVS, IR, power, equivalence, bench, mutants, grid, macros among them); routing and DRC found no miss and failed only on their stale pending rows (removed after the run); record failed (cell area and hold differ from the figures recorded from `signoff-top-a4`, not recorded again); slack, clocks and electrical open. After the second ECO pass of the seventh pass: 24 checks pass; routing, DRC, slack, clocks and electrical open | `signoff-top-a7`; `signoff-top-a6`; `signoff-top-a5` (layout of `top-a-15`, flow 5222352, RTL 3bcdc16); `signoff-top-a4` (layout of `top-a-s10b`, flow cabcea6 with the SDC of dc6e953); `signoff-top-a2` |
-| `mld_top` A, setup WNS func SS / TT / FF | 0 or better | -24.7 ps at SS on 3 endpoints (TNS -56.5 ps) after the second ECO pass, TT and FF pass (`signoff-top-a7`); -24.8 ps on 7 endpoints in the final stage of `top-a-18`; best -15.3 ps at SS on 4 endpoints (TNS -38.3 ps), TT and FF pass; -29.0 ps at SS on 3 endpoints after the second pass; -99.2 ps before the first threshold-voltage stage; -47.8 ps at SS on 5 endpoints (TNS -131.4 ps) after one ECO pass on the route of `top-a-15`, TT and FF pass; -51.6 ps at SS on 7 endpoints (TNS -196.2 ps) after one pass of `eco_top.tcl` on it, TT and FF pass | `signoff-top-a3` (layout of `top-a-s9 eco_vt2`, flow 512bb3e); `signoff-top-a4`; `signoff-top-a2`; `signoff-top-a5` (layout of `top-a-15`, flow 5222352); `signoff-top-a6` (layout of `top-a-16`, flow 9774e1f); `signoff-top-a7` (layout of `top-a-17`); `top-a-18` (final stage, flow 586f03b) |
-| `mld_top` A, hold WNS func SS / TT / FF | 0 or better | -10.8 / -31.8 / -44.7 ps (2 / 8 / 28 endpoints, both modes) after the second ECO pass (`signoff-top-a7`), behind an overloaded clock trunk; -24.0 ps at FF on 8 endpoints with the trunk repeater (`top-a-18`, final stage); passes at every corner in both modes after the first pass; -39.7 / -37.4 / -40.8 ps (6 / 25 / 85 endpoints) after the second; -81.8 / -68.6 / -62.3 ps (13 / 21 / 103 endpoints, both modes) in `signoff-top-a5`, behind the clock step's delay chains; +3.8 / -0.8 / -11.3 ps (0 / 1 / 14 endpoints, both modes) in `signoff-top-a6` | `signoff-top-a3`; `signoff-top-a4`; `signoff-top-a5`; `signoff-top-a6`; `signoff-top-a7`; `top-a-18` |
+| `mld_top` A, sign-off | SIGNOFF PASS | SIGNOFF OPEN after the second ECO pass with the trunk repeater (`signoff-top-a8`, layout of `top-a-18`, flow 586f03b): 28 checks pass (clocks, record, routing, DRC, LVS, IR, power, equivalence, bench, mutants among them), none fails; slack and electrical open. SIGNOFF FAIL after its first run (`signoff-top-a7`, layout of `top-a-17`, flow fc658d7): 27 checks pass (record, routing, DRC, LVS, IR, power, equivalence, bench, mutants among them); clocks failed only on its stale pending row (clock-pin slew and port skew met; row removed); slack and electrical open. SIGNOFF FAIL after one pass of `eco_top.tcl` on the route of `top-a-15` (`signoff-top-a6`, layout of `top-a-16`, flow 9774e1f): 26 checks pass (routing, DRC, LVS, IR, power, equivalence, bench, mutants among them); record failed (setup and hold moved from the figures recorded from `signoff-top-a4`, not recorded again); slack, clocks and electrical open. After one ECO pass of eco.tcl on that route (`signoff-top-a5`): 24 checks pass (LVS, IR, power, equivalence, bench, mutants, grid, macros among them); routing and DRC found no miss and failed only on their stale pending rows (removed after the run); record failed (cell area and hold differ from the figures recorded from `signoff-top-a4`, not recorded again); slack, clocks and electrical open. After the second ECO pass of the seventh pass: 24 checks pass; routing, DRC, slack, clocks and electrical open | `signoff-top-a8`; `signoff-top-a7`; `signoff-top-a6`; `signoff-top-a5` (layout of `top-a-15`, flow 5222352, RTL 3bcdc16); `signoff-top-a4` (layout of `top-a-s10b`, flow cabcea6 with the SDC of dc6e953); `signoff-top-a2` |
+| `mld_top` A, setup WNS func SS / TT / FF | 0 or better | -24.7 ps at SS on 3 endpoints (TNS -56.5 ps) after the second ECO pass, TT and FF pass (`signoff-top-a7`); -24.8 ps at SS on 4 endpoints (TNS -61.6 ps) with the trunk repeater (`signoff-top-a8`); best -15.3 ps at SS on 4 endpoints (TNS -38.3 ps), TT and FF pass; -29.0 ps at SS on 3 endpoints after the second pass; -99.2 ps before the first threshold-voltage stage; -47.8 ps at SS on 5 endpoints (TNS -131.4 ps) after one ECO pass on the route of `top-a-15`, TT and FF pass; -51.6 ps at SS on 7 endpoints (TNS -196.2 ps) after one pass of `eco_top.tcl` on it, TT and FF pass | `signoff-top-a3` (layout of `top-a-s9 eco_vt2`, flow 512bb3e); `signoff-top-a4`; `signoff-top-a2`; `signoff-top-a5` (layout of `top-a-15`, flow 5222352); `signoff-top-a6` (layout of `top-a-16`, flow 9774e1f); `signoff-top-a7` (layout of `top-a-17`); `signoff-top-a8` (layout of `top-a-18`, flow 586f03b) |
+| `mld_top` A, hold WNS func SS / TT / FF | 0 or better | -10.8 / -31.8 / -44.7 ps (2 / 8 / 28 endpoints, both modes) after the second ECO pass (`signoff-top-a7`), behind an overloaded clock trunk; -12.4 / -20.2 / -24.0 ps (1 / 2 / 7 endpoints, both modes) with the trunk repeater (`signoff-top-a8`); passes at every corner in both modes after the first pass; -39.7 / -37.4 / -40.8 ps (6 / 25 / 85 endpoints) after the second; -81.8 / -68.6 / -62.3 ps (13 / 21 / 103 endpoints, both modes) in `signoff-top-a5`, behind the clock step's delay chains; +3.8 / -0.8 / -11.3 ps (0 / 1 / 14 endpoints, both modes) in `signoff-top-a6` | `signoff-top-a3`; `signoff-top-a4`; `signoff-top-a5`; `signoff-top-a6`; `signoff-top-a7`; `signoff-top-a8` |
 | `mld_top` A, router markers, DRC | none, no rule beyond a stock block's | 0 router markers and DRC clean in `signoff-top-a7` (layout of `top-a-17`); 0 router markers and DRC clean (`signoff-top-a6`, layout of `top-a-16`, and `signoff-top-a5`, layout of `top-a-15`; both pending rows removed); before: M4.W.3 gone (the partition's SRAM supply vias, 493 markers in `signoff-top-a2`), 2 M4.S.1 markers and 1 router marker (beside VDD) at one router patch in the strip (`signoff-top-a4`) | `signoff-top-a7`; `signoff-top-a5`; `signoff-top-a4` |
 | `mld_top` A, LVS, power | clean, | no short or open; 316.8 mW (workload, TT; 317.0 mW in `signoff-top-a4`) | `signoff-top-a5`; `signoff-top-a4` |
-| `mld_top` A, port skew SS / TT / FF, clock slew | 50 ps, 60 ps | 33.1 / 37.6 / 46.2 ps and 52.0 ps with no clock pin over at TT (pass, `signoff-top-a7`, second ECO pass); 33.7 / 32.2 / 39.0 ps (pass); 85.7 ps on 33 clock pins at TT (`signoff-top-a6`, 16 leaves split by the ECO); 56.4 / 48.2 / 47.6 ps (4 registers over at SS); 100.7 ps on 126 clock pins at TT (`signoff-top-a5`); after the second pass 55.8 / 53.2 / 52.4 ps (156, 2, 2 registers over) and 159.1 ps on 154 pins; before it 84.6 / 56.3 / 49.9 ps and 225.1 ps on 200 pins (`apb_clk`) | `signoff-top-a7`; `signoff-top-a6`; `signoff-top-a5`; `signoff-top-a4`; `signoff-top-a2` |
-| `mld_top` A, pins over the slew limit SS / TT / FF | none | 17 / 11 / 17 in `signoff-top-a7` (6 on the eastern loads of one clock trunk); 6 at SS in the final stage of `top-a-18` (column 0's select fan-out, up to 323.4 ps); 16 / 13 / 21 (35 / 26 / 46 after the first pass); 12 / 12 / 43 in `signoff-top-a5`; 9 / 0 / 19 in `signoff-top-a6` | `signoff-top-a4`; `signoff-top-a3`; `signoff-top-a5`; `signoff-top-a6`; `signoff-top-a7`; `top-a-18` |
+| `mld_top` A, port skew SS / TT / FF, clock slew | 50 ps, 60 ps | 33.8 / 32.2 / 40.4 ps and 51.3 ps with no clock pin over at TT (pass, `signoff-top-a8`); 33.1 / 37.6 / 46.2 ps and 52.0 ps with no clock pin over at TT (pass, `signoff-top-a7`, second ECO pass); 33.7 / 32.2 / 39.0 ps (pass); 85.7 ps on 33 clock pins at TT (`signoff-top-a6`, 16 leaves split by the ECO); 56.4 / 48.2 / 47.6 ps (4 registers over at SS); 100.7 ps on 126 clock pins at TT (`signoff-top-a5`); after the second pass 55.8 / 53.2 / 52.4 ps (156, 2, 2 registers over) and 159.1 ps on 154 pins; before it 84.6 / 56.3 / 49.9 ps and 225.1 ps on 200 pins (`apb_clk`) | `signoff-top-a8`; `signoff-top-a7`; `signoff-top-a6`; `signoff-top-a5`; `signoff-top-a4`; `signoff-top-a2` |
+| `mld_top` A, pins over the slew limit SS / TT / FF | none | 17 / 11 / 17 in `signoff-top-a7` (6 on the eastern loads of one clock trunk); 5 / 0 / 6 in `signoff-top-a8` (column 0's select fan-out, up to 322.7 ps at SS and 323.4 ps at FF); 16 / 13 / 21 (35 / 26 / 46 after the first pass); 12 / 12 / 43 in `signoff-top-a5`; 9 / 0 / 19 in `signoff-top-a6` | `signoff-top-a4`; `signoff-top-a3`; `signoff-top-a5`; `signoff-top-a6`; `signoff-top-a7`; `signoff-top-a8` |
 | `mld_top` A, die area | at most 136,100 um2 | 136,037 um2 (670 x 203.04 um) | `signoff-top-a4` |
 | `mld_top` B, sign-off | SIGNOFF PASS | SIGNOFF FAIL without the repairing ECO pass: 24 checks pass (equivalence with the one synthesized netlist, LVS, bench, mutants, gate-level simulation, crossings, grid, IR, power among them); routing (signal nets on M8), DRC (M8 spacing), slack, clocks and electrical fail; in `signoff-top-b1` 23 passed and LVS failed too | `signoff-top-b2` (layout of `top-b-9` after `ECO_PASSES=1 ECO_REPAIR=0` with the patches kept, flow 70e4996, by hand); `signoff-top-b1` (flow b421490) |
 | `mld_top` B, setup / hold WNS func SS / TT / FF | 0 or better | setup -59.8 ps at SS (21 endpoints, TNS -0.365 ns); hold -10.3 / -6.8 / -12.4 ps (1 / 1 / 8 endpoints); -247.0 ps setup on the routed wires before the threshold-voltage stage | `signoff-top-b1`, `top-b-9` |
@@ -153,8 +155,8 @@ are in doc/integration.rst. Every miss stands in `signoff/pending`.
 | `mld_top` A, ECO reroute | 0 markers | 0 router markers after 12 and 10 passes of the second pass's incremental reroute of 840 and 820 touched nets (`top-a-17`, `top-a-18`, flow fc658d7 and 586f03b, 1 h 19 min and 1 h 9 min); 0 router markers after 9 passes of the incremental reroute of 4,546 touched nets (`top-a-16`, flow 9774e1f, 1 h 19 min; 30 passes and 2 h 15 min for the full reroute of `top-a-15`); 0 after 10 passes (`top-a-s9`); in `top-a-s8` 6 M1 markers on 49 overlapping resized cells | `top-a-s9` (flow 9643557 with b0d23af), `top-a-s8`; `top-a-17`, `top-a-18` |
 | `mld_top` B, placement and global route | no overflow on M1 to M7, strip spread along the row | not met on M2 to M7: 0 overflow after 17 extra iterations with 30% of M2 held back, 1,661,103 um; setup -240.2 ps before repair, -276.1 ps (TNS -37.9 ns), hold -69.3 ps and 477 slew pins after repair and the full route; a second repair on that route, -286.2 ps (probe); with 45% held back 41 extra iterations and -1,329 ps (`top-b-4`); with M8 open to signals -76.6 ps after repair (`top-b-8`, breaks the requirements); 3 to 17% of the strip's cells per tenth of the row ([map](runs/mld_top-b10_congestion.png); M2 to M7 with no extra iteration in `top-b-5`: [map](runs/mld_top-b_congestion.png)) | `top-b-10` (flow 882059b but one comment of the settings, tree of `top-b-8`, by hand); `top-b-12` (make, flow 882059b but one comment of the settings): no overflow after 12 extra iterations (13 min 33 s), 1,638,752 um, setup -230.1 ps before repair, -180.7 ps (TNS -11.4 ns), hold -26.7 ps and 382 slew pins after repair and the full route; `top-b-13` (make, flow 7cf551a, M6 counted at its tracks over the partitions): no overflow after 7 extra iterations, 1,577,860 um, setup -176.5 ps before repair, +0.037 ps after setup repair, -136.3 ps (TNS -16.2 ns), hold -18.9 ps and 297 slew pins after the full route that follows repair ([map](runs/mld_top-b13_congestion.png)); a second round of slew and setup repair in the incremental mode on that database, by hand: -12.9 ps (TNS -13.3 ps), hold -15.2 ps, 14 slew pins (`probe-s12`, best figure, by hand); the same round in the flow (make, 5222352): -68.5 ps (TNS -0.23 ns), hold -18.9 ps, 40 slew pins, no overflow (`top-b-14`) |
 | `mld_top` A, static IR drop | 2% (share of 3%) | 1.35 / 1.69% (VDD / VSS); with the partition's 0.42%, 2.10% of 3%; 1.69% (11.8 mV, the larger rail) in `signoff-top-a5` | `signoff-top-a4`, `ir-split-a2`; `signoff-top-a5` |
-| flat timing across both levels, func SS / FF | 0 or better | after the second ECO pass of `eco_top_refine.tcl` setup -2.8 / +266.7 ps, hold -10.8 / -44.7 ps, shift hold -10.8 / -44.7 ps (fails); after the first pass setup +6.6 / +272.7 ps, hold -16.9 / -18.7 ps, shift passes; after the second setup -5.3 / +250.3 ps, hold -39.7 / -44.2 ps, shift hold -39.7 / -45.2 ps | `own-checks-a3` (layout of `top-a-s9 eco_vt2`); `own-checks-a4` (layout of `top-a-s10b`, flow netlists and SPEF); `own-checks-a5` (layouts of `signoff-top-a7` and `signoff-port-a9`) |
-| partition clock arrival off the top's mean | 30 ps (ours) | A after the second ECO pass: -8.7 to +1.3 ps at SS, +1.0 to +6.4 ps at FF (pass); before, A at SS: u_port1 -37.7 ps, u_port2 -36.6 ps, the others -18.5 to +2.4 ps (fails; -32.0 and -28.5 ps before the second pass moved the top's mean later); B's tree -13.6 to -7.6 ps at SS and -3.3 to +2.4 ps at FF from its targets on the placement's estimate | `own-checks-a4`, `own-checks-a3`, `top-b-8`; `own-checks-a5` |
+| flat timing across both levels, func SS / FF | 0 or better | with the trunk repeater setup -3.0 / +266.6 ps, hold -12.4 / -24.0 ps, shift hold -12.4 / -24.0 ps (fails, `own-checks-a6`); after the first run of the second ECO pass setup -2.8 / +266.7 ps, hold -10.8 / -44.7 ps, shift hold -10.8 / -44.7 ps (fails); after the first pass setup +6.6 / +272.7 ps, hold -16.9 / -18.7 ps, shift passes; after the second setup -5.3 / +250.3 ps, hold -39.7 / -44.2 ps, shift hold -39.7 / -45.2 ps | `own-checks-a3` (layout of `top-a-s9 eco_vt2`); `own-checks-a4` (layout of `top-a-s10b`, flow netlists and SPEF); `own-checks-a5` (layouts of `signoff-top-a7` and `signoff-port-a9`); `own-checks-a6` (layouts of `signoff-top-a8` and `signoff-port-a9`) |
+| partition clock arrival off the top's mean | 30 ps (ours) | A with the trunk repeater: -7.9 to +2.2 ps at SS, +1.7 to +7.1 ps at FF (pass, `own-checks-a6`); after the first run of the second ECO pass: -8.7 to +1.3 ps at SS, +1.0 to +6.4 ps at FF (pass); before, A at SS: u_port1 -37.7 ps, u_port2 -36.6 ps, the others -18.5 to +2.4 ps (fails; -32.0 and -28.5 ps before the second pass moved the top's mean later); B's tree -13.6 to -7.6 ps at SS and -3.3 to +2.4 ps at FF from its targets on the placement's estimate | `own-checks-a4`, `own-checks-a3`, `top-b-8`; `own-checks-a5`; `own-checks-a6` |
 | top registers' clock arrival off their mean | 30 ps at the port registers | -22 to +43 ps at SS (5th to 95th percentile), latest +69 ps; not yet met | `top-a-s6` |
 | sustained throughput | 4,000 fabric transfers per 1,000 cycles | 4,000 | `signoff-port-a7`, `ci-9` |
 | header in to header SRAM write | 8 cycles or fewer | 8 (stages I0 to Q8) | by construction, doc/spec.rst |
@@ -202,8 +204,9 @@ clock-pin slew (`signoff-top-a7`), and its partitions' clock levels
   (`signoff-top-a6`: -51.6 ps at SS on 7 endpoints, hold -11.3 ps at FF on 14),
   and a second pass of `eco_top_refine.tcl` on that layout
   (`signoff-top-a7`: -24.7 ps at SS on 3 endpoints, hold -44.7 ps at FF on
-  28; with the trunk repeater, `top-a-18`: -24.8 ps and hold -24.0 ps in
-  the final stage). The worst setup path of every pass since `top-a-15`
+  28; with the trunk repeater, `signoff-top-a8` on `top-a-18`: -24.8 ps on
+  4 endpoints, hold -24.0 ps at FF on 7, slew 5 / 0 / 6 pins; SIGNOFF OPEN,
+  28 checks pass, none fails). The worst setup path of every pass since `top-a-15`
   and the last slew misses lie on column 0's select fan-out (one buffer of
   fan-out 87, 82.6 ps of wire at SS), which no stage of the flow limits;
   the next attempt is a fan-out limit from placement on, judged at global
@@ -214,8 +217,9 @@ clock-pin slew (`signoff-top-a7`), and its partitions' clock levels
   port-register skew within 50 ps at every corner (46.2 ps at FF) and
   clock-pin slew 52.0 ps at TT with no pin over; the clocks check failed
   there only on its stale pending row, now removed. The own clock-level
-  check passes on that layout (`own-checks-a5`), and flat timing fails on
-  hold (-10.8 / -44.7 ps at SS / FF). The ICG clock pins of two long leaves
+  check passes on that layout (`own-checks-a5`) and on `top-a-18`'s
+  (`own-checks-a6`; clocks pass in `signoff-top-a8` too), and flat timing
+  fails on hold (-12.4 / -24.0 ps at SS / FF on `top-a-18`). The ICG clock pins of two long leaves
   of the row tree read 91 to 92 ps at TT; signoff does not count them.
 - Routing and DRC of A: clean on the layout of `top-a-15`
   (`signoff-top-a5`), where the router patch of `signoff-top-a4` (1 routing
@@ -305,7 +309,7 @@ clock-pin slew (`signoff-top-a7`), and its partitions' clock levels
 
 Not made. A release run is `make signoff` for both revisions from a clean
 clone; it needs a signed-off top of both revisions, and neither top is
-signed off (`signoff-top-a7`; `signoff-top-b2`, whose signal routing on M8
+signed off (`signoff-top-a8`; `signoff-top-b2`, whose signal routing on M8
 breaks the requirements). `signoff run --release` passes at `mld_port` in
 both revisions (`release-port-a`, `release-port-b`, layouts of `port-a-s8`
 and `port-b-s4`). At `mld_top` the ordinary runs of both revisions already
