@@ -1480,3 +1480,13 @@ the stage was not reached.
      -
      - DRC clean, 0 router markers
      - SIGNOFF OPEN, 28 pass (clocks, record, routing, DRC, LVS, IR 1.69%, power 316.6 mW among them), slack and electrical open; port skew 33.8 / 32.2 / 40.4 ps, clock-pin slew 51.3 ps; slew 5 / 0 / 6 pins (column 0's select fan-out)
+   * - ``ci-30``
+     - 250f7ca
+     - both
+     - CI on a clean clone, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass
