@@ -213,21 +213,46 @@ $(RUN_DIR)/eco2_vt.odb: $(RUN_DIR)/eco2_vt.digest
 	VT_IN=eco2 VT_OUT=eco2_vt $(OPENROAD_RUN) -log $(@D)/logs/eco2_vt.log flow/scripts/eco_vt.tcl
 	VT_IN=eco2 VT_OUT=eco2_vt ECO_VT_APPLY=1 $(OPENROAD_RUN) -log $(@D)/logs/eco2_vt_apply.log flow/scripts/eco_vt.tcl
 
+# Third ECO pass of the top on the second pass's rerouted wires, with no
+# clock edit (eco_top_last.tcl), and its threshold-voltage stage. The
+# partitions have no third pass.
+.PHONY: eco3 eco3_vt
+eco3: $(RUN_DIR)/eco3.odb
+eco3_vt: $(RUN_DIR)/eco3_vt.odb
+ECO3_SCRIPTS := flow/scripts/eco_top_last.tcl flow/scripts/eco_nets.tcl
+# Setup margin of the third pass's repairs, in ps (eco_top_last.tcl)
+ECO_SETUP_MARGIN ?= 20
+export ECO_SETUP_MARGIN
+
+$(RUN_DIR)/eco3.digest: $(RUN_DIR)/eco2_vt.odb $(PARTITION_VIEWS) FORCE
+	@test "$(LEVEL)" = mld_top || { echo "ECO_PASSES = 3 is the top's only; the partition takes 2"; exit 1; }
+	$(call digest,$(RUN_DIR)/eco2_vt.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) $(ECO3_SCRIPTS) flow/scripts/grt_capacity.tcl flow/scripts/extract.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
+
+$(RUN_DIR)/eco3.odb: $(RUN_DIR)/eco3.digest
+	ECO_IN=eco2_vt ECO_OUT=eco3 $(OPENROAD_RUN) -log $(@D)/logs/eco3.log $(firstword $(ECO3_SCRIPTS))
+
+$(RUN_DIR)/eco3_vt.digest: $(RUN_DIR)/eco3.odb $(PARTITION_VIEWS) FORCE
+	$(call digest,$(RUN_DIR)/eco3.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco_vt.tcl flow/scripts/grt_capacity.tcl flow/scripts/kit.tcl)
+
+$(RUN_DIR)/eco3_vt.odb: $(RUN_DIR)/eco3_vt.digest
+	VT_IN=eco3 VT_OUT=eco3_vt $(OPENROAD_RUN) -log $(@D)/logs/eco3_vt.log flow/scripts/eco_vt.tcl
+	VT_IN=eco3 VT_OUT=eco3_vt ECO_VT_APPLY=1 $(OPENROAD_RUN) -log $(@D)/logs/eco3_vt_apply.log flow/scripts/eco_vt.tcl
+
 # Extraction, final timing, netlist, DEF and SPEF
 # ECO_PASSES = 1 takes the first pass and its threshold-voltage stage to the
 # final stage, without the second pass and its full reroute (the top's
 # second pass in revision A lost hold on its delay buffers, signoff-top-a4
-# against signoff-top-a3).
+# against signoff-top-a3). ECO_PASSES = 3 adds the top's third pass.
 ECO_PASSES ?= 2
-ifeq ($(filter $(ECO_PASSES),1 2),)
-$(error ECO_PASSES must be 1 or 2)
+ifeq ($(filter $(ECO_PASSES),1 2 3),)
+$(error ECO_PASSES must be 1, 2 or 3)
 endif
-FINAL_IN := $(if $(filter 1,$(ECO_PASSES)),eco_vt,eco2_vt)
+FINAL_IN := $(if $(filter 1,$(ECO_PASSES)),eco_vt,$(if $(filter 3,$(ECO_PASSES)),eco3_vt,eco2_vt))
 export ECO_PASSES
 final: $(RUN_DIR)/final.odb
 
 $(RUN_DIR)/final.digest: $(RUN_DIR)/$(FINAL_IN).odb $(PARTITION_VIEWS) FORCE
-	$(call digest,$(RUN_DIR)/$(FINAL_IN).odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/final.tcl flow/scripts/kit.tcl,$(if $(filter 1,$(ECO_PASSES)),ECO_PASSES=1))
+	$(call digest,$(RUN_DIR)/$(FINAL_IN).odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/final.tcl flow/scripts/kit.tcl,$(if $(filter 1 3,$(ECO_PASSES)),ECO_PASSES=$(ECO_PASSES)))
 
 $(RUN_DIR)/final.odb: $(RUN_DIR)/final.digest
 	FINAL_IN=$(FINAL_IN) $(OPENROAD_RUN) -log $(@D)/logs/final.log flow/scripts/final.tcl
