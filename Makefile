@@ -238,21 +238,47 @@ $(RUN_DIR)/eco3_vt.odb: $(RUN_DIR)/eco3_vt.digest
 	VT_IN=eco3 VT_OUT=eco3_vt $(OPENROAD_RUN) -log $(@D)/logs/eco3_vt.log flow/scripts/eco_vt.tcl
 	VT_IN=eco3 VT_OUT=eco3_vt ECO_VT_APPLY=1 $(OPENROAD_RUN) -log $(@D)/logs/eco3_vt_apply.log flow/scripts/eco_vt.tcl
 
+# Fourth ECO pass of the top on the third pass's rerouted wires, with the
+# edited nets estimated at ECO_WIRE_SCALE times the platform's wire RC
+# (eco_top_repair.tcl), and its threshold-voltage stage.
+.PHONY: eco4 eco4_vt
+eco4: $(RUN_DIR)/eco4.odb
+eco4_vt: $(RUN_DIR)/eco4_vt.odb
+ECO4_SCRIPTS := flow/scripts/eco_top_repair.tcl flow/scripts/eco_nets.tcl
+# Wire RC scale of the fourth pass's estimate (eco_top_repair.tcl)
+ECO_WIRE_SCALE ?= 1.51
+export ECO_WIRE_SCALE
+
+$(RUN_DIR)/eco4.digest: $(RUN_DIR)/eco3_vt.odb $(PARTITION_VIEWS) FORCE
+	@test "$(LEVEL)" = mld_top || { echo "ECO_PASSES = 4 is the top's only; the partition takes 2"; exit 1; }
+	$(call digest,$(RUN_DIR)/eco3_vt.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) $(ECO4_SCRIPTS) flow/scripts/grt_capacity.tcl flow/scripts/extract.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_WIRE_SCALE=$(ECO_WIRE_SCALE))
+
+$(RUN_DIR)/eco4.odb: $(RUN_DIR)/eco4.digest
+	ECO_IN=eco3_vt ECO_OUT=eco4 $(OPENROAD_RUN) -log $(@D)/logs/eco4.log $(firstword $(ECO4_SCRIPTS))
+
+$(RUN_DIR)/eco4_vt.digest: $(RUN_DIR)/eco4.odb $(PARTITION_VIEWS) FORCE
+	$(call digest,$(RUN_DIR)/eco4.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco_vt.tcl flow/scripts/grt_capacity.tcl flow/scripts/kit.tcl)
+
+$(RUN_DIR)/eco4_vt.odb: $(RUN_DIR)/eco4_vt.digest
+	VT_IN=eco4 VT_OUT=eco4_vt $(OPENROAD_RUN) -log $(@D)/logs/eco4_vt.log flow/scripts/eco_vt.tcl
+	VT_IN=eco4 VT_OUT=eco4_vt ECO_VT_APPLY=1 $(OPENROAD_RUN) -log $(@D)/logs/eco4_vt_apply.log flow/scripts/eco_vt.tcl
+
 # Extraction, final timing, netlist, DEF and SPEF
 # ECO_PASSES = 1 takes the first pass and its threshold-voltage stage to the
 # final stage, without the second pass and its full reroute (the top's
 # second pass in revision A lost hold on its delay buffers, signoff-top-a4
-# against signoff-top-a3). ECO_PASSES = 3 adds the top's third pass.
+# against signoff-top-a3). ECO_PASSES = 3 and 4 add the top's third and
+# fourth passes.
 ECO_PASSES ?= 2
-ifeq ($(filter $(ECO_PASSES),1 2 3),)
-$(error ECO_PASSES must be 1, 2 or 3)
+ifeq ($(filter $(ECO_PASSES),1 2 3 4),)
+$(error ECO_PASSES must be 1, 2, 3 or 4)
 endif
-FINAL_IN := $(if $(filter 1,$(ECO_PASSES)),eco_vt,$(if $(filter 3,$(ECO_PASSES)),eco3_vt,eco2_vt))
+FINAL_IN := $(if $(filter 1,$(ECO_PASSES)),eco_vt,$(if $(filter 2,$(ECO_PASSES)),eco2_vt,eco$(ECO_PASSES)_vt))
 export ECO_PASSES
 final: $(RUN_DIR)/final.odb
 
 $(RUN_DIR)/final.digest: $(RUN_DIR)/$(FINAL_IN).odb $(PARTITION_VIEWS) FORCE
-	$(call digest,$(RUN_DIR)/$(FINAL_IN).odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/final.tcl flow/scripts/kit.tcl,$(if $(filter 1 3,$(ECO_PASSES)),ECO_PASSES=$(ECO_PASSES)))
+	$(call digest,$(RUN_DIR)/$(FINAL_IN).odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/final.tcl flow/scripts/kit.tcl,$(if $(filter 1 3 4,$(ECO_PASSES)),ECO_PASSES=$(ECO_PASSES)))
 
 $(RUN_DIR)/final.odb: $(RUN_DIR)/final.digest
 	FINAL_IN=$(FINAL_IN) $(OPENROAD_RUN) -log $(@D)/logs/final.log flow/scripts/final.tcl
