@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, newest last. Records: ``sizing.rst``,
-``throughput.rst``, ``placement.rst``, ``cts.rst``, ``route.rst``, ``own_checks.rst``, ``first_pass.rst``, ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_5.rst``, ``pass_6.rst``, ``pass_7.rst``, ``pass_8.rst``, ``pass_9.rst``, ``pass_10.rst``, ``pass_11.rst``, ``pass_12.rst``, ``top_ir.rst``. Timing is at SS with OCV before clock trees, and worst of SS and FF from
+``throughput.rst``, ``placement.rst``, ``cts.rst``, ``route.rst``, ``own_checks.rst``, ``first_pass.rst``, ``pass_2.rst``, ``pass_3.rst``, ``pass_4.rst``, ``pass_5.rst``, ``pass_6.rst``, ``pass_7.rst``, ``pass_8.rst``, ``pass_9.rst``, ``pass_10.rst``, ``pass_11.rst``, ``pass_12.rst``, ``pass_13.rst``, ``top_ir.rst``. Timing is at SS with OCV before clock trees, and worst of SS and FF from
 the tree on. Area is the core utilization (cells, taps and SRAMs over the
 core) unless the row says otherwise. Overflow and DRC count are blank where
 the stage was not reached.
@@ -1490,3 +1490,43 @@ the stage was not reached.
      -
      -
      - 6 of 6 steps pass
+   * - ``probe-s16``
+     - layout of ``top-a-18``, flow 586f03b; layout of ``top-a-19``, flow 36fd226 (probes outside the flow)
+     - ``mld_top`` A
+     - ECO session's timing of ``signoff-top-a8``'s SPEF; the third pass's repairs stopped before the reroute (margins 20 and 30 ps, one and two rounds); ``top-a-19``'s new nets extracted against the estimate at 1.21, 1.51 and 1.82
+     - -24.80 ps (as ``signoff-top-a8``)
+     - -61.56 ps
+     - -23.95 ps
+     -
+     -
+     - repairs: +19.5 ps setup, +5.1 ps hold on the estimate after two rounds at 20 ps, 103 nets to reroute (+19.8 ps and 135 nets at 30 ps); nets of 12 to 51 loads route with 1.49 times their estimated wire delay at 1.21 (525.8 against 352.6 ps), 0.94 times at 1.51
+   * - ``port-b-s16``
+     - afca1b8 with the Makefile of 36fd226 (partition stages unchanged; make, 10 threads)
+     - ``mld_port`` B
+     - ``make hand-off LEVEL=mld_port REV=b NUM_THREADS=10 ECO_PASSES=2``: second ECO pass, whose digest was stale, then views
+     -
+     -
+     -
+     -
+     -
+     - the second pass's database came out byte-identical, so nothing after it ran; final DEF equal to ``signoff-port-b9``'s layout
+   * - ``top-a-19``
+     - 36fd226 (make, 12 threads; second pass of ``top-a-18``)
+     - ``mld_top`` A
+     - third ECO pass, no clock edit (45 min, route 34 min), threshold-voltage, final, views, GDS
+     - -15.6 ps (func SS, final stage; -31.5 ps after the reroute)
+     - -64.8 ps
+     - +5.1 ps
+     -
+     - 0 router markers after 8 passes (3,087 after the first)
+     - 44 cells added, 7 resized, 27 threshold-voltage swaps, 103 nets touched; hold met; no slew, capacitance or fan-out miss in the final stage's report
+   * - ``top-a-20``
+     - 2398199 (make, 12 threads; third pass of ``top-a-19``)
+     - ``mld_top`` A
+     - fourth ECO pass, no clock edit, edited nets at 1.51 times the wire RC (37 min, route 30 min), threshold-voltage, final, views, GDS
+     - +12.6 ps (func SS, final stage; +12.6 ps after the reroute)
+     - 0
+     - +5.1 ps
+     -
+     - 0 router markers after 5 passes (4,227 after the first)
+     - 43 cells added, 3 resized, 48 threshold-voltage swaps, 91 nets touched; no slew, capacitance or fan-out miss in the final stage's report; ``layout_figures.tcl`` passes (utilization 67.94%, SLVT 6.3%, channels 9.98 to 10.03 um) (`picture <mld_top-a20_route.png>`__)

@@ -26,10 +26,10 @@ verdict() {
 }
 
 mkdir -p "$out"
-# TOP_ECO_PASSES = 1 ends the top's ECO after its first pass (Makefile,
-# ECO_PASSES); the partition always takes both.
+# The top takes four ECO passes (Makefile, ECO_PASSES; runs/pass_13.rst),
+# TOP_ECO_PASSES sets fewer; the partition always takes two.
 step port-build make hand-off LEVEL=mld_port REV="$rev" NUM_THREADS="$threads" ECO_PASSES=2
-step top-build make hand-off LEVEL=mld_top REV="$rev" NUM_THREADS="$threads" ECO_PASSES="${TOP_ECO_PASSES:-2}"
+step top-build make hand-off LEVEL=mld_top REV="$rev" NUM_THREADS="$threads" ECO_PASSES="${TOP_ECO_PASSES:-4}"
 step port-signoff verdict mld_port
 step top-signoff verdict mld_top
 
