@@ -268,8 +268,9 @@ $(RUN_DIR)/eco4_vt.odb: $(RUN_DIR)/eco4_vt.digest
 # final stage, without the second pass and its full reroute (the top's
 # second pass in revision A lost hold on its delay buffers, signoff-top-a4
 # against signoff-top-a3). ECO_PASSES = 3 and 4 add the top's third and
-# fourth passes.
-ECO_PASSES ?= 2
+# fourth passes; the top takes four unless told (signoff-top-a10), the
+# partition two.
+ECO_PASSES ?= $(if $(filter mld_top,$(LEVEL)),4,2)
 ifeq ($(filter $(ECO_PASSES),1 2 3 4),)
 $(error ECO_PASSES must be 1, 2, 3 or 4)
 endif

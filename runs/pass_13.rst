@@ -159,3 +159,68 @@ the fabric-port register ``fab_req_data[917]`` (+19.2 ps) and ``u_port0``
 into column 2's ``out_payload[574]`` (+20.4 ps). Layout figures
 (``layout_figures.tcl`` on ``top-a-20``'s final database): utilization
 67.94%, channels 9.98 to 10.03 um, SLVT 6.3% of 49,260 cells; pass.
+
+Sign-off of the fourth pass (signoff-top-a9, signoff-top-a10)
+-------------------------------------------------------------
+
+``signoff run signoff/mld_top.toml -D rev=a -j 12 --record --out
+build/signoff-top-a9`` on ``top-a-20``'s layout (configuration of 8dc8b11,
+59 min)::
+
+    SIGNOFF FAIL mld_top-a (not signed off): 27 passed; failed: slack, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row mld_top-a:electrical: remove the row
+    FAIL  slack        30 of 31 items passed
+            fail pending/*: nothing fails under the pending row mld_top-a:slack: remove the row
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+Every timing and electrical item passed; the two checks failed only on
+their pending rows, which this pass removes. The figures (report.json)::
+
+    setup WNS func SS / TT / FF     +12.6 / +188.6 / +278.2 ps (shift +495.8 / +634.3 / +713.0 ps)
+    hold WNS func SS / TT / FF      +22.2 / +12.4 / +5.1 ps (shift the same)
+    slew, worst SS / TT / FF        277.6 / 282.0 / 293.3 ps at u_xbar.g_column[0].u_stage/_1829_/B
+                                    (at most 320 ps), 0 pins over; capacitance 0 pins over
+    port-register skew SS / TT / FF 33.8 / 32.1 / 40.3 ps (at most 50), clock-pin slew 53.3 ps at TT
+    router markers, DRC             0, 0 (130,893 markers in 23 rules that stock blocks break)
+    IR drop                         1.69% (11.8 mV); power 316.6 mW (workload, TT)
+    cells, utilization, die         49,260 placed, 67.94%, 670 x 203.04 um (136,036.8 um2)
+
+The worst setup endpoint is ``u_port0/xb_channel[0]`` into column 3's
+``out_payload[1182]``, the worst hold endpoints scan-shift paths of
+``u_cfg.u_east_stage`` at FF and of column 5's chain register at SS.
+
+Own checks on the signed-off layout (own-checks-a7, sims-final-5)
+-----------------------------------------------------------------
+
+``flat_runs.py`` (3 threads) on the netlists and SPEF of
+``signoff-top-a9`` and ``signoff-port-a9``::
+
+    mode and corner | setup WNS (ps) | setup TNS (ps) | hold WNS (ps) | hold TNS (ps) | result
+    func slow       | 19.2           | 0.0            | 16.1          | 0.0           | pass
+    func fast       | 273.0          | 0.0            | 0.9           | 0.0           | pass
+    shift slow      | 495.8          | 0.0            | 24.0          | 0.0           | pass
+    shift fast      | 713.0          | 0.0            | 4.0           | 0.0           | pass
+    clock levels: partitions -7.8 to +2.2 ps at SS and +1.7 to +7.1 ps at FF
+                  off the top registers' mean (at most 30 ps): pass
+
+``ir_split.py`` on the reports of ``signoff-port-a9`` and
+``signoff-top-a9``: partition 0.42%, top 1.69%, together 2.10% of 3%, each
+SRAM 5.51 to 5.52 mW (at least 4 mW): pass. ``make scan-sim REV=a`` and
+``make reset-sim REV=a`` on the routed netlists of ``top-a-20`` and the
+partition (``sims-final-5``): 10 of 10 chains flushed, 13 of 13 control
+outputs known after reset.
+
+What this pass leaves
+---------------------
+
+- Flat hold at FF has 0.9 ps (func) and the top's own hold 5.1 ps, both
+  on scan-shift paths; the worst setup path (+12.6 ps) still runs through
+  column 0's select fan-out, which no stage before the route limits.
+- The layout was routed at 12 threads from a global route run at 4
+  (``top-a-14``); a clean ``make signoff REV=a`` at another thread count
+  was not run.
+- B's top: no step of B's top was run in this pass; its global route
+  (``top-b-14``, -68.5 ps) stands, and its stages up to it are current
+  under this flow (their digests unchanged).

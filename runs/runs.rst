@@ -1530,3 +1530,33 @@ the stage was not reached.
      -
      - 0 router markers after 5 passes (4,227 after the first)
      - 43 cells added, 3 resized, 48 threshold-voltage swaps, 91 nets touched; no slew, capacitance or fan-out miss in the final stage's report; ``layout_figures.tcl`` passes (utilization 67.94%, SLVT 6.3%, channels 9.98 to 10.03 um) (`picture <mld_top-a20_route.png>`__)
+   * - ``sims-final-5``
+     - routed netlists of ``top-a-20`` and ``port-a-s11``, scripts of 8dc8b11
+     - both A
+     - ``make scan-sim REV=a NUM_THREADS=3``, ``make reset-sim REV=a``
+     -
+     -
+     -
+     -
+     -
+     - 10 of 10 chains flushed; 13 of 13 control outputs known after reset
+   * - ``signoff-top-a9``
+     - layout of ``top-a-20`` (flow 2398199), configuration of 8dc8b11
+     - ``mld_top`` A
+     - signoff run, ``-j 12``, ``--record`` (59 min)
+     - +12.6 ps (func SS; TT +188.6, FF +278.2 ps)
+     - 0
+     - +22.2 / +12.4 / +5.1 ps (SS / TT / FF)
+     -
+     - DRC clean, 0 router markers
+     - SIGNOFF FAIL, 27 pass; slack and electrical failed only on their pending rows, under which nothing failed (rows removed); figures written to runs/signoff.csv; 0 slew and capacitance pins over (worst 293.3 ps at FF); port skew 33.8 / 32.1 / 40.3 ps, clock-pin slew 53.3 ps; IR 1.69%, 316.6 mW
+   * - ``own-checks-a7``
+     - layouts of ``signoff-top-a9`` and ``signoff-port-a9``; ``top-a-20``'s final database; scripts of 8dc8b11
+     - both A
+     - ``flat_runs.py`` (flat timing and clock levels), 3 threads; ``ir_split.py`` on ``signoff-port-a9`` and ``signoff-top-a9``; ``layout_figures.tcl``
+     - +19.2 ps (func SS; FF +273.0 ps)
+     - 0
+     - +16.1 / +0.9 ps (func SS / FF; shift +24.0 / +4.0 ps)
+     -
+     -
+     - flat timing passes in both modes at both corners; clock levels pass (partitions -7.8 to +2.2 ps at SS, +1.7 to +7.1 ps at FF off the top registers' mean); IR split passes (2.10% of 3%, SRAMs 5.51 to 5.52 mW); layout figures pass
