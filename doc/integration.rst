@@ -7,11 +7,13 @@ above a strip of top logic (crossbar, arbiter, APB slave and LD control)
 along the south edge. Both revisions are built from one synthesized,
 scan-inserted netlist, and revision B is shorter with the same width and pin
 plan. The partition signs off in both revisions (``signoff-port-a8`` for A,
-``signoff-port-b4`` for B, and their release runs). The top of A is routed
-and has been through two ECO passes but is not signed off; the top of B is
-routed and streamed to GDS without its repairing ECO pass, and is not
-signed off either (``signoff-top-b1``). Figures of the top below name their
-run; those that need a signed-off top are open.
+``signoff-port-b4`` for B, and their release runs). The top of A signs off
+after four ECO passes on its route (``signoff-top-a10``, layout of
+``top-a-20``, flow 2398199), and its hand-off views are those of that
+layout. The top of B is not signed off: its only route (``top-b-9``)
+carries signals on M8 and went to GDS without its repairing ECO pass
+(``signoff-top-b1``), and no route of B on M2 to M7 exists. Figures of the
+top below name their run; those of B's top stay open.
 
 Outline
 -------
@@ -105,12 +107,15 @@ level       budget  revision A                        revision B
 ==========  ======  ================================  ===============================
 partition   1%      0.42% (``signoff-port-a8``)       0.42% (``signoff-port-b4``)
 top         2%      1.35% VDD, 1.69% VSS              open
-                    (``signoff-top-a2``)
-block       3%      2.06% (``ir-split-a1``, with      open
+                    (``signoff-top-a10``; the same
+                    in ``signoff-top-a2``)
+block       3%      2.10% (``own-checks-a7``;         open
+                    2.06% in ``ir-split-a1``, with
                     the partition's earlier 0.37%)
 ==========  ======  ================================  ===============================
 
-The block draws 316.3 mW on the workload at TT (``signoff-top-a2``). The
+The block draws 316.6 mW on the workload at TT (``signoff-top-a10``;
+316.3 mW in ``signoff-top-a2``). The
 partition's drop rose from 0.37% to 0.42% when its SRAM supply vias went
 from two rows of cuts to one (M4.W.3, runs/pass_6.rst).
 
@@ -142,8 +147,10 @@ FF      109.5 ps               106.9 ps
 ======  =====================  =====================
 
 The insertion delay of the top itself, from the ``core_clk`` pin to the
-mean of its port registers, is 502.4 / 384.4 / 318.4 ps at SS / TT / FF on
-the routed top of A (``signoff-top-a2``); the second ECO pass delayed the
+mean of its port registers, is 492.0 / 374.6 / 309.3 ps at SS / TT / FF on
+the signed-off top of A (``signoff-top-a10``, layout of ``top-a-20``; its
+views' latency files give the same three figures). Before, it was 502.4 /
+384.4 / 318.4 ps on the routed top of ``signoff-top-a2``; the second ECO pass delayed the
 early port-register leaves, which moved the mean of the top's registers to
 509.9 ps at SS (``own-checks-a4``). The top's own views of that layout
 (``topviews-a-1``, one corner a session) give 509.9 / 390.2 / 323.3 ps as
@@ -254,11 +261,12 @@ and ``signoff-port-b3`` each SRAM draws 5.51 to 5.52 mW, 27.6 mW of the
 38.2 mW (A) or 38.3 mW (B) of a partition. That is above the 4 mW of the IR
 limit, and the IR figures are no looser than the limit.
 
-Still open are the timing, clocks, slew and DRC of the top of A
-(``signoff-top-a4``, signoff/pending), the same and routing of the top of B
-(``signoff-top-b1``: setup -59.8 ps, hold -12.4 ps, without its repairing
-ECO pass), and flat timing across both levels, which misses hold on A
-(``own-checks-a4``) and on B (``own-checks-b1``). The pins of both levels
+The top of A meets timing, slew, clocks, routing and DRC in
+``signoff-top-a10`` (setup +12.6 ps at SS, hold +5.1 ps at FF), and flat
+timing across both levels passes on it (``own-checks-a7``: hold +0.9 ps
+at FF, the smallest margin). Still open are the timing, clocks, slew and
+routing of the top of B (``signoff-top-b1``: setup -59.8 ps, hold -12.4 ps,
+without its repairing ECO pass) and flat timing on B (``own-checks-b1``). The pins of both levels
 match between A and B on the final databases (``pins-top-2``). The
 partition views carry one clock-to-output delay for early and late timing, 17 ps above the flat path
 at FF on the path worked through in runs/pass_6.rst; a chip that times the

@@ -224,3 +224,14 @@ What this pass leaves
 - B's top: no step of B's top was run in this pass; its global route
   (``top-b-14``, -68.5 ps) stands, and its stages up to it are current
   under this flow (their digests unchanged).
+
+With the two rows removed, ``signoff run signoff/mld_top.toml -D rev=a -j
+12 --out build/signoff-top-a10`` on the same layout (configuration of
+8dc8b11 with those two rows removed, as in 7e35bee; 62 min, beside the
+release run below)::
+
+    SIGNOFF PASS mld_top-a: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       17 of 17 items passed
+
+with the figures of ``signoff-top-a9`` to the digit (setup +12.618 ps,
+hold +5.098 ps, 316.65 mW, 1,498,601 um of wire).

@@ -1560,3 +1560,23 @@ the stage was not reached.
      -
      -
      - flat timing passes in both modes at both corners; clock levels pass (partitions -7.8 to +2.2 ps at SS, +1.7 to +7.1 ps at FF off the top registers' mean); IR split passes (2.10% of 3%, SRAMs 5.51 to 5.52 mW); layout figures pass
+   * - ``signoff-top-a10``
+     - layout of ``top-a-20`` (flow 2398199), configuration of 8dc8b11 with the rows of A's slack and electrical removed, as in 7e35bee
+     - ``mld_top`` A
+     - signoff run, ``-j 12`` (62 min)
+     - +12.6 ps (func SS; TT +188.6, FF +278.2 ps)
+     - 0
+     - +22.2 / +12.4 / +5.1 ps (SS / TT / FF)
+     -
+     - DRC clean, 0 router markers
+     - SIGNOFF PASS, 30 pass, 4 not applicable (frozen, antenna, rebuilt, faults); record passes against the figures of ``signoff-top-a9``
+   * - ``ci-31``
+     - 7e35bee
+     - both
+     - CI on a clean clone, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass
