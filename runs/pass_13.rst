@@ -235,3 +235,9 @@ release run below)::
 
 with the figures of ``signoff-top-a9`` to the digit (setup +12.618 ps,
 hold +5.098 ps, 316.65 mW, 1,498,601 um of wire).
+
+The release run, ``signoff run signoff/mld_top.toml -D rev=a --release -j
+6 --out build/release-top-a`` on the same layout (configuration of
+7e35bee, 72 min)::
+
+    SIGNOFF PASS mld_top-a: 30 passed; not applicable: frozen, antenna, rebuilt, faults

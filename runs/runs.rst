@@ -1580,3 +1580,13 @@ the stage was not reached.
      -
      -
      - 6 of 6 steps pass
+   * - ``release-top-a``
+     - layout of ``top-a-20`` (flow 2398199), configuration of 7e35bee
+     - ``mld_top`` A
+     - ``signoff run --release``, ``-j 6`` (72 min, beside ``signoff-top-a10``)
+     - +12.6 ps (func SS)
+     - 0
+     - +5.1 ps (FF)
+     -
+     - DRC clean, 0 router markers
+     - SIGNOFF PASS under the release bars, 30 pass, 4 not applicable (frozen, antenna, rebuilt, faults)

@@ -306,12 +306,16 @@ LEVEL=mld_top REV=a ECO_PASSES=4`); and CI.
 ## Release 1.0
 
 Not made. A release run is `make signoff` for both revisions from a clean
-clone; it needs a signed-off top of both revisions, and neither top is
-signed off (`signoff-top-a8`; `signoff-top-b2`, whose signal routing on M8
-breaks the requirements). `signoff run --release` passes at `mld_port` in
-both revisions (`release-port-a`, `release-port-b`, layouts of `port-a-s8`
-and `port-b-s4`). At `mld_top` the ordinary runs of both revisions already
-fail, on which a release run fails by definition; it was not run.
+clone; it needs a signed-off top of both revisions, and the top of B is not
+signed off (`signoff-top-b2`, whose signal routing on M8 breaks the
+requirements; no route of B on M2 to M7 exists). `signoff run --release`
+passes at `mld_port` in both revisions (`release-port-a`,
+`release-port-b`, layouts of `port-a-s8` and `port-b-s4`) and at `mld_top`
+in revision A (`release-top-a`, layout of `top-a-20`, configuration of
+7e35bee: SIGNOFF PASS, 30 checks pass, 4 not applicable). `make signoff
+REV=a` from a clean clone was not run: the top's detailed route takes
+about two hours and its four ECO passes about three at 12 threads, and
+its global route in `top-a-14` ran at 4 threads.
 
 ## Layout of the repository
 
