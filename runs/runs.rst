@@ -1590,3 +1590,13 @@ the stage was not reached.
      -
      - DRC clean, 0 router markers
      - SIGNOFF PASS under the release bars, 30 pass, 4 not applicable (frozen, antenna, rebuilt, faults)
+   * - ``ci-32``
+     - 68ed338
+     - both
+     - CI on a clean clone, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 steps pass
