@@ -12,6 +12,12 @@ module mld_tb_fabric
   int     latency_min;
   int     latency_max;
 
+  // Credits given back one at a time while a port is held, with the cycle of the last one
+  // and the first request that started on the port after it (-1 until one does)
+  int     single_returns[NUM_CHANNELS];
+  longint single_cycle[NUM_CHANNELS];
+  longint next_start[NUM_CHANNELS];
+
   // statistics
   longint requests[NUM_CHANNELS];
   longint transfers[NUM_CHANNELS];
@@ -35,6 +41,9 @@ module mld_tb_fabric
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       outstanding[c] = 0;
       return_due[c].delete();
+      single_returns[c] = 0;
+      single_cycle[c] = -1;
+      next_start[c] = 0;
     end
     credit_return = '0;
   endfunction
@@ -48,6 +57,10 @@ module mld_tb_fabric
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       hold[c] = value;
     end
+  endfunction
+
+  function automatic void return_one(int c);
+    single_returns[c]++;
   endfunction
 
   function automatic int outstanding_total();
@@ -82,11 +95,21 @@ module mld_tb_fabric
                          c, outstanding[c]));
         end
         return_due[c].push_back(now + longint'(random_range(latency_min, latency_max)));
+        if (next_start[c] < 0) begin
+          next_start[c] = now;
+        end
       end
       if (!hold[c] && return_due[c].size() != 0 && return_due[c][0] <= now + 1) begin
         void'(return_due[c].pop_front());
         credit_return[c] = 1'b1;
         outstanding[c]--;
+      end else if (hold[c] && single_returns[c] != 0 && return_due[c].size() != 0) begin
+        void'(return_due[c].pop_front());
+        credit_return[c] = 1'b1;
+        outstanding[c]--;
+        single_returns[c]--;
+        single_cycle[c] = now;
+        next_start[c] = -1;
       end
     end
   endfunction

@@ -288,6 +288,102 @@ module mld_tb_flow_tests
     starve_round(5, 4'b1110, 0, 12);
     require(mld_tb.u_sb.channel_requests[3] - port3_start >= 28, "starve: too few port-3 requests");
     require(mld_tb.u_sb.fabric_writes > 500, "starve: the stream was too short");
+    lone_rate();
+  endtask
+
+  // A lone host's rate on one port must not depend on another port's credits, because a
+  // pick needs a credit on its output. Host 0 streams reads, then alternate reads and
+  // writes, to one port with a header valid in every cycle, first with fabric port 0 idle
+  // and then with reads for port 0 waiting on no credit. A lone partition gets at most
+  // three grants per offer round trip, which is six issue cycles on outputs 0 and 1 and
+  // four on outputs 2 and 3, so reads take half and three quarters of those ports.
+  // Rates are compared within 5 percentage points. A stream at its expected share is
+  // well inside that, and a port held to a few percent fails by far.
+  localparam int RATE_WARM_UP = 150;
+  localparam int RATE_WINDOW = 600;
+  localparam int RATE_TOLERANCE = 5;
+  localparam int RATE_READS[NUM_CHANNELS] = '{50, 50, 75, 75};
+  localparam int RATE_HELD_READS = 22;
+
+  function automatic int open_on(int port, int c);
+    return mld_tb.u_sb.channel_queue[port][c].size();
+  endfunction
+
+  // percent of the window's cycles with a transfer on the port
+  task automatic stream_rate(int target, bit writes, output int percent);
+    logic [15:0] tag;
+    longint start_count;
+    int sent;
+    sent = 0;
+    start_count = 0;
+    for (int s = 0; s < RATE_WARM_UP + RATE_WINDOW; s++) begin
+      if (s == RATE_WARM_UP) begin
+        start_count = mld_tb.u_fabric.transfers[target];
+      end
+      while (mld_tb.u_hosts.pending(0) < 2) begin
+        require(bench::make_request(0, (sent / 2) % NUM_LDS, CAUSE_NONE, target,
+                                    writes && sent % 2 == 1, BEATS_AT_ONCE, -1, tag),
+                "rate: no address");
+        sent++;
+      end
+      bench::wait_cycles(1);
+    end
+    percent = int'((mld_tb.u_fabric.transfers[target] - start_count) * 100 / RATE_WINDOW);
+  endtask
+
+  task automatic lone_rate();
+    logic [15:0] tag;
+    longint sent_before;
+    int idle;
+    int held;
+    string mix;
+
+    mld_tb.watchdog_limit = cycle + 40000;
+    bench::drain();
+    mld_tb.core_reset_pulse();
+
+    // the APB side sees the core reset for up to 3 apb_clk edges after it ends
+    bench::wait_cycles(40);
+    bench::program_standard(8'h01, NUM_LDS, 64);
+
+    for (int target = 1; target < NUM_CHANNELS; target++) begin
+      for (int writes = 0; writes < 2; writes++) begin
+        mix = (writes == 0) ? "reads" : "reads and writes";
+        stream_rate(target, writes[0], idle);
+        bench::drain();
+
+        // port 0 spends its credits and keeps the rest of its reads
+        mld_tb.u_fabric.hold[0] = 1'b1;
+        sent_before = mld_tb.u_fabric.requests[0];
+        for (int n = 0; n < RATE_HELD_READS; n++) begin
+          require(bench::make_request(0, n % NUM_LDS, CAUSE_NONE, 0, 1'b0, BEATS_AT_ONCE, -1,
+                                      tag), "rate: no address");
+        end
+        bench::wait_cycles(80);
+        require(mld_tb.u_fabric.requests[0] - sent_before == FAB_CREDITS
+                && open_on(0, 0) == RATE_HELD_READS - FAB_CREDITS,
+                $sformatf("rate: fabric port 0 sent %0d reads and holds %0d",
+                          mld_tb.u_fabric.requests[0] - sent_before, open_on(0, 0)));
+        stream_rate(target, writes[0], held);
+        mld_tb.u_fabric.hold[0] = 1'b0;
+        bench::drain();
+
+        note($sformatf("rate: fabric port %0d, %s, busy in %0d%% of cycles with port 0 idle, %s",
+                       target, mix, idle, $sformatf("%0d%% with reads waiting for port 0", held)));
+        require(held >= idle - RATE_TOLERANCE && held <= idle + RATE_TOLERANCE,
+                $sformatf("rate: fabric port %0d, %s, busy in %0d%% of cycles with reads %s",
+                          target, mix, held,
+                          $sformatf("waiting for port 0 and %0d%% without", idle)));
+        if (writes == 0) begin
+          require(idle >= RATE_READS[target] - RATE_TOLERANCE
+                  && idle <= RATE_READS[target] + RATE_TOLERANCE
+                  && held >= RATE_READS[target] - RATE_TOLERANCE
+                  && held <= RATE_READS[target] + RATE_TOLERANCE,
+                  $sformatf("rate: fabric port %0d, reads, busy in %0d%% and %0d%% of cycles, %s",
+                            target, idle, held, $sformatf("expected %0d%%", RATE_READS[target])));
+        end
+      end
+    end
   endtask
 
   // Each output gathers its transfers on a chain along the row with one register stage.
@@ -446,6 +542,119 @@ module mld_tb_flow_tests
     require(mld_tb.u_sb.errors_total() == mld_tb.u_sb.error_count[CAUSE_KILLED]
             + mld_tb.u_sb.error_count[CAUSE_LD_RESET], "xbar: requests were refused");
     bench::credit_probe(ALL_PORTS, 0);
+    credit_loop();
+  endtask
+
+  // Credit loop after a drought. Every host queues requests for all four ports, about 40%
+  // writes, while the fabric keeps every credit, so each port sends its FAB_CREDITS requests
+  // and the rest wait. Credits then come back one at a time, and the request that takes
+  // each one must be in the port register within the loop of its output. The long wait of
+  // each round ages every partition and output pair well past the claim.
+  localparam int LOOP_ROUNDS = 3;
+  localparam int LOOP_REQUESTS = 12;
+  localparam int LOOP_DROUGHT = 1500;
+  localparam int LOOP_WAIT_LIMIT = 40;
+  localparam int LOOP_MIN_RETURNS = 30;
+  localparam longint LOOP_CYCLES[NUM_CHANNELS] = '{9, 9, 8, 8};
+
+  function automatic int waiting(int c);
+    int count;
+    count = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      count += mld_tb.u_sb.channel_queue[p][c].size();
+    end
+    return count;
+  endfunction
+
+  task automatic credit_loop();
+    logic [15:0] tag;
+    longint sent_before[NUM_CHANNELS];
+    int returns[NUM_CHANNELS];
+    int late[NUM_CHANNELS];
+    longint longest[NUM_CHANNELS];
+    longint returned;
+    longint started;
+    int waited;
+    bit more;
+
+    mld_tb.watchdog_limit = cycle + 30000;
+    mld_tb.core_reset_pulse();
+
+    // the APB side sees the core reset for up to 3 apb_clk edges after it ends
+    bench::wait_cycles(40);
+    bench::program_standard(ALL_PORTS, 1, 64);
+    mld_tb.u_fabric.hold_all(1'b1);
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      returns[c] = 0;
+      late[c] = 0;
+      longest[c] = 0;
+    end
+
+    for (int round = 0; round < LOOP_ROUNDS; round++) begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        sent_before[c] = mld_tb.u_fabric.requests[c];
+      end
+      for (int n = 0; n < LOOP_REQUESTS; n++) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          require(bench::make_request(p, 0, CAUSE_NONE, (n + p) % NUM_CHANNELS, chance(40),
+                                      BEATS_AT_ONCE, -1, tag), "credit loop: no address");
+        end
+      end
+      bench::wait_cycles(LOOP_DROUGHT);
+
+      // the first round spends the credits, later rounds find none
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        require(mld_tb.u_fabric.requests[c] - sent_before[c] == ((round == 0) ? FAB_CREDITS : 0)
+                && waiting(c) > 0,
+                $sformatf("credit loop: round %0d, fabric port %0d sent %0d requests, %0d wait",
+                          round, c, mld_tb.u_fabric.requests[c] - sent_before[c], waiting(c)));
+      end
+
+      // one credit in the block at a time, the ports in turn
+      do begin
+        more = 1'b0;
+        for (int c = 0; c < NUM_CHANNELS; c++) begin
+          if (waiting(c) == 0) begin
+            continue;
+          end
+          more = 1'b1;
+          mld_tb.u_fabric.return_one(c);
+          waited = 0;
+          do begin
+            bench::wait_cycles(1);
+            waited++;
+          end while (mld_tb.u_fabric.next_start[c] < 0 && waited < LOOP_WAIT_LIMIT);
+          returned = mld_tb.u_fabric.single_cycle[c];
+          started = mld_tb.u_fabric.next_start[c];
+          returns[c]++;
+          checks++;
+          if (started < 0) begin
+            late[c]++;
+            fail($sformatf("credit loop: fabric port %0d, credit returned in cycle %0d, %s %0d", c,
+                           returned, "no request in the port register by cycle", cycle));
+          end else if (started - returned > LOOP_CYCLES[c]) begin
+            late[c]++;
+            fail($sformatf("credit loop: fabric port %0d, credit returned in cycle %0d, %s", c,
+                           returned, $sformatf("request in the port register in cycle %0d, %s",
+                                               started, $sformatf("limit %0d",
+                                                                  returned + LOOP_CYCLES[c]))));
+          end
+          if (started >= 0 && started - returned > longest[c]) begin
+            longest[c] = started - returned;
+          end
+          bench::wait_cycles(random_range(2, 12));
+        end
+      end while (more);
+    end
+
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      note($sformatf("credit loop: fabric port %0d, %0d single returns, %0d late, %s", c,
+                     returns[c], late[c], $sformatf("longest loop %0d cycles", longest[c])));
+      require(returns[c] >= LOOP_MIN_RETURNS,
+              $sformatf("credit loop: only %0d returns on fabric port %0d", returns[c], c));
+    end
+    mld_tb.u_fabric.hold_all(1'b0);
+    bench::drain();
   endtask
 
   // LD address space of the standard LDs cut to 768 MB, so each LD has addresses that pass
