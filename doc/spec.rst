@@ -328,9 +328,9 @@ these long wires has a cycle of its own. Four picks in series do not fit in a
 cycle at SS, so the picks for one issue cycle are spread over two cycles.
 Outputs 0 and 1 pick three clocks ahead of their issue cycle and outputs 2
 and 3 two clocks ahead, with the partitions that outputs 0 and 1 took for
-that issue cycle masked. The picks of outputs 0 and 1 wait in registers, and
-their credit check is made one clock after the pick, so all four grants of an
-issue cycle leave the arbiter together. No clock holds more than two picks in
+that issue cycle masked. The picks of outputs 0 and 1 wait in registers and
+take their credit one clock after the pick, so all four grants of an issue
+cycle leave the arbiter together. No clock holds more than two picks in
 series.
 
 This overlap is a hazard for writes, because a write holds its partition and
@@ -376,10 +376,15 @@ pick earlier. So one partition and channel can be granted in
 back-to-back cycles, and a stale offer is never granted twice.
 
 A pick also needs a fabric credit on its output. Each output starts with
-``FAB_CREDITS`` = 16 after core reset and takes one when it picks a request,
-read or write. It gets one back for each cycle with ``fab_credit_return``,
-registered at the fabric port and again at the arbiter, and for each
-``xb_kill`` when the kill reaches the fabric port register. From a returned
+``FAB_CREDITS`` = 16 after core reset and takes one for each request that it
+picks, read or write. It gets one back for each cycle with
+``fab_credit_return``, registered at the fabric port and again at the arbiter,
+and for each ``xb_kill`` when the kill reaches the fabric port register.
+Outputs 0 and 1 take the credit in the clock after the pick, so they pick only
+when a credit will be left for that clock. This look-ahead counts the returns
+as they leave the fabric port register, a clock before the arbiter's own
+register has them, so it adds no cycle to the credit loop, and a pick of
+theirs is never dropped for want of a credit. From a returned
 credit to the port register of the transfer that uses it is 9 cycles for
 outputs 0 and 1 and 8 for outputs 2 and 3. This sets the 7-cycle credit
 return under which the interface specification keeps a port busy in every
@@ -1005,13 +1010,20 @@ partitions where they stand.
      - reads and writes of one host to one line and to two channels, lone
        requests per channel
    * - ``starve``
-     - one host alone with traffic for several outputs, and unequal loads
+     - one host alone with traffic for several outputs, and unequal loads.
+       Then one host alone streams to port 1, 2 or 3 while reads for port 0
+       wait on no credit, and must get the rate that it gets with port 0 idle
+       (reads 50% of ports 0 and 1, 75% of ports 2 and 3, within 5 points).
    * - ``xbar``
      - each output shared by a partition that joins its chain ahead of the
        chain's register stage and one that joins after it, so that the two
        are granted back to back in both orders, with reads, writes and killed
        entries. Prints the pairs of each order per output and fails when an
-       output or a partition has too few.
+       output or a partition has too few. Then, after 1,500 cycles without
+       credits and with reads and writes waiting on every port, credits come
+       back one at a time, and each must bring a transfer into the port
+       register within the credit loop (9 cycles on ports 0 and 1, 8 on ports
+       2 and 3).
    * - ``reset_core``, ``reset_apb``, ``reset_both``
      - each reset at its minimum length, alone and together, in mid-traffic,
        from a random start and in each phase of the APB handshake, and an

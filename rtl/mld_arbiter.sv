@@ -1,9 +1,9 @@
 // Crossbar arbiter
 //
 // Every fabric port (output) picks one partition per issue cycle, round robin over the entries that the
-// partitions offer, less the grants still in flight. Outputs 0 and 1 pick three clocks ahead of their issue
-// cycle and outputs 2 and 3 one clock ahead, leaving out the partitions of the first pair, so a clock holds
-// only two picks in series. Because a write also holds its partition in the next issue cycle, outputs 2 and 3
+// partitions offer, less the grants still in flight, and only with a fabric credit for the pick. Outputs 0
+// and 1 pick three clocks ahead of their issue cycle and outputs 2 and 3 one clock ahead, leaving out the
+// partitions of the first pair, so a clock holds only two picks in series. Because a write also holds its partition in the next issue cycle, outputs 2 and 3
 // give no write to a partition that the first pair has already picked for that cycle. A slow rotating claim
 // stops the fixed pick order from starving a pair, and fabric credits are counted here. The grants are
 // also passed on, delayed, to open the crossbar's clock gates a cycle ahead of each transfer.
@@ -89,8 +89,8 @@ module mld_arbiter
   endfunction
 
   // Pick and grant state. pick_q holds each output's last pick. For outputs 2 and 3 it is in the grant
-  // register. For outputs 0 and 1 it is for the issue cycle two after the one in the grant register. It
-  // moves on to commit_q if its output has a credit in the next clock, and is dropped otherwise.
+  // register. For outputs 0 and 1 it is for the issue cycle two after the one in the grant register, and
+  // it moves on to commit_q in the next clock.
   logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0]      pick_q;
   logic [NUM_CHANNELS-1:0]                     pick_write_q;
   logic [EARLY-1:0][NUM_PORTS-1:0]             commit_q;
@@ -112,6 +112,8 @@ module mld_arbiter
   logic [NUM_CHANNELS-1:0][CREDIT_W-1:0]       credit_q;
   logic [NUM_CHANNELS-1:0]                     credit_return_q;
   logic [NUM_CHANNELS-1:0]                     kill_return_q;
+  logic [EARLY-1:0]                            ahead_zero_q;
+  logic [EARLY-1:0]                            ahead_one_q;
 
   // claimed pair
   logic [PORT_W-1:0]    claim_port;
@@ -146,11 +148,15 @@ module mld_arbiter
     late_block = grant_write_q | early_taken;
   end
 
-  // Fabric credits. Outputs 0 and 1 check theirs a clock after the pick, as it moves to commit_q, because
-  // a check at the pick would add a cycle to their credit loop.
+  // Fabric credits. A pick of outputs 0 and 1 takes its credit a clock later, as it moves to commit_q.
+  // They pick only when a credit will be left for that clock, counting the returns that arrive now
+  // unregistered, so that the check adds no cycle to their credit loop and no pick is ever dropped.
+  // ahead_zero_q and ahead_one_q decode the count that the next clock starts from.
   logic [NUM_CHANNELS-1:0]               take;
   logic [NUM_CHANNELS-1:0][CREDIT_W-1:0] credit_next;
   logic [NUM_CHANNELS-1:0]               credit_ok;
+  logic [EARLY-1:0]                      credit_ahead;
+  logic [EARLY-1:0][CREDIT_W-1:0]        ahead_next;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_credit
     if (c < EARLY) begin : g_early
@@ -167,11 +173,22 @@ module mld_arbiter
                                     ((credit_q[c] != '0) || credit_return_q[c] || kill_return_q[c]);
   end
 
-  // first pair's picks that hold a credit
+  // credit for the commit clock of this clock's pick
   logic [EARLY-1:0][NUM_PORTS-1:0] commit;
 
-  for (genvar c = 0; c < EARLY; c++) begin : g_commit
-    assign commit[c] = credit_ok[c] ? pick_q[c] : '0;
+  for (genvar c = 0; c < EARLY; c++) begin : g_ahead_credit
+    logic picked;
+    logic returned;
+    logic returned_both;
+
+    assign commit[c] = pick_q[c];
+    assign picked = pick_q[c] != '0;
+    assign returned = credit_return[c] | kill_return[c];
+    assign returned_both = credit_return[c] & kill_return[c];
+    assign credit_ahead[c] = ahead_zero_q[c] ? (returned_both | (returned & ~picked)) :
+                             ahead_one_q[c]  ? (returned | ~picked) : 1'b1;
+    assign ahead_next[c] = credit_next[c] + CREDIT_W'(credit_return[c]) + CREDIT_W'(kill_return[c]) -
+                           CREDIT_W'(picked);
   end
 
   // Per output and partition: offer registers, the next entry and the request. base_q counts the
@@ -207,7 +224,7 @@ module mld_arbiter
         assign base_next[c][p] = 2'(previous_q[c][p]) + 2'(early_issue_q[c][p]) + 2'(commit_q[c][p]) +
                                  2'(commit[c][p]);
 
-        assign request[c][p] = avail[c][p] & ~early_busy[p] & ~pick_write_q[c] &
+        assign request[c][p] = avail[c][p] & ~early_busy[p] & ~pick_write_q[c] & credit_ahead[c] &
                                ~(claim_bind_q && (claim_port == PORT_W'(p)) && (claim_channel != CHANNEL_W'(c)));
       end else begin : g_late
         assign issue[c][p] = pick_q[c][p];
@@ -359,6 +376,8 @@ module mld_arbiter
       credit_return_q <= '0;
       kill_return_q <= '0;
       credit_q <= {NUM_CHANNELS{CREDIT_W'(FAB_CREDITS)}};
+      ahead_zero_q <= '0;
+      ahead_one_q <= '0;
     end else begin
       pick_q <= pick;
       pick_write_q <= pick_write;
@@ -385,6 +404,10 @@ module mld_arbiter
       credit_return_q <= credit_return;
       kill_return_q <= kill_return;
       credit_q <= credit_next;
+      for (int c = 0; c < EARLY; c++) begin
+        ahead_zero_q[c] <= ahead_next[c] == '0;
+        ahead_one_q[c] <= ahead_next[c] == CREDIT_W'(1);
+      end
     end
   end
 
@@ -485,6 +508,16 @@ module mld_arbiter
       !(take[c] && (credit_q[c] == '0) && !credit_return_q[c] && !kill_return_q[c]));
     assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
       credit_q[c] <= CREDIT_W'(FAB_CREDITS));
+  end
+
+  for (genvar c = 0; c < EARLY; c++) begin : g_ahead_check
+    // every pick of the first pair finds its credit a clock later
+    assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      !((pick_q[c] != '0) && !credit_ok[c]));
+
+    // the decoded count is the one that the clock starts from
+    assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      (ahead_zero_q[c] == (credit_next[c] == '0)) && (ahead_one_q[c] == (credit_next[c] == CREDIT_W'(1))));
   end
 
 endmodule
