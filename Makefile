@@ -342,16 +342,19 @@ $(VIEW_DIR)/$(LEVEL)_slow.lib: $(VIEW_DIR)/views.digest
 
 $(VIEW_DIR)/$(LEVEL).lef: $(VIEW_DIR)/$(LEVEL)_slow.lib
 
-# Hand-off files beside the views: the SDC of each mode and the SPEF of each
-# corner. ASAP7 has one set of RC rules, so the three SPEF files are one
-# extraction under each corner's name. GDS and netlist stay where make gds
-# and make final leave them (README, Hand-off).
-.PHONY: hand-off
-hand-off: views $(VIEW_DIR)/$(LEVEL)_func.sdc $(foreach corner,SS TT FF,$(VIEW_DIR)/$(LEVEL)_$(corner).spef) $(RUN_DIR)/final.gds
+# Hand-off files beside the views: the SDC of each mode and corner (the
+# SRAMs' derates differ by corner) and the SPEF of each corner. ASAP7 has one
+# set of RC rules, so the three SPEF files are one extraction under each
+# corner's name. GDS and netlist stay where make gds and make final leave them
+# (README, Hand-off).
+HAND_OFF_SDC := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(VIEW_DIR)/$(LEVEL)_$(mode)_$(corner).sdc))
 
-$(VIEW_DIR)/$(LEVEL)_func.sdc: $(VIEW_DIR)/views.digest flow/scripts/hand_off.tcl
-	HAND_OFF_MODE=func $(OPENROAD_RUN) -log $(RUN_DIR)/logs/hand_off_func.log flow/scripts/hand_off.tcl
-	HAND_OFF_MODE=shift $(OPENROAD_RUN) -log $(RUN_DIR)/logs/hand_off_shift.log flow/scripts/hand_off.tcl
+.PHONY: hand-off
+hand-off: views $(HAND_OFF_SDC) $(foreach corner,SS TT FF,$(VIEW_DIR)/$(LEVEL)_$(corner).spef) $(RUN_DIR)/final.gds
+
+$(VIEW_DIR)/$(LEVEL)_func_%.sdc $(VIEW_DIR)/$(LEVEL)_shift_%.sdc: $(VIEW_DIR)/views.digest flow/scripts/hand_off.tcl
+	HAND_OFF_MODE=func HAND_OFF_CORNER=$* $(OPENROAD_RUN) -log $(RUN_DIR)/logs/hand_off_func_$*.log flow/scripts/hand_off.tcl
+	HAND_OFF_MODE=shift HAND_OFF_CORNER=$* $(OPENROAD_RUN) -log $(RUN_DIR)/logs/hand_off_shift_$*.log flow/scripts/hand_off.tcl
 
 $(VIEW_DIR)/$(LEVEL)_%.spef: $(RUN_DIR)/final.spef
 	cp $< $@

@@ -25,7 +25,12 @@ if {$role ne "both"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view is written without a driver on the clock ports, because
+# write_timing_model would fold that driver into every arc of the view.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {!([info exists ::writing_timing_view] && $::writing_timing_view)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk apb_clk}]
+}
 set_load 10 [all_outputs]
 
 # On-chip variation

@@ -345,7 +345,7 @@ GNU make, with the ASAP7 platform of OpenROAD-flow-scripts under
     make place LEVEL=mld_top REV=b           # builds the partition's views of the same revision first
     make gds LEVEL=mld_port REV=a            # on to clock tree, routes, ECO, extraction and GDS
     make views LEVEL=mld_port REV=a          # LEF and Liberty at SS, TT and FF, from the routed block
-    make hand-off LEVEL=mld_top REV=a NUM_THREADS=12   # views, SDC per mode, SPEF per corner and GDS of one level
+    make hand-off LEVEL=mld_top REV=a NUM_THREADS=12   # views, SDC per mode and corner, SPEF per corner and GDS
                                              # (the top takes four ECO passes, ECO_PASSES=4, and was routed at 12 threads)
     make scan-sim reset-sim                  # scan shift and four-state reset on the scan netlists
     make scan-sim reset-sim REV=a            # the same on the routed netlists of revision a
@@ -368,5 +368,5 @@ is committed:
 | insertion delay of the registers per corner | `build/L-R/views/L_slow.latency` and so on |
 | final netlist | `build/L-R/final.v` |
 | SPEF per corner (one extraction: ASAP7 has one set of RC rules) | `build/L-R/views/L_SS.spef`, `L_TT.spef`, `L_FF.spef` |
-| SDC per mode | `build/L-R/views/L_func.sdc`, `L_shift.sdc` |
+| SDC per mode and corner, each with that corner's SRAM derates | `build/L-R/views/L_func_SS.sdc`, `L_func_TT.sdc`, `L_func_FF.sdc`, `L_shift_SS.sdc`, `L_shift_TT.sdc`, `L_shift_FF.sdc` |
 | DEF | `build/L-R/final.def` |
