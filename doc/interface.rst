@@ -203,9 +203,10 @@ Both host channels use a valid and ready handshake: a header or beat is
 transferred at a clock edge where its valid and ready are both 1. Ready comes
 from a flop and can be 0 in any cycle, so the link layer must hold valid and
 data until the transfer. The core reset reaches the partitions through a
-synchronizer and two register stages, so both readies are 0 from the 6th
-clock edge after ``core_rst_n`` falls until the block has left reset. They are
-1 again no later than 16 cycles after ``core_rst_n`` rises, if the partition
+synchronizer and two register stages. No header or beat is transferred
+from the 6th clock edge after ``core_rst_n`` falls up to the 4th edge after it
+rises, or in test mode from the 3rd edge up to the 2nd. Both readies are 1
+again no later than 16 cycles after ``core_rst_n`` rises, if the partition
 has room. A transfer in the first 5 cycles of a core reset is lost with the
 rest of the block's state, which is why the link layers are reset with the
 core (see Resets).
@@ -246,6 +247,16 @@ credits than it has taken. A port stays busy in every cycle only while the
 fabric returns each credit within 7 cycles of the transfer that took it: the
 block's own loop from a returned credit to the port register is 9 cycles, and
 together they fit in the 16 credits.
+
+All four ports together carry 4,000 transfers per 1,000 cycles under the
+testbench's workload. There every host keeps 8 requests waiting at its link,
+spread over its 4 LDs (a credit limit of 32 each), each request goes to a port
+drawn at random and is a write with a chance of one half, and the fabric
+returns each credit 1 to 4 cycles after the transfer that took it. With ports
+chosen at random, a port can idle while no partition holds an issuable entry
+for it, since a partition's 64 slots are shared by all ports. One partition
+alone gets at most three requests in every six cycles of port 0 or 1, and
+three in every four of port 2 or 3.
 
 Error records
 -------------
@@ -291,6 +302,8 @@ were accepted. A record of cause 8 can come between them.
        reset at some time between its credit check and its turn on the
        fabric port
 
+A header that meets no stall is at the credit check in the cycle after the
+edge that transferred it, and at the bounds check six cycles after that.
 Where several causes hold, the lowest number is reported. For example, a
 request refused at the credit check with ``NO_CREDIT`` whose LD is disabled
 by the time it reaches the bounds check is reported as ``LD_DISABLED``. A
@@ -316,9 +329,10 @@ write has taken effect in the partition 2 ``core_clk`` cycles before the
 acknowledge. At the nominal clocks the core side's part is shorter than one
 ``apb_clk`` cycle, so an access that starts two or more ``apb_clk`` cycles
 after the previous one completed has 3 wait states, or 4 when a
-synchronizer's first stage resolves late. One that follows sooner first
-waits for the previous acknowledge to fall, up to 2 cycles more (5 wait
-states for back-to-back accesses). ``apb_pslverr`` and
+synchronizer's first stage resolves late. One that starts in the cycle
+after the previous one completed waits one cycle more for the previous
+acknowledge to fall (4 wait states for back-to-back accesses, 5 when a
+synchronizer's first stage resolves late). ``apb_pslverr`` and
 ``apb_prdata`` are valid only in the cycle with ``apb_pready`` = 1, and
 ``apb_prdata`` only for a read that ends without error.
 
@@ -489,8 +503,10 @@ Ordering
    * - two hosts to one DPA
      - order free; each transfer names its host in ``fab_req_src``
    * - several partitions to one fabric port
-     - one transfer per cycle; every partition with a waiting request is
-       served within a bounded time (round robin), order free otherwise
+     - one transfer per cycle; every partition with a waiting request for
+       the port gets a transfer on it at least once in every 2,200 cycles,
+       while the port gets each credit back within 7 cycles; order free
+       otherwise
    * - a write's two beats
      - consecutive cycles on one port, never interleaved with another request
    * - error records of one host
@@ -578,7 +594,8 @@ An APB reset alone leaves the core side and its traffic untouched. An access
 cut short by it has either taken effect in full or not at all. An access
 that arrives during an APB reset, or in the first 6 ``apb_clk`` cycles after
 ``apb_rst_n`` rises, waits with ``apb_pready`` at 0 and then completes
-normally.
+normally, by the 10th ``apb_clk`` edge after ``apb_rst_n`` rises or after the
+wait states given under Registers, whichever is later.
 
 In test mode (``test_mode`` = 1) both resets bypass their synchronizers, so
 that a tester controls them straight from their pins: the block is in reset

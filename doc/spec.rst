@@ -360,11 +360,21 @@ The claim ages the pair, not its oldest entry, and it is released only when
 its pick shows in the commit a clock later, so a second entry of the pair can
 be picked in that clock and leave with the first one.
 We wait before claiming because a claim that binds at once takes its partition
-from the other outputs. In the same scratch runs that cost about one idle
-output cycle in 10,000 at full load, and there the round robin alone serves
-every pair well within the wait. A waiting pair is granted within roughly
-2,100 cycles (32 pairs, each held for at most 63 cycles and the few that the
-claim takes to act), as long as its output gets credits back.
+from the other outputs, which can leave an output idle at full load, while the
+round robin alone serves every pair well within the wait.
+
+The claim bounds the wait of every pair. The pointer stays on a pair for at
+most 63 cycles before the claim binds. A bound claim of output 0 or 1 acts in
+its first clock unless a write picked just before blocks the pick for up to
+two clocks, and the pick shows in the commit one clock later, so these 16
+pairs hold the pointer for at most 67 cycles. Outputs 2 and 3 see the claim
+two clocks late, so their 16 pairs hold it for at most 69. The pointer thus
+returns to a pair within 16 x 67 + 16 x 69 = 2,176 cycles, and with the few
+cycles from the grant to the fabric port register, a partition with a waiting
+request for a port gets a transfer on it at least once in every 2,200 cycles.
+This needs a credit on the output whenever the pointer comes to the pair, as
+a pair without one is passed at once, and that holds while the fabric returns
+each credit within 7 cycles.
 
 An offer shows a grant only some cycles after the pick that made it: the pick
 is registered, the grant is registered again beside the partition, the
@@ -373,7 +383,9 @@ arbiter therefore keeps its own picks per partition and channel and subtracts
 those that the offer cannot show yet, the picks of the last three issue
 cycles for outputs 2 and 3 and of the last five for outputs 0 and 1, which
 pick earlier. So one partition and channel can be granted in
-back-to-back cycles, and a stale offer is never granted twice.
+back-to-back cycles, and a stale offer is never granted twice. Because an
+offer shows three entries, one partition alone gets at most three grants in
+every six issue cycles of outputs 0 and 1 and in every four of outputs 2 and 3.
 
 A pick also needs a fabric credit on its output. Each output starts with
 ``FAB_CREDITS`` = 16 after core reset and takes one for each request that it
@@ -556,9 +568,10 @@ carried the transfers of each output back from mid-row to its port, so six
 buses crossed the strip between an inner port and mid-row. With the chains
 meeting at their own port, no column carries more than the four chains.
 
-The top synthesizes to 30,804 cells (``make synth`` on commit 3bcdc16), of
-which the eight stages hold 21,118 and the two configuration stages 466.
-With the chain registers masked in the next column it was 33,806, with
+The top synthesizes to 30,864 cells (``make synth`` on commit 38b90d2), of
+which the eight stages hold 22,118 and the two configuration stages 466.
+At commit 3bcdc16 it was 30,804. With the chain registers masked in the next
+column it was 33,806, with
 21,025 in the stages, and with the first pass's crossbar 17,703. The port registers' priority multiplexers gave way to
 an OR2 per bit, about 4,100 cells fewer, while columns 3 and 4 grew by about
 540 cells each, because ABC now maps each late output's merge there as an
@@ -1060,6 +1073,10 @@ chains. The global route of run ``top-a-s6`` asked for it: setup missed by
 masked the register's 324 payload bits in the next column. The partition's
 RTL is not touched, and its synthesized and scan netlists are byte-identical
 with this change.
+
+The top's RTL freeze then moves to commit 38b90d2, in which outputs 0 and 1
+of the arbiter pick only with a credit left for the clock in which the pick
+commits (Arbiter, above). The partition's RTL is not touched.
 
 The surviving partition mutant on ``slot_beat0`` stays. The flag is read (it
 feeds the channel queues' presence test and so ``xb_offer_count``), but it is

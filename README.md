@@ -183,7 +183,7 @@ are in doc/integration.rst. Every miss stands in `signoff/pending`.
 | flat timing across both levels, func SS / FF | 0 or better | setup +19.2 / +273.0 ps, hold +16.1 / +0.9 ps; shift setup +495.8 / +713.0 ps, hold +24.0 / +4.0 ps (pass, `own-checks-a7`, layouts of `signoff-top-a9` and `signoff-port-a9`); before: with the trunk repeater setup -3.0 / +266.6 ps, hold -12.4 / -24.0 ps, shift hold -12.4 / -24.0 ps (fails, `own-checks-a6`); after the first run of the second ECO pass setup -2.8 / +266.7 ps, hold -10.8 / -44.7 ps, shift hold -10.8 / -44.7 ps (fails); after the first pass setup +6.6 / +272.7 ps, hold -16.9 / -18.7 ps, shift passes; after the second setup -5.3 / +250.3 ps, hold -39.7 / -44.2 ps, shift hold -39.7 / -45.2 ps | `own-checks-a3` (layout of `top-a-s9 eco_vt2`); `own-checks-a4` (layout of `top-a-s10b`, flow netlists and SPEF); `own-checks-a5` (layouts of `signoff-top-a7` and `signoff-port-a9`); `own-checks-a6` (layouts of `signoff-top-a8` and `signoff-port-a9`); `own-checks-a7` |
 | partition clock arrival off the top's mean | 30 ps (ours) | A after the fourth ECO pass: -7.8 to +2.2 ps at SS, +1.7 to +7.1 ps at FF (pass, `own-checks-a7`); A with the trunk repeater: -7.9 to +2.2 ps at SS, +1.7 to +7.1 ps at FF (pass, `own-checks-a6`); after the first run of the second ECO pass: -8.7 to +1.3 ps at SS, +1.0 to +6.4 ps at FF (pass); before, A at SS: u_port1 -37.7 ps, u_port2 -36.6 ps, the others -18.5 to +2.4 ps (fails; -32.0 and -28.5 ps before the second pass moved the top's mean later); B's tree -13.6 to -7.6 ps at SS and -3.3 to +2.4 ps at FF from its targets on the placement's estimate | `own-checks-a4`, `own-checks-a3`, `top-b-8`; `own-checks-a5`; `own-checks-a6`; `own-checks-a7` |
 | top registers' clock arrival off their mean | 30 ps at the port registers | -22 to +43 ps at SS (5th to 95th percentile), latest +69 ps; not yet met | `top-a-s6` |
-| sustained throughput | 4,000 fabric transfers per 1,000 cycles | 4,000 | `signoff-port-a7`, `ci-9` |
+| sustained throughput, workload run (every host keeps 8 requests waiting over its 4 LDs, each to a port drawn at random and a write with a chance of one half; the fabric returns each credit 1 to 4 cycles after its transfer) | 4,000 fabric transfers per 1,000 cycles | 4,000 | `fn-1` (commit 38b90d2 with the bench of 5982157) |
 | header in to header SRAM write | 8 cycles or fewer | 8 (stages I0 to Q8) | by construction, doc/spec.rst |
 | cells per partition | about 22,000 | 22,891 synthesized (signoff's count), 26,731 routed with taps | `signoff-port-a7` |
 | top-level cells of its own | about 18,000 | 30,804 synthesized with the chain crossbar (21,118 in the eight stages) | synthesis at 3bcdc16 |
