@@ -204,8 +204,8 @@ transferred at a clock edge where its valid and ready are both 1. Ready comes
 from a flop and can be 0 in any cycle, so the link layer must hold valid and
 data until the transfer. The core reset reaches the partitions through a
 synchronizer and two register stages. No header or beat is transferred
-from the 6th clock edge after ``core_rst_n`` falls up to the 4th edge after it
-rises, or in test mode from the 3rd edge up to the 2nd. Both readies are 1
+from the 6th clock edge after ``core_rst_n`` falls up to the 5th edge after it
+rises, or in test mode from the 4th edge up to the 3rd. Both readies are 1
 again no later than 16 cycles after ``core_rst_n`` rises, if the partition
 has room. A transfer in the first 5 cycles of a core reset is lost with the
 rest of the block's state, which is why the link layers are reset with the
@@ -595,7 +595,12 @@ cut short by it has either taken effect in full or not at all. An access
 that arrives during an APB reset, or in the first 6 ``apb_clk`` cycles after
 ``apb_rst_n`` rises, waits with ``apb_pready`` at 0 and then completes
 normally, by the 10th ``apb_clk`` edge after ``apb_rst_n`` rises or after the
-wait states given under Registers, whichever is later.
+wait states given under Registers, whichever is later. The APB reset reaches
+the slave through a two-flop synchronizer, so an access that starts at the
+1st or 2nd ``apb_clk`` edge after ``apb_rst_n`` falls is still taken. One with
+no wait state (a read of ``ID``, or one that ends with an error) completes at
+once, and an LD access is cut off and runs again after the reset, so a write
+can reach the partition twice with the same data.
 
 In test mode (``test_mode`` = 1) both resets bypass their synchronizers, so
 that a tester controls them straight from their pins: the block is in reset
