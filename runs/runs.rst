@@ -1600,3 +1600,83 @@ the stage was not reached.
      -
      -
      - 6 of 6 steps pass
+   * - ``bench-3``
+     - 5982157 on the arbiter of f3a7996, then on that of 38b90d2
+     - ``mld_top``
+     - RTL bench (``signoff run --only design,bench``, 4 threads)
+     -
+     -
+     -
+     -
+     -
+     - old arbiter: xbar and starve fail (credit loop 10 cycles on ports 0 and 1 for 15 and 16 of 56 returns; port 1 at 2% beside a port without credits); new arbiter: 16 of 16 items pass; twelve runs 22.2 s
+   * - ``fn-1``
+     - 38b90d2 with the bench of 5982157
+     - ``mld_top``
+     - function group (lock, design, bench, coverage, mutants), ``-j 3``
+     -
+     -
+     -
+     -
+     -
+     - PARTIAL, 5 of 5 pass; ``fabric_per_kcycle`` 4,000; lines 99.7%, branches 99.4%; mutants 29 of 30, 19 of 20
+   * - ``probe-s17``
+     - RTL of 38b90d2, probe bench outside the repository (Verilator, 12 ``apb_clk`` phases)
+     - ``mld_top``
+     - interface figures of doc/interface.rst
+     -
+     -
+     -
+     -
+     -
+     - APB wait states, check cycles and APB-reset completion agree; reset windows of the host readies and the APB reset's first two edges differ (stated from d6efcdd)
+   * - ``sims-s17``
+     - 38b90d2 (``make scan-sim reset-sim NUM_THREADS=3``)
+     - both
+     - scan shift and four-state reset on the scan netlists
+     -
+     -
+     -
+     -
+     -
+     - 10 chains pass; 13 control outputs known after reset
+   * - ``sdccheck-s17``
+     - f2dd8ae, probe script outside the repository, scan netlist of the top and B's partition views
+     - ``mld_top``
+     - ``write_sdc`` of the top's SDC with and without ``::writing_timing_view``
+     -
+     -
+     -
+     -
+     -
+     - driver on ``core_clk`` and ``apb_clk`` outside a view session, on neither inside one (2,763 and 2,761 ``set_driving_cell`` lines)
+   * - ``port-a-s17``, ``port-b-s17``
+     - f3a7996, whose partition inputs d6efcdd keeps (make on a new machine; A at 4 threads, B at 4 threads to ``eco_vt`` and 10 after, as in ``port-a-s11`` and ``port-b-s16``); hand-off SDC by the ``hand_off.tcl`` of f2dd8ae
+     - ``mld_port`` A and B
+     - synthesis to views, GDS and the hand-off files
+     - +31.23 / +42.74 ps (final stage)
+     - 0
+     - +8.75 / +7.99 ps
+     -
+     - 0
+     - the final stage's slack of ``port-a-s11`` and ``port-b-s16``; hand-off SDC per mode and corner written (SRAM derates 0.90 / 1.45 at SS, 0.90 / 1.10 at TT, 0.72 / 1.10 at FF)
+   * - ``signoff-port-b10``
+     - layout of ``port-b-s17``; configuration of d6efcdd
+     - ``mld_port`` B
+     - signoff run, ``-j 3``
+     - +42.7 ps
+     - 0
+     - +8.0 ps (FF)
+     -
+     - 0
+     - PASS, 29 checks; IR 0.42%; 38.3 mW; the figures of ``signoff-port-b9``
+   * - ``signoff-port-a10``
+     - layout of ``port-a-s17``; configuration of d6efcdd
+     - ``mld_port`` A
+     - signoff run, ``-j 3``
+     - +31.2 ps
+     - 0
+     - +8.8 ps (FF)
+     -
+     - 0
+     - PASS, 29 checks; IR 0.42%; 38.2 mW; the figures of ``signoff-port-a9``
