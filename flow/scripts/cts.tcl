@@ -349,15 +349,20 @@ if {[llength $block_pins]} {
     set target_slow [lindex [dict get $targets slow] 0]
     set target_fast [lindex [dict get $targets fast] 0]
 
-    # A delay buffer adds about 11 ps at SS and 7 ps at FF; the chain stops
-    # where one more would pass the target by over half of that at either
-    # corner.
+    # A delay buffer adds about 11 ps at SS and 7 ps at FF. The chain grows
+    # while one more buffer would bring the larger of the two corners' misses
+    # nearer the target. The partition's insertion delay scales from SS to FF
+    # unlike the top's, so stopping at the first corner that reaches its
+    # target left the other up to 20 ps early.
     set delays 0
     foreach {iterm leaf} $leaves {
         set name [[$iterm getInst] getName]
         for {set stage 0} {$stage < 30} {incr stage} {
             estimate_parasitics -placement
-            if {[pin_arrival_at $iterm slow] >= $target_slow - 5.5 || [pin_arrival_at $iterm fast] >= $target_fast - 3.5} break
+            set off_slow [expr {[pin_arrival_at $iterm slow] - $target_slow}]
+            set off_fast [expr {[pin_arrival_at $iterm fast] - $target_fast}]
+            set miss [expr {max(abs($off_slow), abs($off_fast))}]
+            if {max(abs($off_slow + 11.0), abs($off_fast + 7.0)) >= $miss} break
             set feed [[$leaf findITerm A] getNet]
             [$leaf findITerm A] disconnect
             set box [$leaf getBBox]
