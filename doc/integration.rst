@@ -7,13 +7,16 @@ above a strip of top logic (crossbar, arbiter, APB slave and LD control)
 along the south edge. Both revisions are built from one synthesized,
 scan-inserted netlist, and revision B is shorter with the same width and pin
 plan. The partition signs off in both revisions (``signoff-port-a8`` for A,
-``signoff-port-b4`` for B, and their release runs). The top of A signs off
-after four ECO passes on its route (``signoff-top-a10``, layout of
-``top-a-20``, flow 2398199), and its hand-off views are those of that
-layout. The top of B is not signed off: its only route (``top-b-9``)
-carries signals on M8 and went to GDS without its repairing ECO pass
-(``signoff-top-b1``), and no route of B on M2 to M7 exists. Figures of the
-top below name their run; those of B's top stay open.
+``signoff-port-b4`` for B, and their release runs; ``signoff-port-a10``
+and ``signoff-port-b10`` on the layouts built again at d6efcdd). The top's
+RTL changed at 38b90d2 (the arbiter's credit look-ahead), and no layout of
+the top at that RTL is signed off yet in either revision, so the top's
+views and hand-off files must be taken from a new layout. The figures of
+the top below come from the signed-off top of A at the RTL before
+(``signoff-top-a10``, layout of ``top-a-20``, flow 2398199, RTL 3bcdc16),
+on the same floorplan, and name their run. The top of B has not been
+signed off at either RTL: its only route (``top-b-9``) carries signals on
+M8, and no route of B on M2 to M7 exists.
 
 Outline
 -------
@@ -254,17 +257,21 @@ per partition) have a typical Liberty view only. The constraints scale their
 delays by 1.45 at SS and 0.72 at FF, and by at least 10% either way at every
 corner, and make their setup and hold checks 10% larger. Every timing path
 that touches an SRAM is therefore an estimate, both in the sign-off of the
-partition and in the partition views that the top reads.
+partition and in the partition views that the top reads. The hand-off SDC is
+written once per mode and corner (``L_func_SS.sdc`` and so on), each with
+that corner's factors, so a chip must read the SDC of the corner that it
+times.
 
 SRAM power is counted from Liberty on the workload. In ``signoff-port-a7``
 and ``signoff-port-b3`` each SRAM draws 5.51 to 5.52 mW, 27.6 mW of the
 38.2 mW (A) or 38.3 mW (B) of a partition. That is above the 4 mW of the IR
 limit, and the IR figures are no looser than the limit.
 
-The top of A meets timing, slew, clocks, routing and DRC in
-``signoff-top-a10`` (setup +12.6 ps at SS, hold +5.1 ps at FF), and flat
-timing across both levels passes on it (``own-checks-a7``: hold +0.9 ps
-at FF, the smallest margin). Still open are the timing, clocks, slew and
+At the RTL before 38b90d2 the top of A met timing, slew, clocks, routing
+and DRC in ``signoff-top-a10`` (setup +12.6 ps at SS, hold +5.1 ps at FF),
+and flat timing across both levels passed on it (``own-checks-a7``: hold
++0.9 ps at FF, the smallest margin). The top at the RTL of 38b90d2 is
+open in both revisions. Also open are the timing, clocks, slew and
 routing of the top of B (``signoff-top-b1``: setup -59.8 ps, hold -12.4 ps,
 without its repairing ECO pass) and flat timing on B (``own-checks-b1``). The pins of both levels
 match between A and B on the final databases (``pins-top-2``). The
