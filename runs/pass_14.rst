@@ -5,8 +5,10 @@ Three faults reached the top after its sign-off in the thirteenth pass
 (runs/pass_13.rst). One is in the top's RTL, two in the hand-off files.
 This pass fixes them, adds the two bench checks that show the RTL fault,
 and starts a new layout of the top from the one synthesized netlist. The
-machine was new, so the build folder was empty and both partitions were
-built again from the committed files. Every figure names its run, and the
+machine was new, so the build folder was empty: the routed database of
+``top-a-20`` that an ECO would patch was gone, and its rebuild would take
+as long as a new layout of the fixed netlist, so the top is laid out again
+instead. Both partitions were built again from the committed files. Every figure names its run, and the
 commits are in the run table (runs/runs.rst).
 
 Dropped picks in the arbiter
