@@ -209,6 +209,11 @@ Demand is spread along the strip (5 to 17% of its cells per tenth of the
 row, `map <mld_top-a21_congestion.png>`_).
 
 Detailed route started from this database. It was still running when the
-records of this pass were written, and the ECO passes, final stage, views,
+records of this pass were written (29,451 markers after its first pass and
+8,919 after its second, 1 h 16 min in), and the ECO passes, final stage, views,
 sign-off and own checks of the new layout are still to run. B's
-global-route stage at this RTL (``top-b-16``, 3 threads) ran beside it.
+global-route stage at this RTL (``top-b-16``, 3 threads) ran beside it: its
+placement and tree (partition pins -7.9 to -1.9 ps at SS, +2.1 to +7.9 ps at
+FF, hold +7.9 ps after 1,321 hold buffers) and a global route that read
+-215.0 ps at SS (TNS -54.7 ns) before repair; its repair was running when
+this was written.

@@ -55,7 +55,9 @@ of the RTL before the change (3bcdc16), revision A after four ECO passes
 its figures below show what the flow reached on this floorplan. The top of B
 has never been signed off: its only detailed route put signal nets on M8
 (`top-b-9`), and its best global route on M2 to M7 read -68.5 ps at SS
-(`top-b-14`, RTL 3bcdc16).
+(`top-b-14`, RTL 3bcdc16). B's global-route stage at this RTL
+(`top-b-16`) read -215.0 ps at SS before repair, and its repair was
+running when this commit was made.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -108,7 +110,8 @@ signed off and release-checked, with their pins compared; and CI.
 
 - The top of revision A at this RTL is not signed off. Its layout
   (`top-a-21`) has reached detailed route, whose run is not finished
-  (global route: -16.3 ps at SS, hold -2.4 ps, no overflow). The
+  (8,919 markers after its second pass; global route: -16.3 ps at SS,
+  hold -2.4 ps, no overflow). The
   flow's four ECO passes after detailed route were shaped on the layouts of
   the RTL before (`top-a-15` to `top-a-20`, runs/pass_11.rst to
   runs/pass_13.rst), and how far they take the new netlist is not known
