@@ -217,3 +217,34 @@ placement and tree (partition pins -7.9 to -1.9 ps at SS, +2.1 to +7.9 ps at
 FF, hold +7.9 ps after 1,321 hold buffers) and a global route that read
 -215.0 ps at SS (TNS -54.7 ns) before repair; its repair was running when
 this was written.
+
+Detailed route and the first ECO passes of ``top-a-21``
+-------------------------------------------------------
+
+The session after this pass's landing found the build folder intact and
+ran ``make hand-off LEVEL=mld_top REV=a NUM_THREADS=12`` again. Only the
+detailed route reran (the digests of every earlier stage matched), with the
+same marker counts pass by pass as the run that had died (29,451, 8,919,
+7,263, 652, 176, 87, 76); it ended with 0 markers after 27 passes, in
+2 h 33 min. The ECO stages then ran in order (figures at SS, from each
+stage's log)::
+
+    routed:                            setup -120.5 ps, hold -19.7 ps
+    pass 1 (3,636 cells added, 324 resized, 7,891 nets touched),
+      threshold-voltage stage (564 swaps): setup -78.2 ps, hold -10.1 ps
+    pass 2 (332 cells added, 88 resized, 742 nets touched),
+      threshold-voltage stage (162 swaps): setup -25.6 ps, hold -40.1 ps
+    pass 3, repairs on the estimate:    setup +11.4 ps, hold +3.6 ps
+    pass 3, detailed route:             stopped, DRT-1231, pin
+      u_xbar.g_column[1].u_stage/delay_data_q[69]_reg/SE has no access point
+
+The third pass's script (``eco_top_last.tcl``) reroutes only the nets it
+edited, and the pin that the router could not reach lies beside them. Its
+nets are not destroyed and rerouted with the edited ones, which is the
+change that the stage needs before it runs again; it was not made or run.
+The fourth pass, final stage, views, hand-off files and sign-off of the new
+layout have not run. B's global-route stage (``top-b-16``) finished with
+no overflow at setup +0.26 ps at SS, hold -34.3 ps after its second round
+(+5.0 ps after the first round's 4,145 hold buffers) and 24 slew pins
+(worst 394.8 ps); `map <mld_top-b16_congestion.png>`_. B was not
+detailed-routed, since two routes of the top do not fit in memory together.
