@@ -219,17 +219,24 @@ $(RUN_DIR)/eco2_vt.odb: $(RUN_DIR)/eco2_vt.digest
 .PHONY: eco3 eco3_vt
 eco3: $(RUN_DIR)/eco3.odb
 eco3_vt: $(RUN_DIR)/eco3_vt.odb
-ECO3_SCRIPTS := flow/scripts/eco_top_last.tcl flow/scripts/eco_nets.tcl
+ECO3_SCRIPTS := flow/scripts/eco_top_last.tcl flow/scripts/eco_nets.tcl flow/scripts/eco_route_run.tcl flow/scripts/eco_route.tcl
 # Setup margin of the third pass's repairs, in ps (eco_top_last.tcl)
 ECO_SETUP_MARGIN ?= 20
 export ECO_SETUP_MARGIN
+# Nets whose wires the third and fourth passes destroy and route again
+# besides the edited ones (eco_route_run.tcl): a net that a route run of the
+# pass stopped on with DRT-1231 would join the list anyway, and every run
+# starts from the same database, so naming it here only spares that run.
+# Not part of the digests, since the routed result is the same.
+ECO3_ROUTE_EXTRA_NETS ?=
+ECO4_ROUTE_EXTRA_NETS ?=
 
 $(RUN_DIR)/eco3.digest: $(RUN_DIR)/eco2_vt.odb $(PARTITION_VIEWS) FORCE
 	@test "$(LEVEL)" = mld_top || { echo "ECO_PASSES = 3 is the top's only; the partition takes 2"; exit 1; }
 	$(call digest,$(RUN_DIR)/eco2_vt.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) $(ECO3_SCRIPTS) flow/scripts/grt_capacity.tcl flow/scripts/extract.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
 
 $(RUN_DIR)/eco3.odb: $(RUN_DIR)/eco3.digest
-	ECO_IN=eco2_vt ECO_OUT=eco3 $(OPENROAD_RUN) -log $(@D)/logs/eco3.log $(firstword $(ECO3_SCRIPTS))
+	ECO_IN=eco2_vt ECO_OUT=eco3 ECO_ROUTE_EXTRA_NETS='$(ECO3_ROUTE_EXTRA_NETS)' $(OPENROAD_RUN) -log $(@D)/logs/eco3.log $(firstword $(ECO3_SCRIPTS))
 
 $(RUN_DIR)/eco3_vt.digest: $(RUN_DIR)/eco3.odb $(PARTITION_VIEWS) FORCE
 	$(call digest,$(RUN_DIR)/eco3.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco_vt.tcl flow/scripts/grt_capacity.tcl flow/scripts/kit.tcl)
@@ -244,7 +251,7 @@ $(RUN_DIR)/eco3_vt.odb: $(RUN_DIR)/eco3_vt.digest
 .PHONY: eco4 eco4_vt
 eco4: $(RUN_DIR)/eco4.odb
 eco4_vt: $(RUN_DIR)/eco4_vt.odb
-ECO4_SCRIPTS := flow/scripts/eco_top_repair.tcl flow/scripts/eco_nets.tcl
+ECO4_SCRIPTS := flow/scripts/eco_top_repair.tcl flow/scripts/eco_nets.tcl flow/scripts/eco_route_run.tcl flow/scripts/eco_route.tcl
 # Wire RC scale of the fourth pass's estimate (eco_top_repair.tcl)
 ECO_WIRE_SCALE ?= 1.51
 export ECO_WIRE_SCALE
@@ -254,7 +261,7 @@ $(RUN_DIR)/eco4.digest: $(RUN_DIR)/eco3_vt.odb $(PARTITION_VIEWS) FORCE
 	$(call digest,$(RUN_DIR)/eco3_vt.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) $(ECO4_SCRIPTS) flow/scripts/grt_capacity.tcl flow/scripts/extract.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_WIRE_SCALE=$(ECO_WIRE_SCALE))
 
 $(RUN_DIR)/eco4.odb: $(RUN_DIR)/eco4.digest
-	ECO_IN=eco3_vt ECO_OUT=eco4 $(OPENROAD_RUN) -log $(@D)/logs/eco4.log $(firstword $(ECO4_SCRIPTS))
+	ECO_IN=eco3_vt ECO_OUT=eco4 ECO_ROUTE_EXTRA_NETS='$(ECO4_ROUTE_EXTRA_NETS)' $(OPENROAD_RUN) -log $(@D)/logs/eco4.log $(firstword $(ECO4_SCRIPTS))
 
 $(RUN_DIR)/eco4_vt.digest: $(RUN_DIR)/eco4.odb $(PARTITION_VIEWS) FORCE
 	$(call digest,$(RUN_DIR)/eco4.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco_vt.tcl flow/scripts/grt_capacity.tcl flow/scripts/kit.tcl)

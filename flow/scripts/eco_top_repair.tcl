@@ -17,6 +17,7 @@
 # against 714.8 ps extracted; at 1.82, 909.5 ps.
 source $::env(FLOW_DIR)/scripts/kit.tcl
 source $::env(FLOW_DIR)/scripts/eco_nets.tcl
+source $::env(FLOW_DIR)/scripts/eco_route_run.tcl
 
 set level $::env(LEVEL)
 set out $::env(RUN_DIR)
@@ -144,70 +145,14 @@ set summary [format "ECO: %d cells added, %d resized, %d threshold-voltage swaps
 puts $summary
 
 # Only the touched nets lose their wires; the router's incremental mode
-# routes them among the others. The router can stop with DRT-1231 (a pin
-# without access point) on a net that no edit reached, as the third pass
-# did in top-a-21 (eco_top_last.tcl, whose handling this is). The wires of
-# such a net are destroyed as well and the router runs again, up to five
-# times; the same pin twice, or any other error, stops the stage.
-# DRT-1231 names the pin only in its message, so each run's output is
-# kept (tee) and read back.
-proc unreachable_pin_net {block text} {
-    if {![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-        error "ECO: detailed_route stopped with DRT-1231 but its message was not found"
-    }
-    set cut [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-    if {$inst eq "NULL"} {
-        error "ECO: no instance for the pin $pin of DRT-1231"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "ECO: no net on the pin $pin of DRT-1231"
-    }
-    return [list $pin [$iterm getNet]]
-}
-if {[dict size $touched]} {
-    set_routing_layers -signal $routing_layers -clock $clock_layers
-    set pins_retried {}
-    for {set try 1} {1} {incr try} {
-        dict for {name net} $touched {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        set route_out $reports/${eco_out}_route_$try.txt
-        if {![catch {tee -file $route_out {detailed_route -output_drc $reports/${eco_out}_drc.rpt \
-            -output_maze $out/logs/${eco_out}_maze.log -droute_end_iter 64 -or_seed 1 -verbose 1}} message]} {
-            break
-        }
-        if {$message ne "DRT-1231" || $try == 6} {
-            error "ECO: detailed_route run $try stopped: $message"
-        }
-        set channel [open $route_out]
-        set text [read $channel]
-        close $channel
-        lassign [unreachable_pin_net $block $text] pin net
-        if {$pin in $pins_retried} {
-            error "ECO: DRT-1231 again on $pin after its net's wires were destroyed"
-        }
-        lappend pins_retried $pin
-        puts "ECO: route run $try stopped on DRT-1231 at $pin; destroying the wires of [$net getName] too"
-        dict set touched [$net getName] $net
-    }
-    set summary "$summary, [llength $pins_retried] untouched nets rerouted after DRT-1231"
-}
+# routes them among the others, in a session of its own that also places
+# the fillers and writes the pass's database (eco_route_run.tcl).
 file delete $out/${eco_out}_before.spef
-
-# Fill, the plain fillers only (decap shapes can come too close to wires)
-set fill_cells {}
-foreach tag $vt_tags {
-    lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+lassign [route_eco_nets $touched] markers pins
+append summary [format ", %d untouched nets rerouted after DRT-1231, %d markers after the router" \
+    [llength $pins] $markers]
+puts $summary
 
 set channel [open $reports/${eco_out}_summary.txt w]
 puts $channel $summary
 close $channel
-write_db $out/$eco_out.odb
