@@ -248,3 +248,42 @@ no overflow at setup +0.26 ps at SS, hold -34.3 ps after its second round
 (+5.0 ps after the first round's 4,145 hold buffers) and 24 slew pins
 (worst 394.8 ps); `map <mld_top-b16_congestion.png>`_. B was not
 detailed-routed, since two routes of the top do not fit in memory together.
+
+The third ECO pass of ``top-a-21`` in a route session of its own
+----------------------------------------------------------------
+
+The next session first made ``eco_top_last.tcl`` catch DRT-1231, destroy
+the wires of the unreachable pin's net as well and call ``detailed_route``
+again in the same session (93a4e2e). The stage reran from ``eco2_vt``
+with the same repairs as before (122 cells added, 26 resized, 101
+threshold-voltage swaps, 9 moved, 324 nets touched; +11.4 ps, hold
++3.6 ps on the estimate) and stopped on the same pin 32 minutes into the
+route (net ``net23883``, 22 pins). The second ``detailed_route`` of that
+session then stood at 378 markers from its fifth iteration to its 64th,
+each iteration taking under a second, so the router did not work on them;
+and the stage failed at the end because ``tee`` was given the router's
+options unsubstituted (ODB-0269 on the marker report). The first route
+of the pass, in a clean session, had read 459 markers after its second
+iteration, against 1,751 and 1,482 in passes 1 and 2, which then reached
+0.
+
+The route of passes 3 and 4 now runs in a session of its own
+(``eco_route.tcl``, driven by ``eco_route_run.tcl``, 1790242): the pass
+writes its database after the incremental global route, the child session
+destroys the wires of the listed nets, routes, places the fillers and
+writes the pass's database; after DRT-1231 the pin's net joins the list
+and the route starts again from the same database, so the routed result
+depends only on the final list. ``ECO3_ROUTE_EXTRA_NETS`` puts known nets
+on the list from the start; it is not part of the stage's digest for that
+reason. ``make eco3_vt LEVEL=mld_top REV=a NUM_THREADS=12
+ECO3_ROUTE_EXTRA_NETS=net23883`` gave (figures at SS from the logs)::
+
+    pass 3, repairs on the estimate:  setup +11.4 ps, hold +3.6 ps (as before)
+    pass 3, route (one run, 325 nets): 0 markers after 7 iterations
+      (4,575, 469, 306, 16, 1, 1, 0), 43 min, peak 24.8 GB
+    threshold-voltage stage:          setup -2.8 ps before, +5.3 ps after
+                                      4 swaps; hold -2.1 ps (unchanged)
+
+The fourth pass (``eco_top_repair.tcl``, with the same route session)
+then started from ``eco3_vt`` with ``make hand-off LEVEL=mld_top REV=a
+NUM_THREADS=12``.

@@ -24,7 +24,7 @@ before, signed off in `signoff-top-a10`, is in
 
 ## Status
 
-The figures here come from runs of commits up to 56726b9, the flow of the
+The figures here come from runs of commits up to 1790242, the flow of the
 top's current layout (`top-a-21`); the records were last written at the
 commit that adds this sentence. Each figure names its run, and the run
 table (runs/runs.rst) gives the commit that each run built; run records are
@@ -51,9 +51,12 @@ global-route stage with no overflow at setup -16.3 ps on one endpoint and
 hold -2.4 ps (the old RTL's `top-a-14`: +0.13 ps and -17.3 ps). Its detailed
 route ends with 0 markers at setup -120.5 ps at SS; after ECO passes 1 and 2
 and their threshold-voltage stages it reads -25.6 ps, hold -40.1 ps. The
-third ECO pass stopped in its detailed route on DRT-1231 (a scan-enable pin
-without access point, runs/pass_14.rst), so the fourth pass, final stage,
-views and sign-off are still to run. The last signed-off top is that
+third pass's route stopped on DRT-1231 (a scan-enable pin without access
+point); passes 3 and 4 now route in a session of their own and retry with
+the pin's net rerouted too (1790242), and pass 3 then routed with 0 markers
+and reads +5.3 ps, hold -2.1 ps after its threshold-voltage stage
+(runs/pass_14.rst). The fourth pass, final stage, views and sign-off of
+this layout were running when these records were written. The last signed-off top is that
 of the RTL before the change (3bcdc16), revision A after four ECO passes
 (`signoff-top-a10`, layout of `top-a-20`, flow 2398199; runs/pass_13.rst);
 its figures below show what the flow reached on this floorplan. The top of B
@@ -81,7 +84,7 @@ and 24 slew pins; it is not detailed-routed.
 | `mld_port` B, die area, utilization | at most 9,740 um2, 56% within a point | 9,642 um2 (72 x 133.92 um), 56.5% | `signoff-port-b4` |
 | SRAM power counted for IR, per partition | at least 4 mW | 5.51 to 5.52 mW (Liberty, workload) | `signoff-port-5`, `ir_split.py` |
 | pin comparison, A against B | pass | `mld_port` pass, 802 signal pins; `mld_top` pass, 4,319 signal pins, final databases of `top-a-s10b` and `top-b-9` | `pins-port-1`, `pins-top-2` |
-| `mld_top` A at this RTL, sign-off | SIGNOFF PASS | not run; global route of `top-a-21`: no overflow, setup -16.3 ps at SS (one endpoint, through column 0's select fan-out), hold -2.4 ps, 14 slew pins; detailed route 0 markers, -120.5 ps; after ECO passes 1 and 2: -25.6 ps, hold -40.1 ps; pass 3 stopped on DRT-1231 | `top-a-21` |
+| `mld_top` A at this RTL, sign-off | SIGNOFF PASS | not run; global route of `top-a-21`: no overflow, setup -16.3 ps at SS (one endpoint, through column 0's select fan-out), hold -2.4 ps, 14 slew pins; detailed route 0 markers, -120.5 ps; after ECO passes 1 and 2: -25.6 ps, hold -40.1 ps; after pass 3 (routed, 0 markers) and its threshold-voltage stage: +5.3 ps, hold -2.1 ps | `top-a-21` |
 | `mld_top` A at RTL 3bcdc16, sign-off | SIGNOFF PASS | PASS, 30 checks, 4 not applicable (frozen, antenna, rebuilt, faults); release run PASS | `signoff-top-a10` (layout of `top-a-20`, flow 2398199), `release-top-a` |
 | the same, setup / hold WNS func SS / TT / FF | 0 or better | setup +12.6 / +188.6 / +278.2 ps, hold +22.2 / +12.4 / +5.1 ps, TNS 0; shift setup +495.8 / +634.3 / +713.0 ps, hold the same | `signoff-top-a10` |
 | the same, slew and capacitance, port skew SS / TT / FF, clock slew | none over, 50 ps, 60 ps | no pin over (worst 293.3 ps at FF against 320 ps), 33.8 / 32.1 / 40.3 ps, 53.3 ps | `signoff-top-a10` |
@@ -113,11 +116,14 @@ signed off and release-checked, with their pins compared; and CI.
 ## Open
 
 - The top of revision A at this RTL is not signed off. Its layout
-  (`top-a-21`) is routed with 0 markers and has had two ECO passes
-  (-25.6 ps at SS, hold -40.1 ps); the third pass's detailed route stopped
-  on DRT-1231 at `u_xbar.g_column[1].u_stage/delay_data_q[69]_reg/SE`,
-  a pin without access point on a net the pass may not have touched, and
-  `eco_top_last.tcl` does not yet destroy and reroute such nets. The
+  (`top-a-21`) is routed with 0 markers and has had three ECO passes
+  (+5.3 ps at SS, hold -2.1 ps after the third and its threshold-voltage
+  stage); the fourth pass, final stage, views, hand-off files and sign-off
+  of this layout have not finished. The third pass's route first stopped on
+  DRT-1231 at `u_xbar.g_column[1].u_stage/delay_data_q[69]_reg/SE`, and a
+  second `detailed_route` in the session that caught it stalled at 378
+  markers; it routed clean once that pin's net was on the list and the route
+  ran in a session of its own (runs/pass_14.rst). The
   flow's four ECO passes after detailed route were shaped on the layouts of
   the RTL before (`top-a-15` to `top-a-20`, runs/pass_11.rst to
   runs/pass_13.rst), and how far they take the new netlist is not known
@@ -196,7 +202,9 @@ GNU make, with the ASAP7 platform of OpenROAD-flow-scripts under
     make gds LEVEL=mld_port REV=a            # on to clock tree, routes, ECO, extraction and GDS
     make views LEVEL=mld_port REV=a          # LEF and Liberty at SS, TT and FF, from the routed block
     make hand-off LEVEL=mld_top REV=a NUM_THREADS=12   # views, SDC per mode and corner, SPEF per corner and GDS
-                                             # (the top takes four ECO passes, ECO_PASSES=4, and was routed at 12 threads)
+                                             # (the top takes four ECO passes, ECO_PASSES=4, and was routed at 12 threads;
+                                             # top-a-21's third pass ran with ECO3_ROUTE_EXTRA_NETS=net23883, the net
+                                             # that its first route stopped on, which changes only the run time)
     make scan-sim reset-sim                  # scan shift and four-state reset on the scan netlists
     make scan-sim reset-sim REV=a            # the same on the routed netlists of revision a
     make signoff REV=a                       # both levels, signoff run at each, then the own checks
