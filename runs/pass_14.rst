@@ -285,5 +285,49 @@ ECO3_ROUTE_EXTRA_NETS=net23883`` gave (figures at SS from the logs)::
                                       4 swaps; hold -2.1 ps (unchanged)
 
 The fourth pass (``eco_top_repair.tcl``, with the same route session)
-then started from ``eco3_vt`` with ``make hand-off LEVEL=mld_top REV=a
-NUM_THREADS=12``.
+then ran from ``eco3_vt`` with ``make hand-off LEVEL=mld_top REV=a
+NUM_THREADS=12``, on to the final stage, views, hand-off SDC per mode and
+corner, SPEF and GDS (figures at SS from the logs)::
+
+    pass 4, repairs on the estimate (wire RC x 1.51):
+      after slew repair -10.7 ps; round 1 +5.5 ps, hold +4.3 ps;
+      round 2 +20.1 ps, hold +4.3 ps
+      (83 cells added, 36 resized, 164 threshold-voltage swaps, 17 moved,
+      215 nets touched)
+    pass 4, route (one run, no DRT-1231): 0 markers after 7 iterations
+      (9,264, 1,056, 724, 30, 17, 17, 0)
+    threshold-voltage stage:          no swap; setup +18.2 ps, hold +4.1 ps
+    final stage:                      setup +18.17 ps, hold +4.08 ps, TNS 0
+
+`Picture <mld_top-a21_route.png>`__ of the final GDS, M2 to M7.
+
+Sign-off of this layout (``signoff-top-a11``, ``signoff run
+signoff/mld_top.toml -D rev=a -j 12 --record``) fails on two checks.
+Clocks: port skew at FF 56.0 ps against 50 ps in func, 2 of 1,537 port
+registers over, worst ``u_xbar.g_output[0].port_valid_q_reg/CLK`` at
+368.1 ps against a mean of 312.1 ps (SS and TT pass). Electrical: 4 pins over the 320 ps slew limit in every mode and corner,
+worst ``eco2_clksplit_5/A`` at 384.7 ps (SS) and ``eco2_clksplit_2/A``
+at 365.2 ps. Both are BUFx8 clock buffers that the second pass added
+(``eco_top_refine.tcl``); their input net ``net23916`` is a clock net of
+12 pins driven by one BUFx16f (``max_length23917``, at x = 303.8 um) and
+spans 194 um along the strip (x = 304.6 to 498.8 um), with
+``eco2_clksplit_5`` at its far end. Passes 3 and 4 edit no clock net, so
+nothing after the second pass limits that net's slew; in ``top-a-20``
+the same checks read no pin over (worst 293.3 ps, ``signoff-top-a10``).
+Setup and hold (slack, 30 of 30 items), DRC, LVS, IR, power, placement,
+the function group and the other checks that had finished when these
+records were written pass; the run was still on its last checks then. The own checks of this layout
+(``own-checks-a8``, ``flat_runs.py`` at 3 threads on the layouts of
+``signoff-top-a11`` and ``signoff-port-a10``) pass: flat timing func setup
++19.0 / +268.9 ps and hold +11.7 / +2.8 ps at SS / FF, shift hold the same;
+partition clock arrival -6.5 to +7.1 ps at SS and -0.7 to +10.0 ps at FF
+off the top registers' mean; ``layout_figures.tcl`` on the final database
+passes (utilization 68.07%, SLVT 6.5%, channels 9.98 to 10.03 um); and
+``make scan-sim reset-sim REV=a`` on the routed netlists passes (10
+chains, 13 control outputs; run ``sims-a21``).
+
+The net needs a repeater (or a split of its far pins), and the clock of
+output 0's port registers needs bringing to its group's mean, before the
+top of this RTL can sign off: scripted edits of those clock nets on the
+routed database, their reroute, the final stage, views and a new sign-off,
+which did not fit in the session.

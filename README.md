@@ -55,8 +55,11 @@ third pass's route stopped on DRT-1231 (a scan-enable pin without access
 point); passes 3 and 4 now route in a session of their own and retry with
 the pin's net rerouted too (1790242), and pass 3 then routed with 0 markers
 and reads +5.3 ps, hold -2.1 ps after its threshold-voltage stage
-(runs/pass_14.rst). The fourth pass, final stage, views and sign-off of
-this layout were running when these records were written. The last signed-off top is that
+(runs/pass_14.rst). After pass 4 (0 markers) the final stage reads
++18.2 ps, hold +4.1 ps at SS; its sign-off (`signoff-top-a11`) passes setup
+and hold in every mode and corner but fails on two checks: slew, 4 pins at
+up to 384.7 ps against 320 ps on a clock net of pass 2's clock split, and
+port skew at FF, 56.0 ps against 50 ps on 2 of 1,537 port registers. The last signed-off top is that
 of the RTL before the change (3bcdc16), revision A after four ECO passes
 (`signoff-top-a10`, layout of `top-a-20`, flow 2398199; runs/pass_13.rst);
 its figures below show what the flow reached on this floorplan. The top of B
@@ -84,7 +87,8 @@ and 24 slew pins; it is not detailed-routed.
 | `mld_port` B, die area, utilization | at most 9,740 um2, 56% within a point | 9,642 um2 (72 x 133.92 um), 56.5% | `signoff-port-b4` |
 | SRAM power counted for IR, per partition | at least 4 mW | 5.51 to 5.52 mW (Liberty, workload) | `signoff-port-5`, `ir_split.py` |
 | pin comparison, A against B | pass | `mld_port` pass, 802 signal pins; `mld_top` pass, 4,319 signal pins, final databases of `top-a-s10b` and `top-b-9` | `pins-port-1`, `pins-top-2` |
-| `mld_top` A at this RTL, sign-off | SIGNOFF PASS | not run; global route of `top-a-21`: no overflow, setup -16.3 ps at SS (one endpoint, through column 0's select fan-out), hold -2.4 ps, 14 slew pins; detailed route 0 markers, -120.5 ps; after ECO passes 1 and 2: -25.6 ps, hold -40.1 ps; after pass 3 (routed, 0 markers) and its threshold-voltage stage: +5.3 ps, hold -2.1 ps | `top-a-21` |
+| `mld_top` A at this RTL, sign-off | SIGNOFF PASS | fails: slew 4 pins over (worst `eco2_clksplit_5/A` 384.7 ps at SS against 320 ps) and port skew at FF 56.0 ps against 50 ps (2 of 1,537 port registers); setup +18.2 ps and hold +4.1 ps at SS in the final stage, slack check 30 of 30, DRC, LVS and IR pass | `signoff-top-a11` (layout of `top-a-21`, flow 1790242) |
+| the same, flat timing across both levels, func SS / FF; partition clock arrival | 0 or better; 30 ps (ours) | setup +19.0 / +268.9 ps, hold +11.7 / +2.8 ps (shift hold the same); -6.5 to +7.1 ps at SS, -0.7 to +10.0 ps at FF | `own-checks-a8` |
 | `mld_top` A at RTL 3bcdc16, sign-off | SIGNOFF PASS | PASS, 30 checks, 4 not applicable (frozen, antenna, rebuilt, faults); release run PASS | `signoff-top-a10` (layout of `top-a-20`, flow 2398199), `release-top-a` |
 | the same, setup / hold WNS func SS / TT / FF | 0 or better | setup +12.6 / +188.6 / +278.2 ps, hold +22.2 / +12.4 / +5.1 ps, TNS 0; shift setup +495.8 / +634.3 / +713.0 ps, hold the same | `signoff-top-a10` |
 | the same, slew and capacitance, port skew SS / TT / FF, clock slew | none over, 50 ps, 60 ps | no pin over (worst 293.3 ps at FF against 320 ps), 33.8 / 32.1 / 40.3 ps, 53.3 ps | `signoff-top-a10` |
@@ -116,14 +120,15 @@ signed off and release-checked, with their pins compared; and CI.
 ## Open
 
 - The top of revision A at this RTL is not signed off. Its layout
-  (`top-a-21`) is routed with 0 markers and has had three ECO passes
-  (+5.3 ps at SS, hold -2.1 ps after the third and its threshold-voltage
-  stage); the fourth pass, final stage, views, hand-off files and sign-off
-  of this layout have not finished. The third pass's route first stopped on
-  DRT-1231 at `u_xbar.g_column[1].u_stage/delay_data_q[69]_reg/SE`, and a
-  second `detailed_route` in the session that caught it stalled at 378
-  markers; it routed clean once that pin's net was on the list and the route
-  ran in a session of its own (runs/pass_14.rst). The
+  (`top-a-21`, four ECO passes, 0 markers) fails `signoff-top-a11` on slew
+  (4 pins up to 384.7 ps against 320 ps at the far end of `net23916`, a
+  clock net of 12 pins over 194 um that feeds pass 2's clock-split buffers
+  `eco2_clksplit_2` and `eco2_clksplit_5`; passes 3 and 4 edit no clock
+  net) and on port skew at FF (56.0 ps against 50 ps; output 0's
+  `port_valid_q` clock 56 ps late). Both need scripted clock-net edits on
+  the routed database and a new sign-off (runs/pass_14.rst). The third
+  pass's route first stopped on DRT-1231 and now runs in a session of its
+  own with the unreachable pin's net rerouted too. The
   flow's four ECO passes after detailed route were shaped on the layouts of
   the RTL before (`top-a-15` to `top-a-20`, runs/pass_11.rst to
   runs/pass_13.rst), and how far they take the new netlist is not known
