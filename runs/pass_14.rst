@@ -302,7 +302,14 @@ corner, SPEF and GDS (figures at SS from the logs)::
 `Picture <mld_top-a21_route.png>`__ of the final GDS, M2 to M7.
 
 Sign-off of this layout (``signoff-top-a11``, ``signoff run
-signoff/mld_top.toml -D rev=a -j 12 --record``) fails on two checks.
+signoff/mld_top.toml -D rev=a -j 12 --record``, 66 min) ends SIGNOFF FAIL,
+26 checks passed, on three checks. Levels: no run of ``mld_port`` has
+judged the partition's GDS, which ``make hand-off`` wrote again at 20:00
+(``make gds LEVEL=mld_port``): the GDS rule still goes by file dates, the
+checkout is laid anew each session, and the written GDS is not the file
+that ``signoff-port-a10`` judged. The rule needs the content digests of
+the other stages, and the partition a sign-off run on the GDS that the top
+takes.
 Clocks: port skew at FF 56.0 ps against 50 ps in func, 2 of 1,537 port
 registers over, worst ``u_xbar.g_output[0].port_valid_q_reg/CLK`` at
 368.1 ps against a mean of 312.1 ps (SS and TT pass). Electrical: 4 pins over the 320 ps slew limit in every mode and corner,
@@ -315,8 +322,7 @@ spans 194 um along the strip (x = 304.6 to 498.8 um), with
 nothing after the second pass limits that net's slew; in ``top-a-20``
 the same checks read no pin over (worst 293.3 ps, ``signoff-top-a10``).
 Setup and hold (slack, 30 of 30 items), DRC, LVS, IR, power, placement,
-the function group and the other checks that had finished when these
-records were written pass; the run was still on its last checks then. The own checks of this layout
+exceptions, constrained, sdc, goals and the function group pass. The own checks of this layout
 (``own-checks-a8``, ``flat_runs.py`` at 3 threads on the layouts of
 ``signoff-top-a11`` and ``signoff-port-a10``) pass: flat timing func setup
 +19.0 / +268.9 ps and hold +11.7 / +2.8 ps at SS / FF, shift hold the same;

@@ -29,19 +29,19 @@ mld_port-b,timed_endpoints,20710
 mld_port-b,wire_length_um,183196
 mld_top-a,bench_cycles,19256
 mld_top-a,bench_fabric_per_kcycle,4000
-mld_top-a,cell_area_um2,6224.8
+mld_top-a,cell_area_um2,6388.05
 mld_top-a,core_area_um2,134692
 mld_top-a,die_area_um2,136037
 mld_top-a,excepted_endpoints,385
 mld_top-a,exceptions,8
-mld_top-a,hold_slack_ns,0.005098
+mld_top-a,hold_slack_ns,0.00408
 mld_top-a,max_delays_ns,11
 mld_top-a,period_ns,1
-mld_top-a,power_mw,316.646
-mld_top-a,setup_slack_ns,0.012618
-mld_top-a,synth_cells,30795
-mld_top-a,timed_endpoints,38052
-mld_top-a,wire_length_um,1.4986e+06
+mld_top-a,power_mw,11.1958
+mld_top-a,setup_slack_ns,0.018168
+mld_top-a,synth_cells,30855
+mld_top-a,timed_endpoints,38068
+mld_top-a,wire_length_um,1.51049e+06
 mld_top-b,bench_cycles,19256
 mld_top-b,bench_fabric_per_kcycle,4000
 mld_top-b,cell_area_um2,6483.96

@@ -57,7 +57,7 @@ the pin's net rerouted too (1790242), and pass 3 then routed with 0 markers
 and reads +5.3 ps, hold -2.1 ps after its threshold-voltage stage
 (runs/pass_14.rst). After pass 4 (0 markers) the final stage reads
 +18.2 ps, hold +4.1 ps at SS; its sign-off (`signoff-top-a11`) passes setup
-and hold in every mode and corner but fails on two checks: slew, 4 pins at
+and hold in every mode and corner but fails on three checks: levels (the partition's GDS was written again by the make, and no partition run has judged the new file), slew, 4 pins at
 up to 384.7 ps against 320 ps on a clock net of pass 2's clock split, and
 port skew at FF, 56.0 ps against 50 ps on 2 of 1,537 port registers. The last signed-off top is that
 of the RTL before the change (3bcdc16), revision A after four ECO passes
@@ -87,7 +87,7 @@ and 24 slew pins; it is not detailed-routed.
 | `mld_port` B, die area, utilization | at most 9,740 um2, 56% within a point | 9,642 um2 (72 x 133.92 um), 56.5% | `signoff-port-b4` |
 | SRAM power counted for IR, per partition | at least 4 mW | 5.51 to 5.52 mW (Liberty, workload) | `signoff-port-5`, `ir_split.py` |
 | pin comparison, A against B | pass | `mld_port` pass, 802 signal pins; `mld_top` pass, 4,319 signal pins, final databases of `top-a-s10b` and `top-b-9` | `pins-port-1`, `pins-top-2` |
-| `mld_top` A at this RTL, sign-off | SIGNOFF PASS | fails: slew 4 pins over (worst `eco2_clksplit_5/A` 384.7 ps at SS against 320 ps) and port skew at FF 56.0 ps against 50 ps (2 of 1,537 port registers); setup +18.2 ps and hold +4.1 ps at SS in the final stage, slack check 30 of 30, DRC, LVS and IR pass | `signoff-top-a11` (layout of `top-a-21`, flow 1790242) |
+| `mld_top` A at this RTL, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass: levels (partition GDS written again, not judged by a partition run), slew 4 pins over (worst `eco2_clksplit_5/A` 384.7 ps at SS against 320 ps) and port skew at FF 56.0 ps against 50 ps (2 of 1,537 port registers); setup +18.2 ps and hold +4.1 ps at SS in the final stage, slack check 30 of 30, DRC, LVS and IR pass | `signoff-top-a11` (layout of `top-a-21`, flow 1790242) |
 | the same, flat timing across both levels, func SS / FF; partition clock arrival | 0 or better; 30 ps (ours) | setup +19.0 / +268.9 ps, hold +11.7 / +2.8 ps (shift hold the same); -6.5 to +7.1 ps at SS, -0.7 to +10.0 ps at FF | `own-checks-a8` |
 | `mld_top` A at RTL 3bcdc16, sign-off | SIGNOFF PASS | PASS, 30 checks, 4 not applicable (frozen, antenna, rebuilt, faults); release run PASS | `signoff-top-a10` (layout of `top-a-20`, flow 2398199), `release-top-a` |
 | the same, setup / hold WNS func SS / TT / FF | 0 or better | setup +12.6 / +188.6 / +278.2 ps, hold +22.2 / +12.4 / +5.1 ps, TNS 0; shift setup +495.8 / +634.3 / +713.0 ps, hold the same | `signoff-top-a10` |
@@ -126,7 +126,11 @@ signed off and release-checked, with their pins compared; and CI.
   `eco2_clksplit_2` and `eco2_clksplit_5`; passes 3 and 4 edit no clock
   net) and on port skew at FF (56.0 ps against 50 ps; output 0's
   `port_valid_q` clock 56 ps late). Both need scripted clock-net edits on
-  the routed database and a new sign-off (runs/pass_14.rst). The third
+  the routed database and a new sign-off (runs/pass_14.rst). It also
+  fails on levels: the GDS rule of the Makefile goes by file dates, so
+  `make hand-off` wrote the partition's GDS again in a fresh checkout, and
+  no partition run has judged that file; the rule needs a content digest
+  and the partition a sign-off run on the GDS that the top takes. The third
   pass's route first stopped on DRT-1231 and now runs in a session of its
   own with the unreachable pin's net rerouted too. The
   flow's four ECO passes after detailed route were shaped on the layouts of
