@@ -309,7 +309,12 @@ PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 gds: $(RUN_DIR)/final.gds
 
-$(RUN_DIR)/final.gds: $(RUN_DIR)/final.def $(GDS_INPUTS) flow/scripts/gds.py
+# Made again when the content of its inputs changes, not their dates: a
+# fresh checkout must not write a GDS that no sign-off run has judged.
+$(RUN_DIR)/gds.digest: $(RUN_DIR)/final.def $(GDS_INPUTS) FORCE
+	$(call digest,$(RUN_DIR)/final.def $(GDS_INPUTS) $(GDS_LEFS) $(PLATFORM_DIR)/KLayout/asap7.lyt flow/scripts/gds.py)
+
+$(RUN_DIR)/final.gds: $(RUN_DIR)/gds.digest
 	$(PYTHON_KLAYOUT) flow/scripts/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--def $(RUN_DIR)/final.def --top $(LEVEL) --lef $(GDS_LEFS) --gds $(GDS_INPUTS) \
 		--allow-empty 'fakeregfile_.*' --out $@ 2>&1 | tee $(RUN_DIR)/logs/gds.log

@@ -214,5 +214,11 @@ for cell in merged.each_cell():
 
 if errors:
     sys.exit(f"gds: {errors} errors, no GDS written")
-merged.write(args.out)
+# No time stamps in the library and cell headers: the same inputs give the
+# same file, so a sign-off run's record of the file stays valid when the
+# stage is made again.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+merged.write(args.out, save_options)
 print(f"gds: wrote {args.out}, {merged.cells()} cells")
