@@ -270,23 +270,46 @@ $(RUN_DIR)/eco4_vt.odb: $(RUN_DIR)/eco4_vt.digest
 	VT_IN=eco4 VT_OUT=eco4_vt $(OPENROAD_RUN) -log $(@D)/logs/eco4_vt.log flow/scripts/eco_vt.tcl
 	VT_IN=eco4 VT_OUT=eco4_vt ECO_VT_APPLY=1 $(OPENROAD_RUN) -log $(@D)/logs/eco4_vt_apply.log flow/scripts/eco_vt.tcl
 
+# Fifth ECO pass of the top on the fourth pass's rerouted wires: repeaters
+# on clock nets with slow far loads, then the fourth pass's repairs
+# (eco_top_clock.tcl), and its threshold-voltage stage.
+.PHONY: eco5 eco5_vt
+eco5: $(RUN_DIR)/eco5.odb
+eco5_vt: $(RUN_DIR)/eco5_vt.odb
+ECO5_SCRIPTS := flow/scripts/eco_top_clock.tcl flow/scripts/eco_nets.tcl flow/scripts/eco_route_run.tcl flow/scripts/eco_route.tcl
+ECO5_ROUTE_EXTRA_NETS ?=
+
+$(RUN_DIR)/eco5.digest: $(RUN_DIR)/eco4_vt.odb $(PARTITION_VIEWS) FORCE
+	@test "$(LEVEL)" = mld_top || { echo "ECO_PASSES = 5 is the top's only; the partition takes 2"; exit 1; }
+	$(call digest,$(RUN_DIR)/eco4_vt.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) $(ECO5_SCRIPTS) flow/scripts/grt_capacity.tcl flow/scripts/extract.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_WIRE_SCALE=$(ECO_WIRE_SCALE))
+
+$(RUN_DIR)/eco5.odb: $(RUN_DIR)/eco5.digest
+	ECO_IN=eco4_vt ECO_OUT=eco5 ECO_ROUTE_EXTRA_NETS='$(ECO5_ROUTE_EXTRA_NETS)' $(OPENROAD_RUN) -log $(@D)/logs/eco5.log $(firstword $(ECO5_SCRIPTS))
+
+$(RUN_DIR)/eco5_vt.digest: $(RUN_DIR)/eco5.odb $(PARTITION_VIEWS) FORCE
+	$(call digest,$(RUN_DIR)/eco5.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco_vt.tcl flow/scripts/grt_capacity.tcl flow/scripts/kit.tcl)
+
+$(RUN_DIR)/eco5_vt.odb: $(RUN_DIR)/eco5_vt.digest
+	VT_IN=eco5 VT_OUT=eco5_vt $(OPENROAD_RUN) -log $(@D)/logs/eco5_vt.log flow/scripts/eco_vt.tcl
+	VT_IN=eco5 VT_OUT=eco5_vt ECO_VT_APPLY=1 $(OPENROAD_RUN) -log $(@D)/logs/eco5_vt_apply.log flow/scripts/eco_vt.tcl
+
 # Extraction, final timing, netlist, DEF and SPEF
 # ECO_PASSES = 1 takes the first pass and its threshold-voltage stage to the
 # final stage, without the second pass and its full reroute (the top's
 # second pass in revision A lost hold on its delay buffers, signoff-top-a4
-# against signoff-top-a3). ECO_PASSES = 3 and 4 add the top's third and
-# fourth passes; the top takes four unless told (signoff-top-a10), the
-# partition two.
-ECO_PASSES ?= $(if $(filter mld_top,$(LEVEL)),4,2)
-ifeq ($(filter $(ECO_PASSES),1 2 3 4),)
-$(error ECO_PASSES must be 1, 2, 3 or 4)
+# against signoff-top-a3). ECO_PASSES = 3, 4 and 5 add the top's third,
+# fourth and fifth passes; the top takes five unless told (the clock-net
+# faults of signoff-top-a11 after four), the partition two.
+ECO_PASSES ?= $(if $(filter mld_top,$(LEVEL)),5,2)
+ifeq ($(filter $(ECO_PASSES),1 2 3 4 5),)
+$(error ECO_PASSES must be 1, 2, 3, 4 or 5)
 endif
 FINAL_IN := $(if $(filter 1,$(ECO_PASSES)),eco_vt,$(if $(filter 2,$(ECO_PASSES)),eco2_vt,eco$(ECO_PASSES)_vt))
 export ECO_PASSES
 final: $(RUN_DIR)/final.odb
 
 $(RUN_DIR)/final.digest: $(RUN_DIR)/$(FINAL_IN).odb $(PARTITION_VIEWS) FORCE
-	$(call digest,$(RUN_DIR)/$(FINAL_IN).odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/final.tcl flow/scripts/kit.tcl,$(if $(filter 1 3 4,$(ECO_PASSES)),ECO_PASSES=$(ECO_PASSES)))
+	$(call digest,$(RUN_DIR)/$(FINAL_IN).odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/final.tcl flow/scripts/kit.tcl,$(if $(filter 1 3 4 5,$(ECO_PASSES)),ECO_PASSES=$(ECO_PASSES)))
 
 $(RUN_DIR)/final.odb: $(RUN_DIR)/final.digest
 	FINAL_IN=$(FINAL_IN) $(OPENROAD_RUN) -log $(@D)/logs/final.log flow/scripts/final.tcl
