@@ -51,7 +51,9 @@ module mld_tb_flow_tests
                       mld_tb.u_sb.head_wait_text, mld_tb.u_sb.head_wait_max));
   endfunction
 
-  // Sustained traffic from every host to every port, about half writes.
+  // Sustained traffic from every host to every port, about half writes. Each host
+  // sends to the ports in turn, because a random choice can leave a port idle while
+  // the partitions' slots hold only entries for the others.
   task automatic workload();
     localparam int WARM_UP = 500;
     localparam int WINDOW = 3000;
@@ -64,6 +66,7 @@ module mld_tb_flow_tests
     for (int p = 0; p < NUM_PORTS; p++) begin
       mld_tb.u_traffic.run_host(p, 16'((32'd1 << NUM_LDS) - 1), 50, BEATS_AT_ONCE);
       mld_tb.u_traffic.depth[p] = 8;
+      mld_tb.u_traffic.channels_in_turn[p] = 1'b1;
     end
     bench::wait_cycles(WARM_UP);
     done_before = mld_tb.u_sb.fabric_reads + mld_tb.u_sb.fabric_writes;

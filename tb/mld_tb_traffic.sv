@@ -16,6 +16,7 @@ module mld_tb_traffic
   int                      range_percent[NUM_PORTS];
   logic [15:0]             ld_mask[NUM_PORTS];
   logic [NUM_CHANNELS-1:0] channel_mask[NUM_PORTS];
+  bit                      channels_in_turn[NUM_PORTS];
   int                      beat_mode[NUM_PORTS];
   int                      made[NUM_PORTS];
 
@@ -33,6 +34,7 @@ module mld_tb_traffic
       range_percent[p] = 0;
       ld_mask[p] = 16'h0001;
       channel_mask[p] = '1;
+      channels_in_turn[p] = 1'b0;
       beat_mode[p] = BEATS_AT_ONCE;
       made[p] = 0;
     end
@@ -62,6 +64,7 @@ module mld_tb_traffic
   function automatic void step();
     int ld;
     int channel;
+    bit placed;
     logic [3:0] want;
     logic [15:0] tag;
     logic [NUM_CHANNELS-1:0] channels;
@@ -78,12 +81,23 @@ module mld_tb_traffic
       if (chance(refuse_percent[p])) begin
         want = 4'(random_range(int'(CAUSE_DECODE_MISS), int'(CAUSE_BOUNDS)));
       end
-      channels = channel_mask[p];
-      channel = pick_bit(16'(channels));
-      if (!bench::make_request(p, ld, want, channel, chance(write_percent[p]), beat_mode[p], -1,
-                               tag)) begin
-        void'(bench::make_request(p, ld, CAUSE_NONE, channel, chance(write_percent[p]),
-                                  beat_mode[p], -1, tag));
+
+      // fabric port
+      if (channels_in_turn[p]) begin
+        channel = (p + made[p]) % NUM_CHANNELS;
+      end else begin
+        channels = channel_mask[p];
+        channel = pick_bit(16'(channels));
+      end
+
+      placed = bench::make_request(p, ld, want, channel, chance(write_percent[p]), beat_mode[p],
+                                   -1, tag);
+      if (!placed) begin
+        placed = bench::make_request(p, ld, CAUSE_NONE, channel, chance(write_percent[p]),
+                                     beat_mode[p], -1, tag);
+      end
+      if (placed) begin
+        made[p]++;
       end
     end
   endfunction
