@@ -248,15 +248,19 @@ fabric returns each credit within 7 cycles of the transfer that took it: the
 block's own loop from a returned credit to the port register is 9 cycles, and
 together they fit in the 16 credits.
 
-All four ports together carry 4,000 transfers per 1,000 cycles under the
-testbench's workload. There every host keeps 8 requests waiting at its link,
-spread over its 4 LDs (a credit limit of 32 each), each request goes to a port
-drawn at random and is a write with a chance of one half, and the fabric
-returns each credit 1 to 4 cycles after the transfer that took it. With ports
-chosen at random, a port can idle while no partition holds an issuable entry
-for it, since a partition's 64 slots are shared by all ports. One partition
-alone gets at most three requests in every six cycles of port 0 or 1, and
-three in every four of port 2 or 3.
+All four ports together carry 4,000 transfers per 1,000 cycles, one on every
+port in every cycle, while the hosts keep every port fed. The testbench's
+workload run gives such a load and measures 4,000 (run ``fn-2``). Every host
+keeps 8 requests waiting at its link, spread over its 4 LDs (a credit limit of
+32 each), and sends them to the four ports in turn. Host p sends its k-th
+request to port (p + k) mod 4. Each request is a write with a chance of one
+half, and the fabric returns each credit 1 to 4 cycles after the transfer that
+took it.
+
+When every request picks its port at random, a port can idle while no
+partition holds an issuable entry for it, since a partition's 64 slots are
+shared by all ports. One partition alone gets at most three requests in every
+six cycles of port 0 or 1, and three in every four of port 2 or 3.
 
 Error records
 -------------

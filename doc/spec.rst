@@ -1002,8 +1002,9 @@ partitions where they stand.
    * - run
      - what it does
    * - ``workload``
-     - every host loads every channel with reads and writes, equal tags
-       across hosts. Prints ``FIGURE fabric_per_kcycle N``, which must reach
+     - every host sends reads and writes to the four channels in turn, equal
+       tags across hosts, with the load of the interface specification
+       (Fabric ports). Prints ``FIGURE fabric_per_kcycle N``, which must reach
        4,000, and gives the activity for power.
    * - ``cases``
      - drives the decode cases through one partition and compares cause, DPA

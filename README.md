@@ -72,7 +72,7 @@ and 24 slew pins; it is not detailed-routed.
 | target | specification | measured | run |
 |---|---|---|---|
 | function group of the top: bench, coverage, mutants | pass | pass: 12 runs, 16 items; lines 99.7%, branches 99.4%; mutants 29 of 30 and 19 of 20 | `fn-1` (38b90d2, bench of 5982157) |
-| sustained throughput, workload run (every host keeps 8 requests waiting over its 4 LDs, each to a port drawn at random and a write with a chance of one half; the fabric returns each credit 1 to 4 cycles after its transfer) | 4,000 fabric transfers per 1,000 cycles | 4,000 | `fn-1` |
+| sustained throughput, workload run (every host keeps 8 requests waiting over its 4 LDs and sends them to the four ports in turn, each a write with a chance of one half; the fabric returns each credit 1 to 4 cycles after its transfer) | 4,000 fabric transfers per 1,000 cycles | 4,000 | `fn-2` |
 | credit loop after a drought, ports 0 / 1 / 2 / 3 | 9 / 9 / 8 / 8 cycles | at most 9 / 9 / 8 / 8 over 56 single returns each (xbar run) | `fn-1` |
 | one host alone on port 1, 2 or 3 while port 0 has no credit | the rate with port 0 idle | equal: port 1 50% (reads) and 75% (half writes), ports 2 and 3 75% and 100% (starve run) | `fn-1` |
 | header in to header SRAM write | 8 cycles or fewer | 8 (stages I0 to Q8) | by construction, doc/spec.rst |
