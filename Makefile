@@ -293,23 +293,46 @@ $(RUN_DIR)/eco5_vt.odb: $(RUN_DIR)/eco5_vt.digest
 	VT_IN=eco5 VT_OUT=eco5_vt $(OPENROAD_RUN) -log $(@D)/logs/eco5_vt.log flow/scripts/eco_vt.tcl
 	VT_IN=eco5 VT_OUT=eco5_vt ECO_VT_APPLY=1 $(OPENROAD_RUN) -log $(@D)/logs/eco5_vt_apply.log flow/scripts/eco_vt.tcl
 
+# Sixth ECO pass of the top: hold repair on the fifth pass's rerouted
+# wires (eco_top_hold.tcl), and its threshold-voltage stage.
+.PHONY: eco6 eco6_vt
+eco6: $(RUN_DIR)/eco6.odb
+eco6_vt: $(RUN_DIR)/eco6_vt.odb
+ECO6_SCRIPTS := flow/scripts/eco_top_hold.tcl flow/scripts/eco_nets.tcl flow/scripts/eco_route_run.tcl flow/scripts/eco_route.tcl
+ECO6_ROUTE_EXTRA_NETS ?=
+
+$(RUN_DIR)/eco6.digest: $(RUN_DIR)/eco5_vt.odb $(PARTITION_VIEWS) FORCE
+	@test "$(LEVEL)" = mld_top || { echo "ECO_PASSES = 6 is the top's only; the partition takes 2"; exit 1; }
+	$(call digest,$(RUN_DIR)/eco5_vt.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) $(ECO6_SCRIPTS) flow/scripts/grt_capacity.tcl flow/scripts/extract.tcl flow/scripts/kit.tcl,ECO_REPAIR=$(ECO_REPAIR) ECO_WIRE_SCALE=$(ECO_WIRE_SCALE))
+
+$(RUN_DIR)/eco6.odb: $(RUN_DIR)/eco6.digest
+	ECO_IN=eco5_vt ECO_OUT=eco6 ECO_ROUTE_EXTRA_NETS='$(ECO6_ROUTE_EXTRA_NETS)' $(OPENROAD_RUN) -log $(@D)/logs/eco6.log $(firstword $(ECO6_SCRIPTS))
+
+$(RUN_DIR)/eco6_vt.digest: $(RUN_DIR)/eco6.odb $(PARTITION_VIEWS) FORCE
+	$(call digest,$(RUN_DIR)/eco6.odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/eco_vt.tcl flow/scripts/grt_capacity.tcl flow/scripts/kit.tcl)
+
+$(RUN_DIR)/eco6_vt.odb: $(RUN_DIR)/eco6_vt.digest
+	VT_IN=eco6 VT_OUT=eco6_vt $(OPENROAD_RUN) -log $(@D)/logs/eco6_vt.log flow/scripts/eco_vt.tcl
+	VT_IN=eco6 VT_OUT=eco6_vt ECO_VT_APPLY=1 $(OPENROAD_RUN) -log $(@D)/logs/eco6_vt_apply.log flow/scripts/eco_vt.tcl
+
 # Extraction, final timing, netlist, DEF and SPEF
 # ECO_PASSES = 1 takes the first pass and its threshold-voltage stage to the
 # final stage, without the second pass and its full reroute (the top's
 # second pass in revision A lost hold on its delay buffers, signoff-top-a4
-# against signoff-top-a3). ECO_PASSES = 3, 4 and 5 add the top's third,
-# fourth and fifth passes; the top takes five unless told (the clock-net
-# faults of signoff-top-a11 after four), the partition two.
-ECO_PASSES ?= $(if $(filter mld_top,$(LEVEL)),5,2)
-ifeq ($(filter $(ECO_PASSES),1 2 3 4 5),)
-$(error ECO_PASSES must be 1, 2, 3, 4 or 5)
+# against signoff-top-a3). ECO_PASSES = 3 to 6 add the top's later
+# passes; the top takes six unless told (the clock-net faults of
+# signoff-top-a11 after four, and a hold miss after the fifth's clock edit),
+# the partition two.
+ECO_PASSES ?= $(if $(filter mld_top,$(LEVEL)),6,2)
+ifeq ($(filter $(ECO_PASSES),1 2 3 4 5 6),)
+$(error ECO_PASSES must be 1 to 6)
 endif
 FINAL_IN := $(if $(filter 1,$(ECO_PASSES)),eco_vt,$(if $(filter 2,$(ECO_PASSES)),eco2_vt,eco$(ECO_PASSES)_vt))
 export ECO_PASSES
 final: $(RUN_DIR)/final.odb
 
 $(RUN_DIR)/final.digest: $(RUN_DIR)/$(FINAL_IN).odb $(PARTITION_VIEWS) FORCE
-	$(call digest,$(RUN_DIR)/$(FINAL_IN).odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/final.tcl flow/scripts/kit.tcl,$(if $(filter 1 3 4 5,$(ECO_PASSES)),ECO_PASSES=$(ECO_PASSES)))
+	$(call digest,$(RUN_DIR)/$(FINAL_IN).odb $(PARTITION_VIEWS) $(SDC) $(SETTINGS) flow/scripts/final.tcl flow/scripts/kit.tcl,$(if $(filter 1 3 4 5 6,$(ECO_PASSES)),ECO_PASSES=$(ECO_PASSES)))
 
 $(RUN_DIR)/final.odb: $(RUN_DIR)/final.digest
 	FINAL_IN=$(FINAL_IN) $(OPENROAD_RUN) -log $(@D)/logs/final.log flow/scripts/final.tcl
