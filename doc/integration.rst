@@ -7,16 +7,13 @@ above a strip of top logic (crossbar, arbiter, APB slave and LD control)
 along the south edge. Both revisions are built from one synthesized,
 scan-inserted netlist, and revision B is shorter with the same width and pin
 plan. The partition signs off in both revisions (``signoff-port-a8`` for A,
-``signoff-port-b4`` for B, and their release runs; ``signoff-port-a10``
-and ``signoff-port-b10`` on the layouts built again at d6efcdd). The top's
-RTL changed at 38b90d2 (the arbiter's credit look-ahead), and no layout of
-the top at that RTL is signed off yet in either revision, so the top's
-views and hand-off files must be taken from a new layout. The figures of
-the top below come from the signed-off top of A at the RTL before
-(``signoff-top-a10``, layout of ``top-a-20``, flow 2398199, RTL 3bcdc16),
-on the same floorplan, and name their run. The top of B has not been
-signed off at either RTL: its only route (``top-b-9``) carries signals on
-M8, and no route of B on M2 to M7 exists.
+``signoff-port-b4`` for B, and their release runs; ``signoff-port-a11``
+and ``signoff-port-b11`` on the GDS files that the top takes). The top of A
+signs off at the RTL of 38b90d2 (``signoff-top-a13``, layout of
+``top-a-22``, flow ecbae16), and the figures of the top below come from
+that run unless they name another. The top of B has not been signed off:
+its only route (``top-b-9``) carries signals on M8, and no route of B on M2
+to M7 exists.
 
 Outline
 -------
@@ -109,16 +106,13 @@ two drops add and the top carries all eight partitions' current.
 level       budget  revision A                        revision B
 ==========  ======  ================================  ===============================
 partition   1%      0.42% (``signoff-port-a8``)       0.42% (``signoff-port-b4``)
-top         2%      1.35% VDD, 1.69% VSS              open
-                    (``signoff-top-a10``; the same
-                    in ``signoff-top-a2``)
-block       3%      2.10% (``own-checks-a7``;         open
-                    2.06% in ``ir-split-a1``, with
-                    the partition's earlier 0.37%)
+top         2%      1.69% (``signoff-top-a13``)       open
+block       3%      2.10% (``ir_split.py`` on         open
+                    ``signoff-port-a11`` and
+                    ``signoff-top-a13``)
 ==========  ======  ================================  ===============================
 
-The block draws 316.6 mW on the workload at TT (``signoff-top-a10``;
-316.3 mW in ``signoff-top-a2``). The
+The block draws 316.6 mW on the workload at TT (``signoff-top-a13``). The
 partition's drop rose from 0.37% to 0.42% when its SRAM supply vias went
 from two rows of cuts to one (M4.W.3, runs/pass_6.rst).
 
@@ -150,17 +144,13 @@ FF      109.5 ps               106.9 ps
 ======  =====================  =====================
 
 The insertion delay of the top itself, from the ``core_clk`` pin to the
-mean of its port registers, is 492.0 / 374.6 / 309.3 ps at SS / TT / FF on
-the signed-off top of A (``signoff-top-a10``, layout of ``top-a-20``; its
-views' latency files give the same three figures). Before, it was 502.4 /
-384.4 / 318.4 ps on the routed top of ``signoff-top-a2``; the second ECO pass delayed the
-early port-register leaves, which moved the mean of the top's registers to
-509.9 ps at SS (``own-checks-a4``). The top's own views of that layout
-(``topviews-a-1``, one corner a session) give 509.9 / 390.2 / 323.3 ps as
-the mean register arrival at SS / TT / FF. On the routed top of B the port
-registers' mean is 486.0 ps at SS (``signoff-top-b1``), against 459.6 ps
-on the placement's estimate (``top-b-8``). Port budgets count from the mean clock arrival at the port registers, so the chip must clock
-its side of each interface that much after the pin.
+mean of its port registers, is 493.4 / 375.8 / 310.1 ps at SS / TT / FF on
+the signed-off top of A (``signoff-top-a13``, layout of ``top-a-22``). Its
+views' latency files give 476.8 / 365.0 / 302.4 ps, because the views are
+written with no driving cell on the clock port. On the routed top of B
+the port registers' mean is 486.0 ps at SS (``signoff-top-b1``). Port
+budgets count from the mean clock arrival at the port registers, so the
+chip must clock its side of each interface that much after the pin.
 
 Resets
 ------
@@ -267,11 +257,10 @@ and ``signoff-port-b3`` each SRAM draws 5.51 to 5.52 mW, 27.6 mW of the
 38.2 mW (A) or 38.3 mW (B) of a partition. That is above the 4 mW of the IR
 limit, and the IR figures are no looser than the limit.
 
-At the RTL before 38b90d2 the top of A met timing, slew, clocks, routing
-and DRC in ``signoff-top-a10`` (setup +12.6 ps at SS, hold +5.1 ps at FF),
-and flat timing across both levels passed on it (``own-checks-a7``: hold
-+0.9 ps at FF, the smallest margin). The top at the RTL of 38b90d2 is
-open in both revisions. Also open are the timing, clocks, slew and
+The top of A meets timing, slew, clocks, routing and DRC in
+``signoff-top-a13`` (setup +15.0 ps at SS, hold +5.6 ps at FF), and flat
+timing across both levels passes on it (``own-checks-a9``: hold +5.4 ps
+at FF, the smallest margin). Also open are the timing, clocks, slew and
 routing of the top of B (``signoff-top-b1``: setup -59.8 ps, hold -12.4 ps,
 without its repairing ECO pass) and flat timing on B (``own-checks-b1``). The pins of both levels
 match between A and B on the final databases (``pins-top-2``). The

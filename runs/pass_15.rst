@@ -123,3 +123,65 @@ print the same lines as before. The function group passes with the
 coverage and mutant figures of ``fn-1`` (``fn-2``: lines 99.7%, branches
 99.4%, mutants 29 of 30 and 19 of 20, the same two survivors). No RTL or
 layout changed.
+
+In ``make hand-off LEVEL=mld_top REV=a NUM_THREADS=6`` (the same run,
+``top-a-22``, from ``eco5_vt``)::
+
+    pass 6, hold repair on the estimate: setup +15.0 ps, hold +5.6 ps
+      (3 cells added, 6 nets touched)
+    route, one run:        0 markers after 6 iterations
+      (25, 27, 22, 5, 5, 0), 54 min at 6 threads, peak 22.0 GB
+    threshold-voltage stage: no swap
+    final stage:           setup +15.00 ps, hold +5.58 ps, TNS 0
+
+Sign-off
+--------
+
+``signoff-top-a13`` (``signoff run signoff/mld_top.toml -D rev=a -j 12
+--record``, 63 min) ends SIGNOFF PASS, 29 checks, with frozen, antenna,
+rebuilt and faults not applicable. The levels check reads
+``signoff-port-a11``'s PASS on the same GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-top-a11`` (after pass 4)
+     - ``signoff-top-a13`` (after pass 6)
+   * - setup func SS / TT / FF
+     - +18.2 ps at SS
+     - +15.0 / +188.0 / +276.6 ps
+   * - hold func SS / TT / FF
+     - passes
+     - +22.3 / +11.5 / +5.6 ps (shift the same)
+   * - pins over the slew limit
+     - 4 (worst 384.7 ps)
+     - none (worst 262.1 ps at FF)
+   * - port skew SS / TT / FF
+     - 35.2 / 49.2 / 56.0 ps
+     - 22.7 / 31.4 / 40.0 ps
+   * - clock slew at TT
+     - 53.9 ps
+     - 53.9 ps
+   * - IR drop, power
+     - passes
+     - 1.69% (2.10% with the partition), 316.6 mW
+
+The own checks of this layout pass. Flat timing and clock levels
+(``own-checks-a9``, ``flat_runs.py`` at 3 threads on the layouts of
+``signoff-top-a13`` and ``signoff-port-a11``) read func setup +20.4 /
++270.7 ps and hold +17.9 / +5.4 ps at SS / FF, shift hold +22.3 / +5.4 ps,
+and partition clock arrival -4.3 to +9.3 ps at SS and +1.3 to +12.0 ps at
+FF off the top registers' mean. ``ir_split.py`` on ``signoff-port-a11``
+and ``signoff-top-a13`` passes (0.42% and 1.69%, 2.10% together, every
+SRAM at 5.51 to 5.52 mW). ``layout_figures.tcl`` on the final database
+passes (68.07%, SLVT 6.7%, channels 9.98 to 10.03 um), and ``make scan-sim
+reset-sim REV=a`` on the routed netlists passes (``sims-a22``).
+`Picture <mld_top-a22_route.png>`__ of the final GDS, M2 to M7.
+
+Revision B's partition GDS was written again without time stamps and
+signed off on that file (``signoff-port-b11``, PASS, 28 checks, the
+figures of ``signoff-port-b10``). The top of B keeps its global route of
+``top-b-16`` and was not routed in this pass, because its detailed route
+and the top of A's ECO routes need about 25 GB each and do not fit in the
+machine's memory together.

@@ -14,96 +14,85 @@ slave. The partition is hardened once and placed eight times.
 *`mld_port` revision A after routing, metal layers M2 (blue) to M5 (yellow);
 the white areas are the five SRAMs (run `route-1`).*
 
-![mld_top revision A at global route, RTL of 38b90d2](runs/mld_top-a21_congestion.png)
+![mld_top revision A, routed](runs/mld_top-a22_route.png)
 
-*`mld_top` revision A at the end of its global-route stage, RTL of 38b90d2
-(run `top-a-21`): global-route demand per gcell, white to dark red, with the
-eight partitions above the strip; no overflow. The routed top of the RTL
-before, signed off in `signoff-top-a10`, is in
-[runs/mld_top-a20_route.png](runs/mld_top-a20_route.png).*
+*`mld_top` revision A after routing and six ECO passes, metal layers M2 to
+M7, with the eight partitions above the crossbar strip (run `top-a-22`,
+signed off in `signoff-top-a13`). The global-route demand of its layout is
+in [runs/mld_top-a21_congestion.png](runs/mld_top-a21_congestion.png).*
 
 ## Status
 
-The figures here come from runs of commits up to 1790242, the flow of the
-top's current layout (`top-a-21`); the records were last written at the
+The figures here come from runs of commits up to ecbae16, the flow of the
+top's current layout (`top-a-22`); the records were last written at the
 commit that adds this sentence. Each figure names its run, and the run
 table (runs/runs.rst) gives the commit that each run built; run records are
-runs/first_pass.rst, runs/pass_2.rst to runs/pass_14.rst, runs/top_ir.rst
+runs/first_pass.rst, runs/pass_2.rst to runs/pass_15.rst, runs/top_ir.rst
 and runs/own_checks.rst. Every open item stands in `signoff/pending`.
 
 Both revisions of `mld_port` sign off (`SIGNOFF PASS`). Their RTL has been
 frozen since d0d11e1, and their flow has not changed since the layouts of
 `signoff-port-a9` and `signoff-port-b9`; on a new machine both were built
 again from the committed files (`port-a-s17`, `port-b-s17`) and sign off
-again with the same figures (`signoff-port-a10`, `signoff-port-b10`).
+again with the same figures. The GDS stage now goes by content and writes
+no time stamps (963e524), and each partition is signed off on the GDS that
+the top takes (`signoff-port-a11`, `signoff-port-b11`).
 
 The top's RTL changed at 38b90d2: outputs 0 and 1 of the crossbar arbiter
 now pick only with a fabric credit left for the clock in which the pick
 commits, where before a pick that the credit check dropped still held its
 partition and output (doc/spec.rst, Arbiter). Its constraints changed at
 f2dd8ae (no driver on the clock ports while a timing view is written), and
-the hand-off SDC is now written per mode and corner. No layout of the top at
-this RTL is signed off yet, in either revision. A's layout at this RTL
-(`top-a-21`, make at 12 threads) met setup after the clock tree (+0.009 ps
-at SS on the placement estimate, hold +7.9 ps after 2,828 hold buffers),
-with every partition clock pin within 9 ps of its target, and ends its
-global-route stage with no overflow at setup -16.3 ps on one endpoint and
-hold -2.4 ps (the old RTL's `top-a-14`: +0.13 ps and -17.3 ps). Its detailed
-route ends with 0 markers at setup -120.5 ps at SS; after ECO passes 1 and 2
-and their threshold-voltage stages it reads -25.6 ps, hold -40.1 ps. The
-third pass's route stopped on DRT-1231 (a scan-enable pin without access
-point); passes 3 and 4 now route in a session of their own and retry with
-the pin's net rerouted too (1790242), and pass 3 then routed with 0 markers
-and reads +5.3 ps, hold -2.1 ps after its threshold-voltage stage
-(runs/pass_14.rst). After pass 4 (0 markers) the final stage reads
-+18.2 ps, hold +4.1 ps at SS; its sign-off (`signoff-top-a11`) passes setup
-and hold in every mode and corner but fails on three checks: levels (the partition's GDS was written again by the make, and no partition run has judged the new file), slew, 4 pins at
-up to 384.7 ps against 320 ps on a clock net of pass 2's clock split, and
-port skew at FF, 56.0 ps against 50 ps on 2 of 1,537 port registers. The last signed-off top is that
-of the RTL before the change (3bcdc16), revision A after four ECO passes
-(`signoff-top-a10`, layout of `top-a-20`, flow 2398199; runs/pass_13.rst);
-its figures below show what the flow reached on this floorplan. The top of B
-has never been signed off: its only detailed route put signal nets on M8
-(`top-b-9`), and its best global route on M2 to M7 read -68.5 ps at SS
-(`top-b-14`, RTL 3bcdc16). B's global-route stage at this RTL
-(`top-b-16`) ends with no overflow at setup +0.26 ps at SS, hold -34.3 ps
-and 24 slew pins; it is not detailed-routed.
+the hand-off SDC is written per mode and corner. Revision A of the top signs off at this RTL
+(`signoff-top-a13`, `SIGNOFF PASS`, 29 checks) on the layout of `top-a-22`:
+`top-a-21`'s detailed route and ECO passes 1 to 4 (runs/pass_14.rst),
+then pass 5, which puts a repeater on each clock net whose far loads
+switched slower than 256 ps, and pass 6, which repairs the one hold path
+that pass 5 left (runs/pass_15.rst). Setup reads +15.0 ps and hold
++5.6 ps, port skew 40.0 ps at FF and no pin is over the slew limit. Flat
+timing across both levels passes (`own-checks-a9`).
+
+The top of B has never been signed off: its only detailed route put signal
+nets on M8 (`top-b-9`), and its best global route on M2 to M7 before this
+RTL read -68.5 ps at SS (`top-b-14`, RTL 3bcdc16). B's global-route stage
+at this RTL (`top-b-16`) ends with no overflow at setup +0.26 ps at SS,
+hold -34.3 ps and 24 slew pins; it is not detailed-routed, since its route
+and the top of A's ECO routes (about 25 GB each) do not fit in memory
+together.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| function group of the top: bench, coverage, mutants | pass | pass: 12 runs, 16 items; lines 99.7%, branches 99.4%; mutants 29 of 30 and 19 of 20 | `fn-1` (38b90d2, bench of 5982157) |
+| function group of the top: bench, coverage, mutants | pass | pass: 12 runs, 16 items; lines 99.7%, branches 99.4%; mutants 29 of 30 and 19 of 20 | `fn-2` (bench of 4ff3946), `signoff-top-a13` |
 | sustained throughput, workload run (every host keeps 8 requests waiting over its 4 LDs and sends them to the four ports in turn, each a write with a chance of one half; the fabric returns each credit 1 to 4 cycles after its transfer) | 4,000 fabric transfers per 1,000 cycles | 4,000 | `fn-2` |
 | credit loop after a drought, ports 0 / 1 / 2 / 3 | 9 / 9 / 8 / 8 cycles | at most 9 / 9 / 8 / 8 over 56 single returns each (xbar run) | `fn-1` |
 | one host alone on port 1, 2 or 3 while port 0 has no credit | the rate with port 0 idle | equal: port 1 50% (reads) and 75% (half writes), ports 2 and 3 75% and 100% (starve run) | `fn-1` |
 | header in to header SRAM write | 8 cycles or fewer | 8 (stages I0 to Q8) | by construction, doc/spec.rst |
-| `mld_port` A, sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS on the layout of `port-a-s8` | `signoff-port-a10`, `release-port-a` |
+| `mld_port` A, sign-off | SIGNOFF PASS | PASS, 28 checks on the GDS that the top takes; release run PASS on the layout of `port-a-s8` | `signoff-port-a11`, `release-port-a` |
 | `mld_port` A, setup / hold WNS func SS / TT / FF | 0 or better (6 ps of hold kept at FF for flat timing) | setup +31.2 / +211.5 / +252.0 ps, hold +28.6 / +18.1 / +8.8 ps (shift the same) | `signoff-port-a10` |
 | `mld_port` A, DRC and router markers, static IR drop, power (workload, TT) | none, none, 1% (share of 3%) | 0, 0, 0.42%, 38.2 mW (SRAMs 27.6 mW) | `signoff-port-a10` |
 | `mld_port` A, clock slew, port skew | 60 ps, 50 ps | 48.7 ps, 20.2 ps | `signoff-port-a8` |
 | `mld_port` A, die area, utilization | at most 10,700 um2 | 10,614 um2 (72 x 147.42 um), 51.0% | `signoff-port-a8` |
-| `mld_port` B, sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS on the layout of `port-b-s4` | `signoff-port-b10`, `release-port-b` |
+| `mld_port` B, sign-off | SIGNOFF PASS | PASS, 28 checks on the GDS written without time stamps; release run PASS on the layout of `port-b-s4` | `signoff-port-b11`, `release-port-b` |
 | `mld_port` B, setup / hold WNS func SS / TT / FF | 0 or better | setup +42.7 / +195.1 / +235.6 ps, hold +26.0 / +17.3 / +8.0 ps | `signoff-port-b10` |
 | `mld_port` B, DRC and router markers, static IR drop, power | none, none, 1% | 0, 0, 0.42%, 38.3 mW | `signoff-port-b10` |
 | `mld_port` B, die area, utilization | at most 9,740 um2, 56% within a point | 9,642 um2 (72 x 133.92 um), 56.5% | `signoff-port-b4` |
 | SRAM power counted for IR, per partition | at least 4 mW | 5.51 to 5.52 mW (Liberty, workload) | `signoff-port-5`, `ir_split.py` |
 | pin comparison, A against B | pass | `mld_port` pass, 802 signal pins; `mld_top` pass, 4,319 signal pins, final databases of `top-a-s10b` and `top-b-9` | `pins-port-1`, `pins-top-2` |
-| `mld_top` A at this RTL, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass: levels (partition GDS written again, not judged by a partition run), slew 4 pins over (worst `eco2_clksplit_5/A` 384.7 ps at SS against 320 ps) and port skew at FF 56.0 ps against 50 ps (2 of 1,537 port registers); setup +18.2 ps and hold +4.1 ps at SS in the final stage, slack check 30 of 30, DRC, LVS and IR pass | `signoff-top-a11` (layout of `top-a-21`, flow 1790242) |
-| the same, flat timing across both levels, func SS / FF; partition clock arrival | 0 or better; 30 ps (ours) | setup +19.0 / +268.9 ps, hold +11.7 / +2.8 ps (shift hold the same); -6.5 to +7.1 ps at SS, -0.7 to +10.0 ps at FF | `own-checks-a8` |
-| `mld_top` A at RTL 3bcdc16, sign-off | SIGNOFF PASS | PASS, 30 checks, 4 not applicable (frozen, antenna, rebuilt, faults); release run PASS | `signoff-top-a10` (layout of `top-a-20`, flow 2398199), `release-top-a` |
-| the same, setup / hold WNS func SS / TT / FF | 0 or better | setup +12.6 / +188.6 / +278.2 ps, hold +22.2 / +12.4 / +5.1 ps, TNS 0; shift setup +495.8 / +634.3 / +713.0 ps, hold the same | `signoff-top-a10` |
-| the same, slew and capacitance, port skew SS / TT / FF, clock slew | none over, 50 ps, 60 ps | no pin over (worst 293.3 ps at FF against 320 ps), 33.8 / 32.1 / 40.3 ps, 53.3 ps | `signoff-top-a10` |
-| the same, router markers, DRC, LVS, static IR drop, power | none, none, clean, 2% (share of 3%) | 0, 0, clean, 1.69% (2.10% with the partition's 0.42%), 316.6 mW | `signoff-top-a10`, `own-checks-a7` |
-| the same, flat timing across both levels, func SS / FF | 0 or better | setup +19.2 / +273.0 ps, hold +16.1 / +0.9 ps; shift hold +24.0 / +4.0 ps | `own-checks-a7` |
-| the same, partition clock arrival off the top's mean | 30 ps (ours) | -7.8 to +2.2 ps at SS, +1.7 to +7.1 ps at FF | `own-checks-a7` |
-| `mld_top` A, die area | at most 136,100 um2 | 136,037 um2 (670 x 203.04 um) | floorplan, `signoff-top-a10` |
+| `mld_top` A, sign-off | SIGNOFF PASS | PASS, 29 checks, 4 not applicable (frozen, antenna, rebuilt, faults) | `signoff-top-a13` (layout of `top-a-22`, RTL 38b90d2, flow ecbae16) |
+| the same, setup / hold WNS func SS / TT / FF | 0 or better | setup +15.0 / +188.0 / +276.6 ps, hold +22.3 / +11.5 / +5.6 ps, TNS 0; shift setup +471.0 / +602.0 / +679.6 ps, hold the same | `signoff-top-a13` |
+| the same, slew and capacitance, port skew SS / TT / FF, clock slew | none over, 50 ps, 60 ps | no pin over (worst 262.1 ps at FF against 320 ps), 22.7 / 31.4 / 40.0 ps, 53.9 ps | `signoff-top-a13` |
+| the same, router markers, DRC, LVS, static IR drop, power | none, none, clean, 2% (share of 3%) | 0, 0, clean, 1.69% (2.10% with the partition's 0.42%), 316.6 mW | `signoff-top-a13`, `ir_split.py` on it and `signoff-port-a11` |
+| the same, flat timing across both levels, func SS / FF | 0 or better | setup +20.4 / +270.7 ps, hold +17.9 / +5.4 ps; shift hold +22.3 / +5.4 ps | `own-checks-a9` |
+| the same, partition clock arrival off the top's mean | 30 ps (ours) | -4.3 to +9.3 ps at SS, +1.3 to +12.0 ps at FF | `own-checks-a9` |
+| `mld_top` A, die area | at most 136,100 um2 | 136,037 um2 (670 x 203.04 um) | floorplan, `signoff-top-a13` |
 | `mld_top` B, sign-off | SIGNOFF PASS | not reached: no detailed route on M2 to M7; best global route -68.5 ps at SS, TNS -0.23 ns, hold -18.9 ps, no overflow | `top-b-14` (RTL 3bcdc16) |
 | `mld_top` B, die area | at most 123,850 um2 and 91% of A's height | 123,012 um2 (670 x 183.6 um, 90.4% of A's height) | floorplan, `signoff-top-b1` |
 | cells per partition | about 22,000 | 22,891 synthesized (signoff's count), 26,731 routed with taps | `signoff-port-a7` |
 | top-level cells of its own | about 18,000 | 30,864 synthesized (22,118 in the eight crossbar stages) | `make synth` at 38b90d2 |
 | SRAMs | 40 | 40 (5 per partition) | |
-| SLVT share | 28% of cells or less | partition 10.1%; top of A 6.3% routed (`top-a-20`) | `layout_figures.tcl` on `port-a-s6` and `top-a-20` |
+| SLVT share | 28% of cells or less | partition 10.1%; top of A 6.7% routed (`top-a-22`) | `layout_figures.tcl` on `port-a-s6` and `top-a-22` |
 | channels between partitions | 12 um or less | 10 um | floorplan |
-| scan chains flushed, control outputs known after reset | own scripts | 10 chains pass, 13 outputs known, on the scan netlists of 38b90d2 | `sims-s17` |
+| scan chains flushed, control outputs known after reset | own scripts | 10 chains pass, 13 outputs known, on the scan netlists of 38b90d2 and on the routed netlists of A | `sims-s17`, `sims-a22` |
 
 ## Closed
 
@@ -119,41 +108,25 @@ signed off and release-checked, with their pins compared; and CI.
 
 ## Open
 
-- The top of revision A at this RTL is not signed off. Its layout
-  (`top-a-21`, four ECO passes, 0 markers) fails `signoff-top-a11` on slew
-  (4 pins up to 384.7 ps against 320 ps at the far end of `net23916`, a
-  clock net of 12 pins over 194 um that feeds pass 2's clock-split buffers
-  `eco2_clksplit_2` and `eco2_clksplit_5`; passes 3 and 4 edit no clock
-  net) and on port skew at FF (56.0 ps against 50 ps; output 0's
-  `port_valid_q` clock 56 ps late). Both need scripted clock-net edits on
-  the routed database and a new sign-off (runs/pass_14.rst). It also
-  fails on levels: the GDS rule of the Makefile goes by file dates, so
-  `make hand-off` wrote the partition's GDS again in a fresh checkout, and
-  no partition run has judged that file; the rule needs a content digest
-  and the partition a sign-off run on the GDS that the top takes. The third
-  pass's route first stopped on DRT-1231 and now runs in a session of its
-  own with the unreachable pin's net rerouted too. The
-  flow's four ECO passes after detailed route were shaped on the layouts of
+- The top's ECO passes after detailed route were shaped on the layouts of
   the RTL before (`top-a-15` to `top-a-20`, runs/pass_11.rst to
-  runs/pass_13.rst), and how far they take the new netlist is not known
-  until they have run on it. Their reroutes took 114, 57 to 60, 51 and
-  8.5 ps of setup from the repairs' estimates there, because the estimate
-  reads nets of many loads low and long nets on upper layers high; global
-  route's estimate reads the M4 and M6 chain wires about 15% low. The
-  worst setup path of the old layout ran through column 0's select fan-out,
-  which no stage before the ECO passes limits.
-- The top's views and hand-off files at this RTL are not written, so the
-  view written without a clock driver (f2dd8ae) and the hand-off SDC per
-  mode and corner have been written only for the partition.
+  runs/pass_13.rst) and took `top-a-21` to sign-off only with a fifth and
+  a sixth pass (runs/pass_15.rst). Their reroutes lose setup against the
+  repairs' estimates, because the estimate reads nets of many loads low
+  and long nets on upper layers high, and global route's estimate reads
+  the M4 and M6 chain wires about 15% low. A clock net that a pass edits
+  is estimated on M5, so hold on its registers moves after the reroute
+  (6.4 ps short after pass 5).
 - The top of revision B has never had a detailed route on M2 to M7, which
   the requirements ask for (M8 and M9 carry power only). Its best global
   route on M2 to M7 read -68.5 ps at SS, TNS -0.23 ns, hold -18.9 ps with no
   overflow (`top-b-14`, RTL 3bcdc16; runs/pass_8.rst to runs/pass_10.rst
   give the three attempts and the cause, B's strip 11% shorter for the same
   chains). Its only detailed route (`top-b-9`) routed 3,302 signal nets on
-  M8 and fails sign-off on them (`signoff-top-b2`). B has not been laid out
-  at this RTL, and flat timing of B stands failed on that old layout
-  (`own-checks-b1`).
+  M8 and fails sign-off on them (`signoff-top-b2`). At this RTL, B has
+  placement, clock tree and global route (`top-b-16`: no overflow, setup
+  +0.26 ps at SS, hold -34.3 ps, 24 slew pins) and no detailed route, and
+  flat timing of B stands failed on the old layout (`own-checks-b1`).
 - A write that starts at the 1st or 2nd `apb_clk` edge after `apb_rst_n`
   falls reaches the partition twice with the same data, and a zero-wait
   access there completes during the reset (doc/interface.rst, Resets;
@@ -178,9 +151,10 @@ signed off and release-checked, with their pins compared; and CI.
 ## Release 1.0
 
 Not made. A release run is `make signoff` for both revisions from a clean
-clone, and it needs a signed-off top of both revisions. Neither top is
-signed off at this RTL. `signoff run --release` passes at `mld_port` in
-both revisions (`release-port-a`, `release-port-b`).
+clone, and it needs a signed-off top of both revisions. The top of A signs
+off at this RTL (`signoff-top-a13`), and the top of B does not.
+`signoff run --release` passes at `mld_port` in both revisions
+(`release-port-a`, `release-port-b`).
 
 ## Layout of the repository
 
@@ -211,9 +185,10 @@ GNU make, with the ASAP7 platform of OpenROAD-flow-scripts under
     make gds LEVEL=mld_port REV=a            # on to clock tree, routes, ECO, extraction and GDS
     make views LEVEL=mld_port REV=a          # LEF and Liberty at SS, TT and FF, from the routed block
     make hand-off LEVEL=mld_top REV=a NUM_THREADS=12   # views, SDC per mode and corner, SPEF per corner and GDS
-                                             # (the top takes four ECO passes, ECO_PASSES=4, and was routed at 12 threads;
-                                             # top-a-21's third pass ran with ECO3_ROUTE_EXTRA_NETS=net23883, the net
-                                             # that its first route stopped on, which changes only the run time)
+                                             # (the top takes six ECO passes, ECO_PASSES=6; top-a-21 was routed and
+                                             # took passes 1 to 5 at 12 threads, pass 6 at NUM_THREADS=6; its third
+                                             # pass ran with ECO3_ROUTE_EXTRA_NETS=net23883, the net that its first
+                                             # route stopped on, which changes only the run time)
     make scan-sim reset-sim                  # scan shift and four-state reset on the scan netlists
     make scan-sim reset-sim REV=a            # the same on the routed netlists of revision a
     make signoff REV=a                       # both levels, signoff run at each, then the own checks
