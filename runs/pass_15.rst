@@ -185,3 +185,7 @@ figures of ``signoff-port-b10``). The top of B keeps its global route of
 ``top-b-16`` and was not routed in this pass, because its detailed route
 and the top of A's ECO routes need about 25 GB each and do not fit in the
 machine's memory together.
+
+The release run of the top of A (``release-top-a2``, ``signoff run
+--release``, ``-j 10``, 69 min) passes on the same layout, 30 checks with
+the record check (17 of 17 items) among them.

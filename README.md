@@ -23,9 +23,9 @@ in [runs/mld_top-a21_congestion.png](runs/mld_top-a21_congestion.png).*
 
 ## Status
 
-The figures here come from runs of commits up to ecbae16, the flow of the
-top's current layout (`top-a-22`); the records were last written at the
-commit that adds this sentence. Each figure names its run, and the run
+The figures here come from runs of commits up to 20af3e0; ecbae16 holds
+the flow of the top's current layout (`top-a-22`), and the records were
+last written at the commit that adds this sentence. Each figure names its run, and the run
 table (runs/runs.rst) gives the commit that each run built; run records are
 runs/first_pass.rst, runs/pass_2.rst to runs/pass_15.rst, runs/top_ir.rst
 and runs/own_checks.rst. Every open item stands in `signoff/pending`.
@@ -78,7 +78,7 @@ together.
 | `mld_port` B, die area, utilization | at most 9,740 um2, 56% within a point | 9,642 um2 (72 x 133.92 um), 56.5% | `signoff-port-b4` |
 | SRAM power counted for IR, per partition | at least 4 mW | 5.51 to 5.52 mW (Liberty, workload) | `signoff-port-5`, `ir_split.py` |
 | pin comparison, A against B | pass | `mld_port` pass, 802 signal pins; `mld_top` pass, 4,319 signal pins, final databases of `top-a-s10b` and `top-b-9` | `pins-port-1`, `pins-top-2` |
-| `mld_top` A, sign-off | SIGNOFF PASS | PASS, 29 checks, 4 not applicable (frozen, antenna, rebuilt, faults) | `signoff-top-a13` (layout of `top-a-22`, RTL 38b90d2, flow ecbae16) |
+| `mld_top` A, sign-off | SIGNOFF PASS | PASS, 29 checks, 4 not applicable (frozen, antenna, rebuilt, faults); release run PASS | `signoff-top-a13` (layout of `top-a-22`, RTL 38b90d2, flow ecbae16), `release-top-a2` |
 | the same, setup / hold WNS func SS / TT / FF | 0 or better | setup +15.0 / +188.0 / +276.6 ps, hold +22.3 / +11.5 / +5.6 ps, TNS 0; shift setup +471.0 / +602.0 / +679.6 ps, hold the same | `signoff-top-a13` |
 | the same, slew and capacitance, port skew SS / TT / FF, clock slew | none over, 50 ps, 60 ps | no pin over (worst 262.1 ps at FF against 320 ps), 22.7 / 31.4 / 40.0 ps, 53.9 ps | `signoff-top-a13` |
 | the same, router markers, DRC, LVS, static IR drop, power | none, none, clean, 2% (share of 3%) | 0, 0, clean, 1.69% (2.10% with the partition's 0.42%), 316.6 mW | `signoff-top-a13`, `ir_split.py` on it and `signoff-port-a11` |
@@ -152,7 +152,8 @@ signed off and release-checked, with their pins compared; and CI.
 
 Not made. A release run is `make signoff` for both revisions from a clean
 clone, and it needs a signed-off top of both revisions. The top of A signs
-off at this RTL (`signoff-top-a13`), and the top of B does not.
+off at this RTL, also under the release bars (`signoff-top-a13`,
+`release-top-a2`), and the top of B does not.
 `signoff run --release` passes at `mld_port` in both revisions
 (`release-port-a`, `release-port-b`).
 
