@@ -22,11 +22,11 @@ Markers after each of the router's iterations, read from the make's log::
     10-19      643     389     302    197    135    117     98    159    105     77
     20-29       48      45      42     39     33     33     33     12     12      9
     30-39        9       9       3      3      3      2      2      2      2      2
-    40-45        2       2       2      1      1      1
+    40-46        2       2       2      1      1      1      0
 
 The top of A started at 29,451 and reached 0 after 27 iterations in
-2 h 33 min (``top-a-21``). B started 62% higher and took 46 iterations to
-reach one marker, in 5 h 6 min, with a peak of 33.9 GB (A: about 25 GB).
+2 h 33 min (``top-a-21``). B started 62% higher and reached 0 after 46 iterations, in
+about 5 h 12 min, with a peak of 33.9 GB (A: about 25 GB).
 That agrees with the cause given for B's earlier global routes: the strip
 is 11% shorter for the same four chains of 326 bits, so each column is
 crossed on fewer tracks.
@@ -37,16 +37,26 @@ M8 or M9. This is the first route of B that keeps every signal on M2 to
 M7, as the requirements ask; ``top-b-9``, the only earlier one, put 3,302
 nets on M8.
 
-State when these records were written
--------------------------------------
+Routed result and the first ECO pass
+------------------------------------
 
-The router was in its 46th iteration with one marker (a short) at
-08:42 UTC, with ``ROUTE_ITERATIONS`` = 64 as its bound. The route stage
-had not written its database, so no routed timing of B exists yet, and
-ECO passes 1 to 6, the final stage, the views, the hand-off files, the
-GDS and sign-off of B's top were not reached. The make goes on to them
-from the routed database; each stage has its own digest, so a later run
-starts from the last database written.
+The router reached 0 markers after iteration 46, and the stage wrote its
+database at 08:50 UTC, 5 h 14 min after the make started. The make went on
+to ECO pass 1 (``eco_top.tcl``). Its log gives the routed timing, read
+with the routed wires' extracted parasitics before any repair::
+
+    routed, before repair:  setup -175.68 ps at SS, TNS -32.52 ns,
+                            hold -25.71 ps
+    the top of A at the same point (top-a-21): -120.51 ps, TNS -13.02 ns,
+                            hold -19.72 ps
+    pass 1's repairs:       4,069 cells added, 785 resized, 23 moved,
+                            9,671 nets touched
+
+Pass 1's reroute of those nets had not ended when these records were
+written (08:58 UTC), so no repaired figure of B exists yet. ECO passes 2
+to 6, the final stage, the views, the hand-off files, the GDS and sign-off
+of B's top were not reached. Each stage has its own digest, so a later run
+of the same make starts from the last database written.
 
 Open
 ----

@@ -57,10 +57,10 @@ nets on M8 (`top-b-9`), and its best global route on M2 to M7 before this
 RTL read -68.5 ps at SS (`top-b-14`, RTL 3bcdc16). B's global-route stage
 at this RTL (`top-b-16`) ends with no overflow at setup +0.26 ps at SS,
 hold -34.3 ps and 24 slew pins. Its detailed route from that database
-(`top-b-17`, runs/pass_16.rst) keeps every signal on M2 to M7 and was at
-one marker after 46 iterations (5 h 6 min) when these figures were
-written, unfinished; the ECO passes and sign-off of B's top were not
-reached.
+(`top-b-17`, runs/pass_16.rst) keeps every signal on M2 to M7 and ends
+with 0 markers after 46 iterations; routed, before repair, it reads
+-175.7 ps at SS and hold -25.7 ps. Its first ECO pass had not ended when
+these figures were written, and sign-off of B's top was not reached.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -87,7 +87,7 @@ reached.
 | the same, flat timing across both levels, func SS / FF | 0 or better | setup +20.4 / +270.7 ps, hold +17.9 / +5.4 ps; shift hold +22.3 / +5.4 ps | `own-checks-a9` |
 | the same, partition clock arrival off the top's mean | 30 ps (ours) | -4.3 to +9.3 ps at SS, +1.3 to +12.0 ps at FF | `own-checks-a9` |
 | `mld_top` A, die area | at most 136,100 um2 | 136,037 um2 (670 x 203.04 um) | floorplan, `signoff-top-a13` |
-| `mld_top` B, sign-off | SIGNOFF PASS | not reached: global route +0.26 ps at SS, hold -34.3 ps, no overflow; detailed route on M2 to M7 at 1 marker after 46 iterations, unfinished | `top-b-16`, `top-b-17` |
+| `mld_top` B, sign-off | SIGNOFF PASS | not reached: global route +0.26 ps at SS, hold -34.3 ps, no overflow; detailed route on M2 to M7 with 0 markers, -175.7 ps at SS and hold -25.7 ps before repair; ECO passes unfinished | `top-b-16`, `top-b-17` |
 | `mld_top` B, die area | at most 123,850 um2 and 91% of A's height | 123,012 um2 (670 x 183.6 um, 90.4% of A's height) | floorplan, `signoff-top-b1` |
 | cells per partition | about 22,000 | 22,891 synthesized (signoff's count), 26,731 routed with taps | `signoff-port-a7` |
 | top-level cells of its own | about 18,000 | 30,864 synthesized (22,118 in the eight crossbar stages) | `make synth` at 38b90d2 |
@@ -128,8 +128,9 @@ signed off and release-checked, with their pins compared; and CI.
   M8 and fails sign-off on them (`signoff-top-b2`). At this RTL, B has
   placement, clock tree and global route (`top-b-16`: no overflow, setup
   +0.26 ps at SS, hold -34.3 ps, 24 slew pins). Its detailed route
-  (`top-b-17`) had one marker left after 46 iterations and had not ended
-  when these figures were written; no ECO pass, final stage or sign-off of
+  (`top-b-17`) ends with 0 markers and reads -175.7 ps at SS and hold
+  -25.7 ps before repair; its first ECO pass had not ended when these
+  figures were written, and no later pass, final stage or sign-off of
   B's top has run at this RTL, and flat timing of B stands failed on the old
   layout (`own-checks-b1`).
 - A write that starts at the 1st or 2nd `apb_clk` edge after `apb_rst_n`
